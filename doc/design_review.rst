@@ -1,0 +1,186 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ============================================================================
+
+=====================
+Design Review Results
+=====================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: budgets across boundaries and corners,
+clock and power plans, the elastic buffer, the estimator and the management
+link. A second reading of the plan added findings R10 to R14. Each finding
+below held for the plan as it stood, and the design now carries the fix.
+The last column names the testbench run or flow check that covers the
+finding. A run named there is one of the runs of the top-level testbench
+(``tb/rxfe_tb.v``, selected by ``+test=``).
+
+2 Findings
+==========
+
+The findings are listed below in order of discovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Elastic-buffer thresholds ignored the two or three words inside the
+       pointer synchronizer. Reading started at a true fill of 6 to 7, the
+       latency reached 17 cycles, and with the ADC 100 ppm fast a discard
+       came only after unread words had been overwritten.
+     - high
+     - Thresholds act on the synchronized fill: start at 2, hold at 0,
+       discard at 3 or more (interface specification, section 3.1). The
+       latency table is stated at the discard threshold.
+     - run ``adc_ppm``: latency within 16 cycles on every word, no word lost
+       or repeated except at a counted slip
+   * - R2
+     - The clk_half divider was held by the core reset, so the clk_half
+       registers never saw it. Window and lag counters kept their power-up
+       values, and lags that were never written fresh fed stale SRAM words
+       into the first estimate.
+     - high
+     - The divider runs during reset and is set to phase zero on the first
+       cycle after it, so clk_half registers leave reset on one cycle in
+       every lane. The minimum reset length covers two clk_half edges.
+     - four-state reset simulation (``scripts/reset_x.sh``); run ``resets``:
+       first window after a minimum-length core reset equals the model
+   * - R3
+     - A reset of one side of the elastic buffer cleared its Gray pointer in
+       one step while the other side read it. The read side saw a fill of 9
+       and sent words of the previous lap with the valid high.
+     - high
+     - Each reset is synchronized into both sides, and the sides hand the
+       reset over so that neither pointer changes while the other side can
+       see it (section 7.2).
+     - run ``resets``: each reset alone and both together, in mid-traffic,
+       at minimum length and at every cycle of a pointer transfer
+   * - R4
+     - A host that held ``mgmt_out_ready`` low stalled a lane's response,
+       and with it the sequencer's reads, so lanes missed the 8,192-cycle
+       deadline. A host pausing in mid-packet held a lane link the same way.
+     - high
+     - ``top_mgmt`` takes a whole host packet before forwarding it and
+       forwards a request only with room reserved for its whole response.
+     - run ``mgmt``: ready held low and a packet paused across a window end,
+       update still within 8,192 cycles
+   * - R5
+     - Degenerate statistics gave undefined coefficients: an idle input made
+       every lag equal, and a singular covariance needed 1/sqrt(0).
+     - medium
+     - Rejection rules for a flat curve, an extreme at either end of the lag
+       range, a curvature of the wrong sign and a small eigenvalue
+       (section 4.6). The lane keeps its active coefficients.
+     - run ``estimate``: idle, constant, I equal to Q, extreme at each end;
+       model self-test
+   * - R6
+     - A host write landed between the sequencer's coefficient packets and
+       its commit, so the commit applied a set that neither had written.
+     - medium
+     - With AUTO set, the sequencer owns the shadows and the commit, host
+       writes to them are refused, and a sequencer burst is never split.
+     - run ``mgmt``: refused host write during an update, committed set
+       equal to the model's
+   * - R7
+     - The west-edge ports had no free layer beside lanes 0 and 4, and those
+       lanes faced the PLL keep-out with spine-side pins.
+     - medium
+     - Clock, reset and test ports enter on M6 within the keep-out's span,
+       where only M1 to M4 are blocked. Lanes are inset 2 um from the die
+       edges and carry no spine-side pin in their west 40 um.
+     - floorplan check (``scripts/check_floorplan.py``) on the placed top
+   * - R8
+     - The lane outline was sized from the synthesized area alone. Scan, the
+       clock tree and repair would have taken the final utilization to 65 to
+       75%.
+     - medium
+     - Utilization is the final cell area over the core area, held at 58%
+       within 2 points. The outline is sized from the synthesized area
+       times the growth measured at placement and after the clock tree.
+     - floorplan check on the placed lane; utilization recorded per run
+   * - R9
+     - The locked cell setting was described as a ceiling, although the
+       size check allows 1.5 times it.
+     - low
+     - The plan states what the size check bounds (78,000 and 51,000
+       cells). The estimates remain the targets for ``FIR_TAPS``.
+     - first synthesis cell counts in the run records
+   * - R10
+     - The lag search looked for the maximum of the I²Q² curve. For QPSK
+       with a turning carrier the true lag is the minimum (1/8 against 1/4
+       of the squared power at distant lags), so an interior noise maximum
+       passed every rejection rule and a wrong skew was applied. A model
+       written from the same plan agreed with it.
+     - high
+     - The estimator searches for the minimum, interpolates around it and
+       requires a positive curvature (section 4.4).
+     - model self-test (recovered skew against the true skew); run
+       ``estimate``: recovered skew of QPSK lanes
+   * - R11
+     - Each lane discarded words on its own, although the equalizer pairs
+       the two polarizations of a channel by count. With both ADC clocks
+       fast and different phases, one lane's discard shifted the pairing for
+       thousands of cycles. Latency checks per lane did not show it.
+     - high
+     - Discards happen only at word numbers that are multiples of 16, when
+       either lane of the pair has voted for them ahead of time through the
+       top (section 3.2). Holds stay independent, since the valid marks
+       them.
+     - run ``adc_ppm``: pair with both clocks fast and different phases
+       loses the same word numbers
+   * - R12
+     - Each lag was held for 512 products in one slice of the window. The
+       SRAM read was never needed, so a fault in it passed, and with a
+       carrier offset the true lag was seen only for 0.9 us, where the
+       constellation could hide the feature.
+     - medium
+     - Each lag is held for two products and all 32 lags are swept again
+       and again, 256 times in the default window. The first-sample flag
+       is set only in the first sweep, so both the SRAM read and the
+       forwarding are used (sections 4.1 and 4.3).
+     - run ``workload``: SUMS and estimates equal to the model, which
+       models the sweep; accumulation exercises both the read and the
+       forwarding
+   * - R13
+     - The read side left reset only after the synchronized write pointer
+       had been stable for two cycles, but nothing stopped the write side.
+       Released after the read side, with a late synchronizer, the pointer
+       was never stable again and the lane stayed dark until another reset.
+     - high
+     - The write side holds its pointer at zero until it sees that the read
+       side has left reset, through a synchronizer (section 7.2, steps 4
+       and 5).
+     - run ``resets``: ADC reset released at every phase offset, restart
+       within its bound
+   * - R14
+     - A commit swapped the shadow and active banks. After a host wrote only
+       a FIR set, the commit brought back the previous whitening matrix and
+       the previous values of unwritten taps.
+     - medium
+     - A commit copies the shadows into the active registers and leaves the
+       shadows unchanged (section 3.6).
+     - run ``datapath``: commit after writing one tap and after writing only
+       the matrix
+
+3 Checked and found to hold
+===========================
+
+The following budgets were recomputed and close. The accumulator's second
+cycle needs about 540 ps against 889 ps with the SRAM clock 40 ps early.
+The 29-bit products fit 40-bit accumulators with 38 bits used (512 products
+per lag in the default window). The covariance sums need 33 bits. Shift
+clocking closes with lockup latches at every domain change. The east edge
+carries 398 pins in the spine band. The update of eight lanes is planned at
+about 4,800 cycles against 8,192. The hold-buffer totals are about 60 to
+100 um² per lane against a budget of about 320 um², and 150 to 270 um² at
+the top against about 260 um², so the top has little margin.

@@ -1,0 +1,312 @@
+.. ============================================================================
+.. plan.rst
+.. Design plan: architecture, clocking and floorplan
+.. ============================================================================
+
+==========================
+berkane-rxfe Design Plan
+==========================
+
+1 Design
+========
+
+The block is the blind skew and I/Q-imbalance correction front end of a
+four-channel DP-QPSK coherent receiver at 1.8 GBd, built in ASAP7 for a
+1.125 GHz core clock (888.889 ps). Eight identical lanes each correct one
+polarization. A lane takes one 32-bit word per ADC clock cycle (two complex
+8-bit samples), passes it through an 8-entry elastic buffer into the core
+clock, removes the I/Q skew with a fractional-delay FIR on each tributary,
+removes the imbalance with a 2x2 whitening matrix and sends 40 bits with a
+valid to the equalizer. The lane also measures its own statistics. The top
+accumulates the lag statistics in SRAM, estimates skew and covariance once
+per window, and writes new coefficients back to every lane within 8,192
+cycles of the window end.
+
+Skew estimation is open loop: the lag products are taken on raw samples at
+the elastic-buffer output, so each estimate is absolute. The covariance is
+taken on the FIR output, so the whitening matrix whitens the signal that it
+is applied to. The ports, registers, packet formats, arithmetic and reset
+behaviour are given in the interface specification, which this plan does
+not repeat.
+
+2 Levels and units
+==================
+
+The design has two levels. ``rxfe_lane`` is hardened once and placed eight
+times (``u_lane0`` to ``u_lane7``). ``rxfe_top`` holds the spine logic, the
+16 SRAMs and the eight lane macros. The sizing parameter is ``FIR_TAPS``
+(3 to 7, 5 planned), set in ``rtl/rxfe_defines.vh`` and never overridden at
+instantiation.
+
+The units and their first estimates are listed below.
+
+==================  =====  ====================================================  ========
+Unit                Level  Function                                              Cells
+==================  =====  ====================================================  ========
+``lane_eb``         lane   8 x 32 elastic buffer, Gray pointers, slip control    1,000
+``lane_fir``        lane   polyphase fractional-delay FIR, two samples a cycle   12,000
+``lane_whiten``     lane   2x2 matrix, 10-bit saturated output                   5,000
+``lane_stat``       lane   statistic words, lag products, covariance sums        4,000
+``lane_cfg``        lane   link receiver, register banks, commit, responses      2,500
+``lane_clk``        lane   clk_half divider, test clock muxes, reset sync        200
+``top_acc`` (x8)    top    two-cycle read-modify-write with forwarding           5,000
+``top_est``         top    minimum search, interpolation, coefficient table      3,500
+``top_cordic``      top    CORDIC eigen-decomposition, whitening matrix          4,000
+``top_seq``         top    update sequencer, status registers                    1,500
+``top_mgmt``        top    management link, lane links, top registers            2,000
+``top_io``          top    equalizer retiming, reset distribution, clock root    1,000
+==================  =====  ====================================================  ========
+
+The estimates total 26,000 cells per lane and 17,000 at the top. The locked
+``cells`` setting is twice each estimate (52,000 and 34,000), and the
+sign-off size check allows 1.5 times that setting, so it bounds the
+synthesized netlists at 78,000 and 51,000 cells. The estimates themselves
+are the targets for ``FIR_TAPS``.
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
+``rxfe_ram_32x46``, ``rxfe_clock_gate``, ``rxfe_clock_mux``, ``rxfe_sync``
+and ``rxfe_reset_sync``.
+
+3 Lane datapath
+===============
+
+3.1 Elastic buffer thresholds
+-----------------------------
+
+The read side sees the write pointer through a two-stage synchronizer, so
+the true fill runs two to three words above the synchronized fill F. Every
+threshold is therefore set on F with those words counted, as shown below.
+
+================  =========  ============  ===========================================
+Rule              F          True fill     Reason
+================  =========  ============  ===========================================
+start reading     2          4 to 5        middle of the 8 entries
+hold one cycle    0          2 to 3        never reads a word still being written
+discard           3 or more  5 to 6        leaves 2 entries before an overwrite
+================  =========  ============  ===========================================
+
+The true fill thus stays between 2 and 6. At 100 ppm a slip is needed about
+every 10,000 cycles. A discard waits for the next word number that is a
+multiple of 16, at most 27 words after the vote, during which the fill
+moves by far less than one word.
+
+3.2 Latency
+-----------
+
+Every stage after the elastic-buffer read is fixed, so the latency from the
+read to the output is equal in every lane. The budget is shown below at the
+discard threshold, where a word waits longest.
+
+=====================================================  ==========  ======
+Stage                                                  Clock       Cycles
+=====================================================  ==========  ======
+ADC input register                                     clk_adc     1
+Elastic buffer residence, at most                      both        6
+FIR (multiply, two adder-tree stages, round)           clk_core    4
+Whitening (multiply, add, round into the output)       clk_core    3
+Top retiming register at the east edge                 clk_core    1
+Total                                                                15
+=====================================================  ==========  ======
+
+The limit is 16 cycles. The FIR's own delay of (FIR_TAPS-1)/2 samples is a
+property of the coefficients and is not counted.
+
+3.3 Widths
+----------
+
+The widths follow from the 8-bit samples and the default window of 2^16
+samples (16,384 statistic samples). A lag product is at most
+(2^7)^2 x (2^7)^2 = 2^28, so it needs 29 bits unsigned. Each lag receives
+16,384 / 32 = 512 products per window, so its accumulator needs 38 of its
+40 bits. The FIR output is at most 2^9 in magnitude, so a square is at most
+2^18 and a window sum at most 2^32, which needs 33 bits (signed for IQ) of
+the 40-bit sum registers. The FIR product of an 8-bit sample and a 10-bit
+coefficient needs 18 bits, and a sum of seven such products 21 bits.
+
+4 Statistics and estimation
+===========================
+
+The statistics take one sample in four (every even-numbered valid word).
+The lag index steps every two products and sweeps all 32 lags 256 times in
+the default window, so each lag is averaged over the whole window and both
+the SRAM read and the forwarding path of the accumulator are used. The
+window counter and the lag counter run in clk_core where the word is
+captured; the products, the sums and the statistic port registers run in
+clk_half.
+
+The true skew is the minimum of the I²Q² lag curve: for unit-power QPSK
+with a turning carrier the mean at the true lag is 1/8, against 1/4 at
+distant lags. The estimator therefore searches for the minimum and
+interpolates a parabola through it and its neighbours. The whitening matrix
+is g C^(-1/2), formed from the eigen-decomposition of the 2x2 covariance by
+a vectoring CORDIC (angle and magnitude), a rotation CORDIC (cosine and
+sine of the angle), a serial square root and a serial divider.
+
+The update of one lane needs 35 SRAM reads, one 7-word read of the lane's
+sums, the estimator and the CORDIC, and a burst of four packets (about 22
+words). The plan allows 600 cycles per lane, 4,800 for eight, against the
+limit of 8,192. The shortest window (2^14 samples, 8,192 cycles) is as long
+as the deadline, so the bank that the estimator reads is never reused
+before it has been read.
+
+5 Memories
+==========
+
+The 16 SRAMs are ``fakeregfile_32x46`` (two-port 1R1W, 32 words of 46
+bits, 6.08 x 16.8 um, all signal pins on the west edge on M4, one typical
+Liberty view). Bits 39:0 hold the accumulator and bits 45:40 are written as
+zero. The write mask is tied high. The kit's Verilog model has the wrong
+ports, so the project uses its own model (``rtl/models/fakeregfile_32x46.v``)
+behind ``rxfe_ram_32x46``. That model returns X for a read that meets a
+write to the same address on the same edge, so a simulation shows that the
+design never uses such data. Timing that touches an SRAM rests on the
+typical-only view with a 10% derate and is an estimate.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below.
+
+==================  =====  =========================================  ==========  =========
+Clock               Level  Source                                     Period      Insertion
+==================  =====  =========================================  ==========  =========
+``clk_core``        both   port ``clk_core`` (chip PLL, west edge)    888.889 ps  600 ps
+``clk_half``        lane   divider on clk_core at the lane root       1777.778    715 ps
+``clk_adc0..7``     both   port, forwarded with each ADC bus          888.889 ps  350 ps
+``scan_clk``        both   top port; the lane's clk_core port         10 ns       none
+==================  =====  =========================================  ==========  =========
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock, with 5%
+OCV derates early and late on cells and nets and 10% on the SRAM. The ADC
+clocks are asynchronous to clk_core and to each other, and every crossing
+keeps a maximum-delay bound. clk_half is synchronous to clk_core and timed
+both ways. Skew must stay within 80 ps for each clock in each partition and
+within 100 ps for clk_core across the hierarchy.
+
+6.2 Modes
+---------
+
+There are two modes, ``func`` and ``shift``. In shift, ``test_mode`` and
+``scan_en`` are high, the top muxes ``scan_clk`` into the clk_core root and
+each lane muxes its clk_core port into the clk_adc and clk_half roots, so
+every register shifts on scan_clk through its own tree. Registers use
+synchronous resets. Only the reset synchronizers have asynchronous ones,
+and ``test_mode`` forces every synchronized reset inactive.
+
+6.3 Reset lengths
+-----------------
+
+The core reset passes a two-stage synchronizer in the top and three
+register stages to the lane logic, and the clk_half registers need two
+clk_half edges (four clk_core cycles) while it is asserted. The ADC reset
+passes a two-stage synchronizer into each clock, and the hand-over of
+interface section 7.2 runs after the release on its own. A minimum of 16
+cycles of each clock involved covers these with a margin of half.
+
+7 Scan
+======
+
+Scan uses 16 top-level chains. Chain k runs from ``scan_in[k]`` through a
+segment of top registers, then through chain k mod 2 of lane k/2, to
+``scan_out[k]``. A lockup latch (DLLx1) sits at every change of clock
+domain and at every partition crossing, and no chain ends on a
+synchronizer's first stage. Flops are swapped to SDFHx1 by a project
+script, because the stock scan replacement does not run on ASAP7.
+
+8 Floorplan
+===========
+
+8.1 Die
+-------
+
+The die is a rectangle near 2:1. Lanes 0 to 3 form the south row (R0, ADC
+pins on the die's south edge) and lanes 4 to 7 the north row (MX, ADC pins
+north), west to east, with channels of at most 12 um between lanes. The
+lanes are inset about 2 um from the die edges so that the top's ports and
+straps can reach them. The spine between the rows holds the top logic and
+the SRAMs. The chip PLL keep-out sits at the middle of the west edge, a
+quarter of the die height tall and a twelfth of its width wide, with no
+cells and M1 to M4 blocked, so the spine is at least a quarter of the die
+height. clk_core, rst_core_n and the test ports enter on M6 within the
+keep-out's span, where only M1 to M4 are blocked. The clock root and reset
+synchronizer sit at the east side of the keep-out. Lanes 0 and 4 face the
+keep-out over their west 40 um, and since all lanes are one macro, no lane
+has a spine-side pin there.
+
+Each lane's SRAM pair sits in the spine beside that lane's inner edge, the
+two SRAMs mirrored (MY and R0) so their pins face the ``top_acc`` logic
+between them. The estimator, CORDIC and sequencer sit in the middle of the
+spine, and ``top_mgmt`` and the equalizer retiming registers at its east
+end, next to their ports.
+
+8.2 Lane outline
+----------------
+
+Lane utilization is the final cell area (scan, clock tree, hold and repair
+buffers included, fill, decap and taps excluded) over the lane's core area,
+held at 58% within 2 points. Scan adds about 25% to each flop (SDFHx1
+against DFFHQNx1), and the tree and repair add 10 to 15% more, so the
+outline is sized from the synthesized area times the growth measured at the
+first placement and tree. Inside a lane the data flows from the ADC edge to
+the spine edge: the elastic buffer and the clk_adc domain sit at the outer
+edge, the FIR and whitening in the middle, and the statistics, the
+configuration logic and the output registers at the spine edge.
+
+8.3 Layers and power
+--------------------
+
+Lanes route on M1 to M6 and the top on M1 to M7, for signals, clocks and
+supplies. The lane grid has M1 and M2 rails and M5 and M6 straps, with its
+supply pins on M6. The top adds M7 straps over the lanes and the spine,
+joined to the lanes' M6 pins in a macro grid. The static IR-drop limit of
+3% per rail is shared out as 1.5% in the lane and 1.5% at the top. Each
+SRAM is taken as 1.2 mW.
+
+9 Targets
+=========
+
+The targets are shown below with the owner of each measurement.
+
+==============================================  ==========================  ======================
+Target                                          Limit                       Measured by
+==============================================  ==========================  ======================
+Setup and hold, SS 0.63 V 100 C with OCV;       no negative slack, both     sign-off command
+hold also at TT and FF                          modes
+Hold buffers, share of cell area                8% per lane, 10% at top     project script
+Skew                                            80 ps per clock per         project script
+                                                partition, 100 ps
+                                                clk_core across levels
+Insertion delay                                 clk_core 600 ps, clk_half   project script
+                                                715 ps, clk_adc 350 ps
+SLVT cells                                      at most 32% of cells        project script
+Static IR drop                                  1.5% lane, 1.5% top         sign-off command
+Re-estimation of all lanes                      8,192 cycles after each     testbench figure
+                                                window                      ``update_cycles``
+Output rate                                     2 samples per lane per      testbench figure
+                                                cycle                       ``samples_per_cycle``
+Lane utilization                                58%                         project script
+==============================================  ==========================  ======================
+
+10 Known risks
+==============
+
+The known risks and their handling are these.
+
+1. In shift, chains run from clk_adc registers into clk_core registers
+   about 250 ps later in the tree. Chains are ordered by domain, with a
+   lockup latch on the launching clock at every domain change and every
+   partition crossing.
+2. clk_half trails clk_core through its divider, and the top-to-lane and
+   SRAM-pin paths are short. The divider takes its clock from the lane's
+   clock root, so clk_half sinks trail clk_core sinks only by the divider
+   delay. The SRAM clock pins take a branch about 40 ps earlier than the top
+   registers, and hold is repaired with delay cells.
+3. The accumulator's second cycle holds the forwarding mux, the 40-bit add
+   and the write-port wire, and the ``top_acc`` logic sits between its two
+   SRAMs.
+4. The equalizer aligns polarizations by count, so the latency from the
+   elastic-buffer read is the same constant in every lane, and the two
+   lanes of a channel discard the same word numbers.
