@@ -1,0 +1,68 @@
+# ============================================================================
+# pdn.tcl
+# Top-level power grid over cells, lanes and SRAMs
+# ============================================================================
+
+source flow/common.tcl
+source flow/top/views.tcl
+
+read_top_libs
+read_db $level_dir/2_floorplan.odb
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Standard cell grid
+# ============================================================================
+# Rails and M5/M6 straps as in the lane, with M7 straps over the whole core
+# that are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.800 -offset 2.000
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default V6 arrays stand 34 nm apart and the deck wants 45 nm, so the
+# cuts are spread to a 0.34 x 0.08 um pitch here and in the lane grid.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ============================================================================
+# Lane grid
+# ============================================================================
+# The lanes' supply pins are their M6 straps. The core grid's M7 straps
+# cross them and are joined here.
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells rxfe_lane -halo {0 0 0 0}
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ============================================================================
+# SRAM grid
+# ============================================================================
+# fakeregfile_32x46 has its supply pins on M4. M5 straps across each SRAM
+# reach them and meet the core grid's M6 straps above.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.400
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+check_power_grid -net VDD
+check_power_grid -net VSS
+require_supplies
+
+write_db $level_dir/3_pdn.odb
+write_stage_summary 3_pdn

@@ -1,0 +1,110 @@
+# ============================================================================
+# top.mk
+# Stage rules for the lane views and the top through placement
+# ============================================================================
+
+# The top reads the lane through its abstract LEF and timing views. Until
+# the lane is placed, LANE_VIEWS can point at a provisional outline.
+LANE_VIEWS   ?= $(LANE_DIR)/views
+LANE_VIEW_DB ?= $(LANE_DIR)/4_place.odb
+LANE_CORNERS := SS TT FF
+
+TOP_SDC      := constraints/rxfe_top_func.sdc constraints/rxfe_top_shift.sdc \
+                constraints/rxfe_margins.tcl
+TOP_VIEWS    := $(LANE_VIEWS)/rxfe_lane.lef $(LANE_VIEWS)/rxfe_lane_SS.lib
+TOP_TCL      := $(COMMON_TCL) flow/top/views.tcl
+
+export LANE_VIEWS
+
+# ============================================================================
+# Lane views
+# ============================================================================
+.PHONY: lane-views
+
+lane-views: $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views/rxfe_lane_$(corner).lib)
+
+$(LANE_DIR)/stamps/views: $(LANE_VIEW_DB) FORCE
+	$(call content_stamp,$< flow/top/lane_views.tcl constraints/rxfe_lane_func.sdc \
+	    constraints/rxfe_margins.tcl $(COMMON_TCL),)
+
+# The SS session also writes the abstract LEF.
+$(LANE_DIR)/views/rxfe_lane_%.lib: $(LANE_DIR)/stamps/views
+	mkdir -p $(LANE_DIR)/views
+	LEVEL_DIR=$(LANE_DIR) LANE_DB=$(LANE_VIEW_DB) LANE_VIEWS=$(LANE_DIR)/views CORNER=$* \
+	$(OPENROAD) flow/top/lane_views.tcl 2>&1 | tee $(LANE_DIR)/views/rxfe_lane_$*.log
+
+$(LANE_DIR)/views/rxfe_lane.lef: $(LANE_DIR)/views/rxfe_lane_SS.lib
+
+# ============================================================================
+# Top
+# ============================================================================
+.PHONY: top top-floorplan top-pdn top-place top-check top-check-faults top-early
+
+top: top-place top-check
+
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn:       $(TOP_DIR)/3_pdn.odb
+top-place:     $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.sdc_checked $(TOP_DIR)/top_place.png
+
+$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/1_synth.v $(TOP_VIEWS) FORCE
+	$(call content_stamp,$< $(TOP_VIEWS) flow/top/floorplan.tcl flow/top/macros.tcl \
+	    scripts/scan_swap.tcl $(TOP_TCL),$(LANE_VIEWS))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/2_floorplan.log
+
+$(TOP_DIR)/stamps/pdn: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call content_stamp,$< flow/top/pdn.tcl $(TOP_TCL),)
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/pdn
+	LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/3_pdn.log
+
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/3_pdn.odb FORCE
+	$(call content_stamp,$< $(TOP_VIEWS) flow/top/place.tcl $(TOP_SDC) $(TOP_TCL),)
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/place
+	LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/4_place.log
+
+# Both modes are read strictly and checked for unconstrained endpoints.
+$(TOP_DIR)/stamps/sdc_%: $(TOP_DIR)/%.odb FORCE
+	$(call content_stamp,$< $(TOP_VIEWS) $(TOP_SDC) flow/top/check_sdc.tcl $(TOP_TCL),)
+
+$(TOP_DIR)/%.sdc_checked: $(TOP_DIR)/stamps/sdc_%
+	for mode in func shift; do \
+	    LEVEL_DIR=$(TOP_DIR) DESIGN_DB=$(TOP_DIR)/$*.odb MODE=$$mode SDC_FILE=constraints/rxfe_top_$$mode.sdc \
+	    $(OPENROAD) flow/top/check_sdc.tcl 2>&1 | tee $(TOP_DIR)/$*.$$mode.sdc.log || exit 1; \
+	done
+	touch $@
+
+# The picture is reduced to 64 colours to stay small.
+$(TOP_DIR)/top_place.png: $(TOP_DIR)/4_place.odb flow/top/image.tcl
+	LEVEL_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) flow/top/image.tcl > $(TOP_DIR)/top_place_image.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/top_place_image.log; exit 1; }
+	convert $(TOP_DIR)/top_place_full.png -resize 1400x -colors 64 $@
+	rm -f $(TOP_DIR)/top_place_full.png
+
+# ============================================================================
+# Checks
+# ============================================================================
+top-check: $(TOP_DIR)/4_place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level top --stage place \
+	    --odb $(TOP_DIR)/4_place.odb
+
+TOP_CHECK_FAULTS := die_ratio lane_orient channel keepout_cell keepout_layer \
+                    west_layer adc_side east_side sram_orient top_layer
+
+# Each planted fault must make the floorplan check fail, and fail after the
+# fault went in, so that a misspelt fault does not pass for a caught one.
+top-check-faults: $(TOP_DIR)/4_place.odb
+	for fault in $(TOP_CHECK_FAULTS); do \
+	    if output=$$($(OPENROAD_PYTHON) scripts/check_floorplan.py --level top --stage place \
+	        --odb $(TOP_DIR)/4_place.odb --inject $$fault 2>&1); then \
+	        echo "check_floorplan.py passed with fault $$fault"; exit 1; \
+	    fi; \
+	    grep -q "injected fault: $$fault" <<< "$$output" || { echo "$$output"; exit 1; }; \
+	    grep "^FAIL" <<< "$$output" | head -1; \
+	done
+
+top-early: $(TOP_DIR)/4_place.odb
+	signoff run signoff/rxfe_top.toml --early $(TOP_DIR)/4_place.odb
