@@ -131,13 +131,22 @@
       "tb/rxfe_tb_lane.v",
       "tb/rxfe_tb.v"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=estimate +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=datapath +seed=1",
+      "+test=datapath +seed=2",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_adc +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=adc_ppm"
     ]
   },
   "spec": "doc/interface.rst",

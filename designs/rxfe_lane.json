@@ -62,10 +62,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=estimate +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=datapath +seed=1",
+      "+test=datapath +seed=2",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_adc +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=adc_ppm"
     ]
   },
   "spec": "doc/interface.rst",
