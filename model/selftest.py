@@ -4,6 +4,7 @@
 # Self-test of the reference model and stimulus
 # ============================================================================
 
+import argparse
 import sys
 import traceback
 
@@ -12,16 +13,19 @@ import numpy as np
 import rxfe_model as model
 import stimulus
 
-FIR_TAPS = 5
-RESET = model.reset_fir(FIR_TAPS)
+# Half-sample sets (entry 8) by hand from the Lagrange weights
+HALF_SAMPLE = {
+    3: [-32, 192, 96],
+    5: [6, -40, 180, 120, -10],
+}
 
 
 # ----------------------------------------------------------------------------
 # Datapath rounding
 # ----------------------------------------------------------------------------
 
-def check_fir():
-    single = [1, 0, 0, 0, 0]
+def check_fir(fir_taps):
+    single = [1] + [0] * (fir_taps - 1)
     samples = [31, 32, -32, -33, 95, 96]
     expected = [0, 1, 0, -1, 1, 2]
     got = model.fir_filter(samples, single).tolist()
@@ -34,15 +38,20 @@ def check_fir():
     got = model.fir_filter(samples, ramp).tolist()
     assert got == expected, f"ramp {got}"
 
-    full = [511] * 5
-    assert model.fir_filter([127] * 6, full).tolist()[-1] == 511
-    assert model.fir_filter([-128] * 6, full).tolist()[-1] == -512
+    full = [511] * fir_taps
+    assert model.fir_filter([127] * 8, full).tolist()[-1] == 511
+    assert model.fir_filter([-128] * 8, full).tolist()[-1] == -512
 
+    # The reset set delays by (FIR_TAPS-1)/2 samples with a gain of 4
+    reset = model.reset_fir(fir_taps)
+    delay = (fir_taps - 1) // 2
     words = np.arange(40) * 0x01020304 & 0xFFFFFFFF
-    out = model.lane_output(words, RESET, RESET)
+    out = model.lane_output(words, reset, reset)
     i_raw, q_raw = model.unpack_adc(words)
-    assert np.array_equal(out[1:], model.pack_eq(4 * i_raw, 4 * q_raw)[:-1])
-    return "rounding, saturation and reset delay as expected"
+    i_late = np.concatenate([np.zeros(delay, np.int64), 4 * i_raw[:-delay]])
+    q_late = np.concatenate([np.zeros(delay, np.int64), 4 * q_raw[:-delay]])
+    assert np.array_equal(out, model.pack_eq(i_late, q_late))
+    return f"rounding, saturation and reset delay of {delay} as expected"
 
 
 def check_whitening():
@@ -64,11 +73,13 @@ def check_whitening():
 # Coefficient table
 # ----------------------------------------------------------------------------
 
-def check_table():
-    table = model.coefficient_table(FIR_TAPS)
-    assert table[0] == RESET, table[0]
-    # Half-sample Lagrange taps are 3/128, -5/32, 45/64, 15/32, -5/128
-    assert table[8] == [6, -40, 180, 120, -10], table[8]
+def check_table(fir_taps):
+    table = model.coefficient_table(fir_taps)
+    assert sorted(table) == list(range(-4 * (fir_taps - 1),
+                                       4 * (fir_taps - 1) + 1))
+    assert table[0] == model.reset_fir(fir_taps), table[0]
+    assert fir_taps in HALF_SAMPLE, f"no half-sample set for {fir_taps} taps"
+    assert table[8] == HALF_SAMPLE[fir_taps], table[8]
     for entry, taps in table.items():
         assert taps == table[-entry][::-1], entry
         assert abs(sum(taps) - 256) <= 2, (entry, taps)
@@ -79,11 +90,12 @@ def check_table():
 # Statistics and skew estimate
 # ----------------------------------------------------------------------------
 
-def check_statistics():
+def check_statistics(fir_taps):
+    reset = model.reset_fir(fir_taps)
     i_raw = np.full(65536, 2)
     q_raw = np.full(65536, 3)
     curve, sum_ii, sum_qq, sum_iq = model.window_statistics(i_raw, q_raw,
-                                                            RESET, RESET)
+                                                            reset, reset)
     # Lags 0 and 1 lose two products each to the zero history
     expected = [512 * 36] * 32
     expected[0] = expected[1] = 510 * 36
@@ -92,22 +104,30 @@ def check_statistics():
     return "lag curve and sums of a constant input as expected"
 
 
-def check_interpolation():
+def check_interpolation(fir_taps):
     lags = np.arange(32) - 16
     curve = 1000 * lags ** 2 + 400 * lags + 5000 + 10 ** 6
-    result = model.estimate_skew(curve, FIR_TAPS)
+    result = model.estimate_skew(curve, fir_taps)
     # c = 2000, d = -800, f = -floor(800*32/2000) = -12
     assert (result["k0"], result["c"], result["d"]) == (16, 2000, -800)
     assert (result["s"], result["reason"], result["clamp"]) == (-12, 0, False)
 
+    # 3 * 64 - 12 = 180 is beyond SMAX for 3 and 5 taps
+    limit = 32 * (fir_taps - 1)
     shifted = np.roll(curve, 3)
-    result = model.estimate_skew(shifted, FIR_TAPS)
-    assert (result["s"], result["clamp"]) == (128, True), result
+    result = model.estimate_skew(shifted, fir_taps)
+    assert (result["s"], result["clamp"]) == (limit, True), result
+    result = model.estimate_skew(np.roll(curve, -3), fir_taps)
+    assert (result["s"], result["clamp"]) == (-limit, True), result
 
-    assert model.estimate_skew([7] * 32, FIR_TAPS)["reason"] == 1
+    # 64 - 12 = 52 stays inside SMAX
+    result = model.estimate_skew(np.roll(curve, 1), fir_taps)
+    assert (result["s"], result["clamp"]) == (52, False), result
+
+    assert model.estimate_skew([7] * 32, fir_taps)["reason"] == 1
     edge = np.roll(curve, -16)
-    assert model.estimate_skew(edge, FIR_TAPS)["reason"] == 2
-    return "interpolation, clamp and rules 1 and 2 as expected"
+    assert model.estimate_skew(edge, fir_taps)["reason"] == 2
+    return f"interpolation, clamp at {limit} and rules 1 and 2 as expected"
 
 
 # ----------------------------------------------------------------------------
@@ -150,35 +170,48 @@ def check_cordic():
 # Skew recovery
 # ----------------------------------------------------------------------------
 
-def recovered_skew(skew, seed, **options):
+def recovered_skew(fir_taps, skew, seed, **options):
+    reset = model.reset_fir(fir_taps)
     i_raw, q_raw = stimulus.qpsk(seed, skew, periods=8, **options)
     curve, sum_ii, sum_qq, sum_iq = model.window_statistics(i_raw, q_raw,
-                                                            RESET, RESET)
-    outcome = model.update(curve, sum_ii, sum_qq, sum_iq, FIR_TAPS)
+                                                            reset, reset)
+    outcome = model.update(curve, sum_ii, sum_qq, sum_iq, fir_taps)
     assert outcome["reason"] == 0, (skew, seed, outcome["reason"])
-    return outcome["skew"]["s"] / 64
+    return outcome["skew"]["s"] / 64, outcome["skew"]["clamp"]
 
 
-def check_skew_fixed_carrier():
+def check_skew_fixed_carrier(fir_taps):
+    limit = model.skew_limit(fir_taps) / 64
     rows = []
     for index, skew in enumerate(np.arange(-2, 2.001, 0.125)):
-        found = recovered_skew(skew, seed=index)
-        rows.append((skew, found))
-    errors = [abs(found - skew) for skew, found in rows]
-    print("    true    found   error")
-    for skew, found in rows:
-        print(f"  {skew:+6.3f}  {found:+7.3f}  {found - skew:+6.3f}")
+        found, clamp = recovered_skew(fir_taps, skew, seed=index)
+        rows.append((skew, found, clamp))
+
+    # Beyond the limit the clamped value is expected
+    errors = [abs(found - np.clip(skew, -limit, limit))
+              for skew, found, _ in rows]
+    print(f"  FIR_TAPS {fir_taps}, clamp limit {limit} samples")
+    print("    true    found   error  clamp")
+    for (skew, found, clamp), error in zip(rows, errors):
+        print(f"  {skew:+6.3f}  {found:+7.3f}  {error:6.3f}  {int(clamp)}")
     assert max(errors) <= 0.25, f"worst error {max(errors):.3f}"
+    unflagged = [skew for skew, _, clamp in rows
+                 if abs(skew) >= limit + 0.5 and not clamp]
+    assert not unflagged, f"no clamp at {unflagged}"
     return f"{len(rows)} windows, worst error {max(errors):.3f} samples"
 
 
-def check_skew_turning_carrier():
+def check_skew_turning_carrier(fir_taps):
+    limit = model.skew_limit(fir_taps) / 64
     worst_mean = worst_single = 0
     for index, skew in enumerate(np.arange(-2, 2.001, 0.25)):
-        found = [recovered_skew(skew, seed=100 + 4 * index + n, turns=3,
-                                carrier_deg=0.0) for n in range(4)]
-        worst_mean = max(worst_mean, abs(np.mean(found) - skew))
-        worst_single = max(worst_single, max(abs(f - skew) for f in found))
+        found = [recovered_skew(fir_taps, skew, seed=100 + 4 * index + n,
+                                turns=3, carrier_deg=0.0)[0]
+                 for n in range(4)]
+        expected = np.clip(skew, -limit, limit)
+        worst_mean = max(worst_mean, abs(np.mean(found) - expected))
+        worst_single = max(worst_single,
+                           max(abs(f - expected) for f in found))
     assert worst_mean <= 0.25, f"worst mean error {worst_mean:.3f}"
     return (f"worst mean of 4 windows {worst_mean:.3f}, "
             f"worst single window {worst_single:.3f} samples")
@@ -188,23 +221,41 @@ def check_skew_turning_carrier():
 # Runner
 # ----------------------------------------------------------------------------
 
-CHECKS = [
-    ("FIR", check_fir),
+COMMON_CHECKS = [
     ("whitening", check_whitening),
+    ("CORDIC whitening", check_cordic),
+]
+
+TAP_CHECKS = [
+    ("FIR", check_fir),
     ("coefficient table", check_table),
     ("statistics", check_statistics),
     ("interpolation", check_interpolation),
-    ("CORDIC whitening", check_cordic),
     ("skew, fixed carrier", check_skew_fixed_carrier),
     ("skew, turning carrier", check_skew_turning_carrier),
 ]
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Self-test of the model.")
+    parser.add_argument("--taps", type=int, default=None,
+                        help="test this FIR_TAPS only, default the value in "
+                        "rtl/rxfe_defines.vh together with 3 and 5")
+    args = parser.parse_args()
+    if args.taps is None:
+        tap_counts = sorted({3, 5, model.read_fir_taps()})
+    else:
+        tap_counts = [args.taps]
+
+    runs = [(name, check, ()) for name, check in COMMON_CHECKS]
+    for fir_taps in tap_counts:
+        runs += [(f"{name}, {fir_taps} taps", check, (fir_taps,))
+                 for name, check in TAP_CHECKS]
+
     failures = 0
-    for name, check in CHECKS:
+    for name, check, arguments in runs:
         try:
-            detail = check()
+            detail = check(*arguments)
             print(f"PASS  {name}: {detail}")
         except Exception:
             failures += 1

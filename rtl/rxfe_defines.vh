@@ -3,4 +3,4 @@
 // Shared build constants for the receiver front end
 // ============================================================================
 
-`define RXFE_FIR_TAPS 5
+`define RXFE_FIR_TAPS 3

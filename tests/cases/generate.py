@@ -27,10 +27,33 @@ OFFSETS = list(range(32))
 
 # The seeds are chosen so that every start offset gives the intended
 # outcome. A periodic stimulus gives each lag only 64 distinct products, so
-# an arbitrary seed often misses at a few offsets.
+# an arbitrary seed often misses at a few offsets. The skew clamp limit
+# follows FIR_TAPS, so each tap count has its own skews and seeds.
 
 #   kind        skew   gain  phase  seed  intent
-WORKLOAD = [
+WORKLOAD_3 = [
+    ("qpsk",    -0.8,  1.00,    0,  236,  "accepted"),
+    ("qpsk",    -0.6,  1.08,    3,  282,  "accepted"),
+    ("qpsk",    -0.35, 0.93,   -4,  324,  "accepted"),
+    ("qpsk",    -0.1,  1.05,    6,  400,  "accepted"),
+    ("qpsk",     0.15, 0.95,   -2,  501,  "accepted"),
+    ("qpsk",     0.4,  1.10,    5,  743,  "accepted"),
+    ("qpsk",     0.65, 0.90,   -6,  798,  "accepted"),
+    ("qpsk",     0.8,  1.03,    2, 1038,  "accepted"),
+]
+
+ESTIMATE_3 = [
+    ("idle",      0.0,  1.00,    0,    0,  "flat"),
+    ("constant",  0.0,  1.00,    0,    0,  "flat"),
+    ("copy",      0.0,  1.00,    0,   21,  "eigenvalue"),
+    ("qpsk",    -16.0,  1.00,    0,   30,  "edge"),
+    ("qpsk",     15.0,  1.00,    0,   40,  "edge"),
+    ("qpsk",     1.75,  0.97,    3,   53,  "clamped"),
+    ("qpsk",     0.4,   1.04,   -3,  177,  "accepted"),
+    ("qpsk",    -0.4,   0.70,   -8,  189,  "accepted"),
+]
+
+WORKLOAD_5 = [
     ("qpsk",    -1.7,  1.00,    0,  101,  "accepted"),
     ("qpsk",    -1.1,  1.08,    3,  200,  "accepted"),
     ("qpsk",    -0.6,  0.93,   -4,  319,  "accepted"),
@@ -41,7 +64,7 @@ WORKLOAD = [
     ("qpsk",     1.6,  1.03,    2,  817,  "accepted"),
 ]
 
-ESTIMATE = [
+ESTIMATE_5 = [
     ("idle",      0.0,  1.00,    0,    0,  "flat"),
     ("constant",  0.0,  1.00,    0,    0,  "flat"),
     ("copy",      0.0,  1.00,    0,   21,  "eigenvalue"),
@@ -52,7 +75,10 @@ ESTIMATE = [
     ("qpsk",    -0.4,   0.70,   -8,  189,  "accepted"),
 ]
 
-CASES = {"workload": WORKLOAD, "estimate": ESTIMATE}
+CASES = {
+    3: {"workload": WORKLOAD_3, "estimate": ESTIMATE_3},
+    5: {"workload": WORKLOAD_5, "estimate": ESTIMATE_5},
+}
 
 CONSTANT_I = 3
 CONSTANT_Q = -2
@@ -139,14 +165,31 @@ def main():
     parser = argparse.ArgumentParser(
         description="Write tests/cases/*.stim.hex and *.expect.hex.")
     parser.add_argument("--check", action="store_true",
-                        help="compare with the committed files, write nothing")
+                        help="compare with the files in place, write nothing")
+    parser.add_argument("--taps", type=int, default=None,
+                        help="FIR_TAPS, default from rtl/rxfe_defines.vh")
+    parser.add_argument("--output", type=pathlib.Path, default=HERE,
+                        help="folder of the vector files, default this one")
     args = parser.parse_args()
 
-    fir_taps = model.read_fir_taps(ROOT)
+    defined_taps = model.read_fir_taps(ROOT)
+    fir_taps = defined_taps if args.taps is None else args.taps
+    output = args.output
     print(f"FIR_TAPS {fir_taps}, {len(OFFSETS)} start offsets per lane")
 
+    # Committed vectors must match the define the testbench is built with
+    if output.resolve() == HERE and fir_taps != defined_taps:
+        print(f"FIR_TAPS {fir_taps} differs from rtl/rxfe_defines.vh "
+              f"({defined_taps}), so use --output for another folder")
+        return 1
+    if fir_taps not in CASES:
+        print(f"no cases for FIR_TAPS {fir_taps} (have "
+              f"{', '.join(str(t) for t in sorted(CASES))})")
+        return 1
+    output.mkdir(parents=True, exist_ok=True)
+
     failed = False
-    for name, lanes in CASES.items():
+    for name, lanes in CASES[fir_taps].items():
         stim_words, expect_words, report, misses = build_case(lanes, fir_taps)
         print(f"{name}:")
         for line in report:
@@ -156,7 +199,7 @@ def main():
             failed = True
 
         for suffix, words in (("stim", stim_words), ("expect", expect_words)):
-            path = HERE / f"{name}.{suffix}.hex"
+            path = output / f"{name}.{suffix}.hex"
             text = hex_text(words)
             if args.check:
                 if not path.exists():
@@ -169,7 +212,7 @@ def main():
                     print(f"  {path.name} matches")
             elif not misses:
                 path.write_text(text)
-                print(f"  wrote {path.name} ({len(words)} words)")
+                print(f"  wrote {path} ({len(words)} words)")
 
     print("CHECK " + ("FAIL" if failed else "PASS") if args.check
           else ("GENERATE FAIL" if failed else "GENERATE DONE"))
