@@ -4,7 +4,71 @@
 # ============================================================================
 
 .PHONY: all
-all: lane top-synth
+all: lane top
 
 include flow/flow.mk
 -include flow/top/top.mk
+
+SIGNOFF_DIR := build/signoff
+
+# ============================================================================
+# Model and vectors
+# ============================================================================
+.PHONY: model vectors
+
+model:
+	python3 model/selftest.py
+	python3 model/coef_table.py --check
+	python3 tests/cases/generate.py --check
+
+vectors:
+	python3 model/coef_table.py
+	python3 tests/cases/generate.py
+
+# ============================================================================
+# Simulation
+# ============================================================================
+# The testbench runs under the sign-off command, each level in its own
+# output folder. The lane is tested where it stands, by the top's bench.
+.PHONY: sim sim-top sim-lane reset-x mutants
+
+sim: sim-top sim-lane reset-x
+
+sim-top:
+	signoff run signoff/rxfe_top.toml --only lock,design,bench --out $(SIGNOFF_DIR)/sim-top
+
+sim-lane:
+	signoff run signoff/rxfe_lane.toml --only lock,design,bench --out $(SIGNOFF_DIR)/sim-lane
+
+reset-x:
+	scripts/reset_x.sh
+
+mutants:
+	signoff run signoff/rxfe_top.toml --only mutants --out $(SIGNOFF_DIR)/mutants-top
+
+# ============================================================================
+# Early sign-off
+# ============================================================================
+# The lane is judged on its placed database, the top on its synthesized
+# netlist, which is what CI builds.
+.PHONY: early lane-early-ci top-early-synth
+
+early: lane-early-ci top-early-synth
+
+lane-early-ci: $(LANE_DIR)/4_place.odb
+	signoff run signoff/rxfe_lane.toml --early $(LANE_DIR)/4_place.odb
+
+top-early-synth: $(TOP_DIR)/1_synth.v
+	signoff run signoff/rxfe_top.toml --early $(TOP_DIR)/1_synth.v
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Each part stops the build on a failure. The lane's flow runs through
+# placement, which includes the strict constraint reads and the checks
+# for unconstrained endpoints, illegal macros and open supplies.
+.PHONY: ci ci-flow
+
+ci-flow: lane-place lane-check lane-check-faults
+
+ci: model reset-x sim-top sim-lane mutants ci-flow early
