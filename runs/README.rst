@@ -1,0 +1,28 @@
+.. ============================================================================
+.. README.rst
+.. Table of flow runs and their records
+.. ============================================================================
+
+=========
+Run Table
+=========
+
+Each run below was made by ``make`` from the commit named in its row, with
+4 threads. Times are at the slow corner (SS, 0.63 V, 100 C) with OCV
+derates and uncertainty, on placement parasitics with ideal clocks. Hold is
+not repaired before the clock tree, so it is not given. No run has reached
+routing, so DRC is not given. Area is the standard-cell area without taps,
+fill or macros.
+
+=====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
+Run    Level      Commit  Stage        WNS (ps)     TNS      Overflow  DRC  Area um2   Record
+=====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
+R01    both       f092561 synthesis    n/a          n/a      n/a       n/a  3,957      r01
+R02    rxfe_lane  f092561 placement    +19.1        0        0.099     n/a  4,064      r02
+R03    rxfe_lane  fb2fafa placement    +25.2        0        0.099     n/a  3,425      r02
+R04    rxfe_top   b6741dd placement    +8.7         0        0.100     n/a  4,471      r03
+R05    rxfe_top   fb2fafa placement    +6.5         0        0.099     n/a  4,491      r03
+=====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
+
+Overflow is the global placer's final overflow. R02 and R04 ran with
+FIR_TAPS = 5, R03 and R05 with FIR_TAPS = 3 (record r01).
