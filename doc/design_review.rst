@@ -53,8 +53,9 @@ The findings are listed below in order of discovery.
      - The divider runs during reset and is set to phase zero on the first
        cycle after it, so clk_half registers leave reset on one cycle in
        every lane. The minimum reset length covers two clk_half edges.
-     - four-state reset simulation (``scripts/reset_x.sh``); run ``resets``:
-       first window after a minimum-length core reset equals the model
+     - four-state reset simulation (``scripts/reset_x.sh``); run
+       ``estimate``: first window after a minimum-length core reset in
+       traffic equals the model's SUMS and ESTIMATE
    * - R3
      - A reset of one side of the elastic buffer cleared its Gray pointer in
        one step while the other side read it. The read side saw a fill of 9
@@ -63,8 +64,9 @@ The findings are listed below in order of discovery.
      - Each reset is synchronized into both sides, and the sides hand the
        reset over so that neither pointer changes while the other side can
        see it (section 7.2).
-     - run ``resets``: each reset alone and both together, in mid-traffic,
-       at minimum length and at every cycle of a pointer transfer
+     - runs ``reset_core``, ``reset_adc``, ``reset_both``: each reset alone
+       and together, in traffic, at minimum length, over eight phase offsets
+       of a pointer transfer, then an access in the first cycle
    * - R4
      - A host that held ``mgmt_out_ready`` low stalled a lane's response,
        and with it the sequencer's reads, so lanes missed the 8,192-cycle
@@ -72,8 +74,8 @@ The findings are listed below in order of discovery.
      - high
      - ``top_mgmt`` takes a whole host packet before forwarding it and
        forwards a request only with room reserved for its whole response.
-     - run ``mgmt``: ready held low and a packet paused across a window end,
-       update still within 8,192 cycles
+     - run ``estimate``: ready held low and a write paused in mid-packet
+       across a window end, ten requests queued, update within 8,192 cycles
    * - R5
      - Degenerate statistics gave undefined coefficients: an idle input made
        every lag equal, and a singular covariance needed 1/sqrt(0).
@@ -89,8 +91,9 @@ The findings are listed below in order of discovery.
      - medium
      - With AUTO set, the sequencer owns the shadows and the commit, host
        writes to them are refused, and a sequencer burst is never split.
-     - run ``mgmt``: refused host write during an update, committed set
-       equal to the model's
+     - run ``estimate``: host shadow writes and a commit during the update
+       refused with status 1; runs ``workload`` and ``estimate``: committed
+       sets equal to the model's
    * - R7
      - The west-edge ports had no free layer beside lanes 0 and 4, and those
        lanes faced the PLL keep-out with spine-side pins.
@@ -160,8 +163,8 @@ The findings are listed below in order of discovery.
      - The write side holds its pointer at zero until it sees that the read
        side has left reset, through a synchronizer (section 7.2, steps 4
        and 5).
-     - run ``resets``: ADC reset released at every phase offset, restart
-       within its bound
+     - run ``reset_adc``: each ADC reset released at eight phase offsets,
+       restart within 40 cycles (21 measured)
    * - R14
      - A commit swapped the shadow and active banks. After a host wrote only
        a FIR set, the commit brought back the previous whitening matrix and

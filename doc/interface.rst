@@ -168,8 +168,10 @@ same word number no more than 8 cycles earlier or later, which holds when
 both ADC clocks have the same frequency and both lanes left reset from one
 core reset. After a reset of one lane's ADC side alone, the pair's word
 numbers are no longer aligned and the equalizer must align them again. A
-lane whose partner has a slower ADC clock also discards on the partner's
-votes and then holds more often. A word is never discarded at F below 1.
+lane whose partner has a faster ADC clock also discards on the partner's
+votes and then holds more often. A discard at F = 1, which only a partner's
+vote can cause, drops the word and leaves ``eq_valid`` low for that cycle.
+It is counted as a discard, not as a hold. No word is discarded at F = 0.
 
 3.3 FIR
 -------
@@ -346,6 +348,14 @@ Code  Rule          Condition
 
 An idle or constant input, an all-zero window and I equal to Q are all
 rejected by these rules, so no division by zero reaches the coefficients.
+A large constant input is rejected by rule 2 rather than rule 1, because
+the lags next to the start of the first window lose products to the zero
+history. Rule 3 cannot hold for a minimum found with the lowest-index tie
+rule, since y[k0-1] is then above y[k0]. It is kept as a guard.
+
+A rejected estimate is recorded with s = 0 and the clamp flag clear. The
+clamp flag of an accepted estimate is set by the skew limit of 4.4 or by a
+limited whitening coefficient of 4.5.
 
 4.7 Update sequence
 -------------------
@@ -394,8 +404,10 @@ carries count+1 data words. Any other response carries none.
 
 A request is answered with status 2 (error) and has no effect when its op
 is not 1 to 3, its target is above 8, a commit goes to the top, or any
-address of the range is not readable (read) or writable (write). The data
-words of a refused or failed write are taken and dropped.
+address of the range is not readable (read) or writable (write). A request
+with an unknown op is taken as a header alone. The data words of a refused
+or failed write are taken and dropped. Where a request would be both
+refused and failed, status 2 is given.
 
 5.3 Host access and ownership
 -----------------------------
@@ -410,7 +422,9 @@ host owns the shadows and the commit, and the sequencer only measures.
 a request to a lane only when it has room for the whole response, so no
 lane link ever waits on the host. Host packets and sequencer packets meet on
 a lane link only at packet boundaries, and a sequencer burst is never
-split. One request is outstanding on each lane link at a time.
+split. One request is outstanding on each lane link at a time. Host
+requests are served one at a time in arrival order, so their responses
+leave in the order of the requests.
 
 6 Registers
 ===========
@@ -438,8 +452,8 @@ Address    Name             Mode  Contents                                Reset
 0x48-0x49  SUM_II           RO    sum of I_f^2, low 32 and high 8 bits    0
 0x4A-0x4B  SUM_QQ           RO    sum of Q_f^2                            0
 0x4C-0x4D  SUM_IQ           RO    sum of I_f * Q_f                        0
-0x4E       SUM_INFO         RO    [1:0] window code, [31:16] window       0
-                                  number
+0x4E       SUM_INFO         RO    [1:0] window code used (3 reads as      0
+                                  2), [31:16] window number
 =========  ===============  ====  ======================================  ===========
 
 A commit to a lane (op 3) copies the shadows into the active registers as
@@ -460,8 +474,8 @@ Address    Name             Mode  Contents                                Reset
 0x04       STATUS           W1C   [7:0] rejected, [15:8] clamped, per     0
                                   lane, sticky
 0x05       UPDATE_CYCLES    RO    [15:0] cycles from the first window     0
-                                  end to the end of the last lane's
-                                  update, last window
+                                  end of a round to the last response
+                                  of its last lane's update, saturating
 0x08+N     REJECTS          RO    [15:0] rejected estimates of lane N,    0
                                   saturating
 0x10+N     ESTIMATE         RO    [15:0] s, [16] done, [17] rejected,     0
@@ -477,7 +491,8 @@ Address    Name             Mode  Contents                                Reset
 
 ``rst_core_n`` is synchronized once in the top and reaches the top logic
 and every lane through the same number of register stages, so all of them
-leave reset on one clk_core cycle. While the core reset is asserted
+leave reset on one clk_core cycle. From 8 clk_core cycles after the core
+reset is asserted until its release has passed those stages,
 ``mgmt_in_ready``, ``mgmt_out_valid``, every ``eqN_valid`` and every lane's
 ``cfg_ready`` are low, the registers of sections 3 and 6 take their reset
 values, the FIR histories, statistics and windows are cleared, and each
