@@ -29,6 +29,14 @@ lef  = "build/rxfe_lane/views/rxfe_lane.lef"
 gds  = "build/rxfe_lane/6_final.gds"
 lib  = { slow = "build/rxfe_lane/views/rxfe_lane_SS.lib", typical = "build/rxfe_lane/views/rxfe_lane_TT.lib", fast = "build/rxfe_lane/views/rxfe_lane_FF.lib" }
 
+# In shift the ADC ports carry no data clock; the lane's timing view still
+# checks adc_data against its clk_adc pin, so the shift constraints give
+# each clk_adcN the scan period.
+[[timing.clock]]
+name      = ["clk_adc*"]
+modes     = ["shift"]
+period_ns = 10.0
+
 # A scan input in functional mode is held by case analysis through scan_en,
 # but the timer still sees a path; it gets the management budget.
 [[timing.port]]
