@@ -24,5 +24,6 @@ R04    rxfe_top   b6741dd placement    +8.7         0        0.100     n/a  4,47
 R05    rxfe_top   fb2fafa placement    +6.5         0        0.099     n/a  4,491      r03
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
 
-Overflow is the global placer's final overflow. R02 and R04 ran with
+Overflow is the global placer's final overflow. The testbench and mutant
+figures are in record r04. R02 and R04 ran with
 FIR_TAPS = 5, R03 and R05 with FIR_TAPS = 3 (record r01).

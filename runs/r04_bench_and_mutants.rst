@@ -1,0 +1,68 @@
+.. ============================================================================
+.. r04_bench_and_mutants.rst
+.. Testbench under sign-off, and the mutant check
+.. ============================================================================
+
+================================
+R04 Testbench and Mutant Check
+================================
+
+1 Runs
+======
+
+``make sim-top``, ``make sim-lane`` and ``make mutants`` ran the top-level
+testbench under the sign-off command at commit fb2fafa (FIR_TAPS = 3). The
+lane is tested where it stands, in all eight copies, by the top's bench.
+
+2 Bench
+=======
+
+All eight runs pass on both levels (20 of 20 items at the top, 12 of 12 at
+the lane), in about 15 s of Verilator time together. The figures are below.
+
+=====================  ======  =========  ============
+Figure                 Value   Limit      Run
+=====================  ======  =========  ============
+update_cycles          2,606   8,192      workload
+samples_per_cycle      2.0     2.0        workload
+Latency, worst         13.0    16 cycles  adc_ppm
+Lane restart           21      40 cycles  reset runs
+=====================  ======  =========  ============
+
+3 Mutants
+=========
+
+The first draw (FIR_TAPS = 5) caught 24 of 30 over all modules. Better
+tests for survivors in the management and estimate paths raised this to 27
+of 30. After FIR_TAPS was set to 3 the draw moved, and the check reads as
+below.
+
+===============  ======  =========  ======
+Draw             Caught  Bar        Result
+===============  ======  =========  ======
+All modules      25/30   26 (85%)   fail
+Control logic    16/20   14 (70%)   pass
+===============  ======  =========  ======
+
+The survivors, and why the bench misses them:
+
+- ``top_acc.v:76``, ``u_acc2.raddr_b[2]`` stuck at 1. Bank b holds the
+  odd windows, and the bench checks estimates only for window 0.
+- ``lane_stat.v:217``, ``u_lane0.u_stat.capture_i[1]`` inverted. The lag
+  curve is seen only through the interpolated skew, which a change of two
+  LSB in one sample does not move.
+- ``lane_clk.v:59`` and ``lane_clk.v:33`` in lane 7: the clk_half phase
+  after reset. A lane one clk_half phase off still delivers every product,
+  so no port shows it.
+- ``top_mgmt.v:615`` (bit 30 of a sequencer header to lane 4) and
+  ``lane_cfg.v:137`` (op bit 2 in lane 7). The top never forwards ops 4 to
+  15 to a lane, and the lane decodes the op's low bits.
+- ``lane_clk.v:100`` (``test_mode`` stuck at 0 in a reset gate): the bench
+  does not run test mode.
+- ``top_cordic.v:284`` (a carry case of the shift-add multiplier), which
+  needs operands that the vectors do not give.
+- ``lane_stat.v:47`` (the reset value of the lag history in lane 2), which
+  changes a few products of the first window by too little to move its
+  estimate.
+
+The check stands in signoff/pending with these figures.
