@@ -35,7 +35,7 @@ not repeat.
 The design has two levels. ``rxfe_lane`` is hardened once and placed eight
 times (``u_lane0`` to ``u_lane7``). ``rxfe_top`` holds the spine logic, the
 16 SRAMs and the eight lane macros. The sizing parameter is ``FIR_TAPS``
-(3 to 7, 5 planned), set in ``rtl/rxfe_defines.vh`` and never overridden at
+(3 to 7 accepted, 3 chosen), set in ``rtl/rxfe_defines.vh`` and never overridden at
 instantiation.
 
 The units and their first estimates are listed below.
@@ -57,7 +57,14 @@ Unit                Level  Function                                             
 ``top_io``          top    equalizer retiming, reset distribution, clock root    1,000
 ==================  =====  ====================================================  ========
 
-The estimates total 26,000 cells per lane and 17,000 at the top. The locked
+The estimates total 26,000 cells per lane and 17,000 at the top. The first
+synthesis gave 27,175 lane cells at 3 taps, 32,072 at 5 and 37,925 at 7,
+so ``FIR_TAPS`` is 3, the value nearest the estimate (record r01). The
+FIR can then move each tributary by half a sample either way, so skews of
+up to one sample are corrected and larger ones are clamped. The top
+synthesizes to about 31,000 cells, mainly because of the management
+buffers, the sequencer's status registers and the accumulators' pipeline
+registers. Nothing was added or removed to move either count. The locked
 ``cells`` setting is twice each estimate (52,000 and 34,000), and the
 sign-off size check allows 1.5 times that setting, so it bounds the
 synthesized netlists at 78,000 and 51,000 cells. The estimates themselves
@@ -250,7 +257,11 @@ buffers included, fill, decap and taps excluded) over the lane's core area,
 held at 58% within 2 points. Scan adds about 25% to each flop (SDFHx1
 against DFFHQNx1), and the tree and repair add 10 to 15% more, so the
 outline is sized from the synthesized area times the growth measured at the
-first placement and tree. Inside a lane the data flows from the ADC edge to
+first placement and tree. With a growth of 1.14 (1.032 measured from
+synthesis to placement, and 1.10 held for the tree and hold buffers until
+the first tree is built) the lane at 3 taps is 92.880 x 74.520 um, and the
+die 409.104 x 204.660 um with 11.1 um channels and a 51.3 um spine (runs
+R03 and R05 of the run table). Inside a lane the data flows from the ADC edge to
 the spine edge: the elastic buffer and the clk_adc domain sit at the outer
 edge, the FIR and whitening in the middle, and the statistics, the
 configuration logic and the output registers at the spine edge.
