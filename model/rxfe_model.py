@@ -133,19 +133,23 @@ def lane_output(adc_words, fir_i, fir_q, matrix=RESET_WHITEN):
 # Statistics of one window
 # ----------------------------------------------------------------------------
 
-def window_statistics(i_raw, q_raw, fir_i, fir_q, code=0):
-    """Lag curve and covariance sums of the first window after the core reset.
+def lag_curve(i_raw, q_raw, window=0, code=0):
+    """Lag curve of one window, all windows so far having the same code.
 
     i_raw and q_raw hold the raw samples from the first valid word on, with
     time on the last axis; leading axes are kept.
     """
     samples = 65536 >> min(code, 2)
     count = samples // 4
-    i_raw = np.asarray(i_raw, dtype=np.int64)[..., :samples]
-    q_raw = np.asarray(q_raw, dtype=np.int64)[..., :samples]
+    end = (window + 1) * samples
+    i_raw = np.asarray(i_raw, dtype=np.int64)[..., :end]
+    q_raw = np.asarray(q_raw, dtype=np.int64)[..., :end]
+    if i_raw.shape[-1] < end or q_raw.shape[-1] < end:
+        raise ValueError(f"window {window} needs {end} raw samples")
 
-    number = np.arange(count)
-    lag_index = (number >> 1) % LAGS
+    position = np.arange(count)
+    number = window * count + position
+    lag_index = (position >> 1) % LAGS
     i_position = 4 * number - 16
     q_position = 4 * number - lag_index
 
@@ -155,7 +159,21 @@ def window_statistics(i_raw, q_raw, fir_i, fir_q, code=0):
     product = (i_term * i_term) * (q_term * q_term)
 
     curve = product.reshape(product.shape[:-1] + (count // 64, LAGS, 2))
-    curve = curve.sum(axis=(-3, -1))
+    return curve.sum(axis=(-3, -1))
+
+
+def window_statistics(i_raw, q_raw, fir_i, fir_q, code=0):
+    """Lag curve and covariance sums of the first window after the core reset.
+
+    i_raw and q_raw hold the raw samples from the first valid word on, with
+    time on the last axis; leading axes are kept.
+    """
+    samples = 65536 >> min(code, 2)
+    count = samples // 4
+    curve = lag_curve(i_raw, q_raw, 0, code)
+    i_raw = np.asarray(i_raw, dtype=np.int64)[..., :samples]
+    q_raw = np.asarray(q_raw, dtype=np.int64)[..., :samples]
+    number = np.arange(count)
 
     i_fir = fir_filter(i_raw, fir_i)[..., 4 * number]
     q_fir = fir_filter(q_raw, fir_q)[..., 4 * number]
@@ -360,7 +378,14 @@ def update(curve, sum_ii, sum_qq, sum_iq, fir_taps, code=0, target=128,
             "c": skew["c"], "skew": skew, "white": white}
 
 
-def record_words(sums, outcome):
+def skew_word(skew):
+    """ESTIMATE word of a skew estimate alone, rules 1 to 3 and skew clamp."""
+    rejected = skew["reason"] != REASON_NONE
+    return ((skew["s"] & 0xFFFF) | (1 << 16) | (int(rejected) << 17)
+            | (int(skew["clamp"]) << 18) | (skew["reason"] << 19))
+
+
+def record_words(sums, outcome, next_skew):
     """The 32 words of one expect record."""
     words = []
     for total in sums:
@@ -374,20 +399,28 @@ def record_words(sums, outcome):
     words.append(outcome["k0"])
     curvature = max(-(1 << 31), min((1 << 31) - 1, outcome["c"]))
     words.append(curvature & 0xFFFFFFFF)
+    words.append(next_skew["k0"])
+    words.append(skew_word(next_skew))
+    words.append(next_skew["ymin"] & 0xFFFFFFFF)
     words += [0] * (32 - len(words))
     return words
 
 
 def lane_records(adc_period, offsets, fir_taps, target=128, flat_floor=1,
                  eig_floor=1):
-    """Records of one lane for each start offset j0, periodic stimulus."""
+    """Records of one lane for each start offset j0, periodic stimulus.
+
+    Window 1 is taken for its skew alone, because its lag products use raw
+    samples and do not depend on the coefficients committed during it.
+    """
     adc_period = np.asarray(adc_period, dtype=np.int64)
-    words = 65536 // 2
+    words = 65536
     index = (np.asarray(offsets)[:, None] + np.arange(words)[None, :])
     i_raw, q_raw = unpack_adc(adc_period[index % len(adc_period)])
     reset = reset_fir(fir_taps)
     curves, sum_ii, sum_qq, sum_iq = window_statistics(i_raw, q_raw, reset,
                                                        reset)
+    next_curves = lag_curve(i_raw, q_raw, 1)
     records = []
     for n in range(len(offsets)):
         sums = (int(sum_ii[n]), int(sum_qq[n]), int(sum_iq[n]))
@@ -395,7 +428,10 @@ def lane_records(adc_period, offsets, fir_taps, target=128, flat_floor=1,
                          eig_floor)
         outcome["curve"] = [int(v) for v in curves[n]]
         outcome["sums"] = sums
-        outcome["words"] = record_words(sums, outcome)
+        outcome["next_curve"] = [int(v) for v in next_curves[n]]
+        outcome["next_skew"] = estimate_skew(next_curves[n], fir_taps,
+                                             flat_floor)
+        outcome["words"] = record_words(sums, outcome, outcome["next_skew"])
         records.append(outcome)
     return records
 

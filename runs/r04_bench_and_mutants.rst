@@ -34,35 +34,42 @@ Lane restart           21      40 cycles  reset runs
 
 The first draw (FIR_TAPS = 5) caught 24 of 30 over all modules. Better
 tests for survivors in the management and estimate paths raised this to 27
-of 30. After FIR_TAPS was set to 3 the draw moved, and the check reads as
-below.
+of 30. After FIR_TAPS was set to 3 the draw moved and caught 25 of 30 (bar
+26). The survivors ``top_acc.v:76`` (``u_acc2.raddr_b[2]`` stuck at 1, the
+read address of bank b) showed that the bench checked estimates only for
+window 0, which accumulates in bank a. The lag products are taken on raw
+samples, so the skew estimate of window 1 does not depend on the FIR set
+that the first update commits in the middle of that window. The model now
+writes the window-1 skew into each record (fields 27 to 29), and the
+workload run clears AUTO before window 1 ends, reads ESTIMATE after the
+window-1 update and compares it with the record. The new check was seen to
+fail on a record whose field 28 was raised by one.
 
-===============  ======  =========  ======
-Draw             Caught  Bar        Result
-===============  ======  =========  ======
-All modules      25/30   26 (85%)   fail
-Control logic    16/20   14 (70%)   pass
-===============  ======  =========  ======
+The check before and after that change is shown below.
 
-The survivors, and why the bench misses them:
+===============  ======  ======  =========
+Draw             Before  After   Bar
+===============  ======  ======  =========
+All modules      25/30   26/30   26 (85%)
+Control logic    16/20   17/20   14 (70%)
+===============  ======  ======  =========
 
-- ``top_acc.v:76``, ``u_acc2.raddr_b[2]`` stuck at 1. Bank b holds the
-  odd windows, and the bench checks estimates only for window 0.
-- ``lane_stat.v:217``, ``u_lane0.u_stat.capture_i[1]`` inverted. The lag
-  curve is seen only through the interpolated skew, which a change of two
-  LSB in one sample does not move.
+The workload run grew from 34 us to 66 us of simulated time (2.5 s to
+5.3 s), and all eight runs take about 15 s of Verilator time together.
+
+The remaining survivors, and why the bench misses them:
+
 - ``lane_clk.v:59`` and ``lane_clk.v:33`` in lane 7: the clk_half phase
   after reset. A lane one clk_half phase off still delivers every product,
   so no port shows it.
 - ``top_mgmt.v:615`` (bit 30 of a sequencer header to lane 4) and
   ``lane_cfg.v:137`` (op bit 2 in lane 7). The top never forwards ops 4 to
   15 to a lane, and the lane decodes the op's low bits.
+- ``lane_stat.v:217`` (``u_lane0.u_stat.capture_i[1]`` inverted). The lag
+  curve is seen only through the interpolated skew, which this change moves
+  by less than one step of 1/64 sample.
 - ``lane_clk.v:100`` (``test_mode`` stuck at 0 in a reset gate): the bench
   does not run test mode.
-- ``top_cordic.v:284`` (a carry case of the shift-add multiplier), which
-  needs operands that the vectors do not give.
 - ``lane_stat.v:47`` (the reset value of the lag history in lane 2), which
-  changes a few products of the first window by too little to move its
-  estimate.
-
-The check stands in signoff/pending with these figures.
+  changes a few products of the first window after a reset by too little to
+  move its estimate.

@@ -101,8 +101,10 @@ def lane_samples(kind, skew, gain, phase, seed):
 def meets_intent(intent, skew, record, fir_taps):
     reason = record["reason"]
     if intent == "accepted":
+        following = record["next_skew"]
         return (reason == 0 and not record["clamp"]
-                and abs(record["s"] / 64 - skew) <= 0.5)
+                and abs(record["s"] / 64 - skew) <= 0.5
+                and following["reason"] == 0 and not following["clamp"])
     if intent == "clamped":
         limit = model.skew_limit(fir_taps)
         return (reason == 0 and record["clamp"]

@@ -40,7 +40,7 @@ in each row, which are recorded in [runs/](runs/README.rst).
 | Skew | 80 ps per clock, 100 ps across levels | not measured | |
 | Insertion delay | clk_core 600, clk_half 715, clk_adc 350 ps | not measured | |
 | Static IR drop | 1.5% per level | not measured | |
-| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 16 of 20 (80%) | record r04 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | record r04 |
 
 Closed: specification, reference model and vectors, full RTL of both
 levels, the self-checking testbench (eight runs, passing under the sign-off
