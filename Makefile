@@ -67,8 +67,14 @@ top-early-synth: $(TOP_DIR)/1_synth.v
 # Each part stops the build on a failure. The lane's flow runs through
 # placement, which includes the strict constraint reads and the checks
 # for unconstrained endpoints, illegal macros and open supplies.
-.PHONY: ci ci-flow
+# The mutant check runs alone after the rest, because a proof that is
+# still undecided after its time-out counts as a survivor on a busy machine.
+.PHONY: ci ci-checks ci-flow
 
 ci-flow: lane-place lane-check lane-check-faults
 
-ci: model reset-x sim-top sim-lane mutants ci-flow early
+ci-checks: model reset-x sim-top sim-lane ci-flow early
+
+ci:
+	$(MAKE) -j3 ci-checks
+	$(MAKE) mutants
