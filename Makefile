@@ -8,6 +8,7 @@ all: lane top
 
 include flow/flow.mk
 -include flow/top/top.mk
+-include flow/lane/cts.mk
 
 SIGNOFF_DIR := build/signoff
 

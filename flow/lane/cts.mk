@@ -1,0 +1,49 @@
+# ============================================================================
+# cts.mk
+# Lane clock-tree stage and clock report rules
+# ============================================================================
+
+CLOCK_INSERTION_LIMITS_PS := clk_core 600 clk_half 715 clk_adc 350
+CLOCK_SKEW_LIMIT_PS       := 80
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+.PHONY: lane-cts lane-clock-report lane-clock-report-fault
+
+lane-cts: $(LANE_DIR)/5_cts.odb $(LANE_DIR)/5_cts.clock.rpt
+
+$(LANE_DIR)/stamps/cts: $(LANE_DIR)/4_place.odb FORCE
+	$(call content_stamp,$< flow/lane/cts.tcl $(LANE_SDC) $(COMMON_TCL),)
+
+$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/stamps/cts
+	LEVEL_DIR=$(LANE_DIR) $(OPENROAD) flow/lane/cts.tcl 2>&1 | tee $(LANE_DIR)/5_cts.log
+
+# ============================================================================
+# Clock report
+# ============================================================================
+$(LANE_DIR)/stamps/clock_report: $(LANE_DIR)/5_cts.odb FORCE
+	$(call content_stamp,$< scripts/clock_report.tcl $(LANE_SDC) $(COMMON_TCL),$(CLOCK_INSERTION_LIMITS_PS) $(CLOCK_SKEW_LIMIT_PS))
+
+# The table goes into the stage summary whether it passes or not, and a
+# failed report then stops make.
+$(LANE_DIR)/5_cts.clock.rpt: $(LANE_DIR)/stamps/clock_report
+	LEVEL_DIR=$(LANE_DIR) DESIGN_DB=$(LANE_DIR)/5_cts.odb \
+	INSERTION_LIMITS_PS="$(CLOCK_INSERTION_LIMITS_PS)" SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	$(OPENROAD) scripts/clock_report.tcl > $@.log 2>&1; status=$$?; \
+	sed -n '/^clock /,$$p' $@.log > $@; \
+	sed -i '/^clock /,$$d' $(LANE_DIR)/5_cts.summary; \
+	cat $@ | tee -a $(LANE_DIR)/5_cts.summary; \
+	exit $$status
+
+lane-clock-report: $(LANE_DIR)/5_cts.clock.rpt
+
+# A clk_core limit of 100 ps lies far below any tree of this size, so the
+# report must fail on it.
+lane-clock-report-fault: $(LANE_DIR)/5_cts.odb
+	if LEVEL_DIR=$(LANE_DIR) DESIGN_DB=$(LANE_DIR)/5_cts.odb \
+	    INSERTION_LIMITS_PS="clk_core 100 clk_half 715 clk_adc 350" SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	    $(OPENROAD) scripts/clock_report.tcl > $(LANE_DIR)/5_cts.clock_fault.log 2>&1; then \
+	    echo "clock_report.tcl passed with a 100 ps clk_core limit"; exit 1; \
+	fi
+	grep 'clk_core insertion' $(LANE_DIR)/5_cts.clock_fault.log

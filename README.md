@@ -33,12 +33,12 @@ in each row, which are recorded in [runs/](runs/README.rst).
 | Lane cells at synthesis (estimate) | 26,000 | 27,175 | R01 |
 | Top cells at synthesis (estimate) | 17,000 | 31,167 | R05 |
 | Setup at SS with OCV | no negative slack | lane +25.2 ps, top +6.5 ps, at placement, ideal clocks | R03, R05 |
-| Hold at SS, TT and FF | no negative slack | not measured (no clock tree) | |
+| Hold at SS, TT and FF | no negative slack | lane +7.7 ps at SS after its tree; TT, FF and top not measured | R06 |
 | Lane utilization, final | 58% within 2 points | 51.9% at placement, about 57% projected | R03 |
 | SLVT share of cells | at most 32% | lane 21.8%, top 11.0% at synthesis | R01, R05 |
-| Hold buffers | 8% per lane, 10% at top | not measured | |
-| Skew | 80 ps per clock, 100 ps across levels | not measured | |
-| Insertion delay | clk_core 600, clk_half 715, clk_adc 350 ps | not measured | |
+| Hold buffers | 8% per lane, 10% at top | lane 0.19% after its tree; top not measured | R06 |
+| Skew | 80 ps per clock, 100 ps across levels | lane clk_core 20.3 ps without the divider flop (172 ps with it), clk_half 11.8, clk_adc 2.3; top not measured | R06 |
+| Insertion delay | clk_core 600, clk_half 715, clk_adc 350 ps | lane 229, 311, 145 ps (max, SS, placement parasitics); top not measured | R06 |
 | Static IR drop | 1.5% per level | not measured | |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | record r04 |
 
@@ -48,7 +48,7 @@ command on both levels), the four-state reset simulation, constraints for
 both modes, synthesis, and floorplan, power grid and placement of both
 levels on their designed floorplans, with the floorplan checks.
 
-Open: clock trees, routing, GDS, hand-off views from routed databases, scan
+Open: the top's clock tree (the lane's first tree is built, run R06), routing, GDS, hand-off views from routed databases, scan
 chain stitching and its shift simulation, hold repair, the whole sign-off
 run and its project scripts (skew, insertion, hold-buffer area, flat
 timing), coverage and RTL freeze. Every sign-off item not met stands in
