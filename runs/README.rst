@@ -23,7 +23,7 @@ R02    rxfe_lane  f092561 placement    +19.1        0        0.099     n/a  4,06
 R03    rxfe_lane  fb2fafa placement    +25.2        0        0.099     n/a  3,425      r02
 R04    rxfe_top   b6741dd placement    +8.7         0        0.100     n/a  4,471      r03
 R05    rxfe_top   fb2fafa placement    +6.5         0        0.099     n/a  4,491      r03
-R06    rxfe_lane  fb2fafa clock tree   +10.8        0        n/a       n/a  3,512      r05
+R06    rxfe_lane  9a7dfc4 clock tree   +10.8        0        n/a       n/a  3,512      r05
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
 
 Overflow is the global placer's final overflow. The testbench and mutant
