@@ -11,7 +11,9 @@ R04 Testbench and Mutant Check
 ======
 
 ``make sim-top``, ``make sim-lane`` and ``make mutants`` ran the top-level
-testbench under the sign-off command at commit fb2fafa (FIR_TAPS = 3). The
+testbench under the sign-off command at commit fb2fafa (FIR_TAPS = 3), and
+again after the window-1 check of commit 2065ec7, which gave the same
+update_cycles and the mutant figures of section 3. The
 lane is tested where it stands, in all eight copies, by the top's bench.
 
 2 Bench

@@ -22,8 +22,10 @@ PLL keep-out at the west edge and the ports on their edges.
 The design is **not signed off**. The RTL, the testbench, the constraints
 and the flow through placement exist for both levels at full size. The
 clock trees, routing, GDS and the whole sign-off run have not been made.
-Figures below come from commit fb2fafa (FIR_TAPS = 3), from the runs named
-in each row, which are recorded in [runs/](runs/README.rst).
+Figures below come from the runs named in each row, which are recorded
+with their commits in [runs/](runs/README.rst): the flow figures from
+commit fb2fafa (FIR_TAPS = 3) and the lane's tree from 9a7dfc4, the bench
+and mutant figures from commit 2065ec7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
