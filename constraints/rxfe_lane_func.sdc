@@ -60,16 +60,15 @@ set hold_release   [expr {-$hold_share}]
 set half_top_share [expr {$half_period - $core_period + $top_share}]
 
 # ADC
-# The top cannot see the lane's clk_adc tree, so it times the ADC ports
-# from the clk_adc pin. The flow sets adc_hold_at_pin to build the lane
-# for that view, and sign-off reads the budget as written. OpenSTA keeps
-# one reference for a port's delays, so both bounds move together.
-set adc_inputs [get_ports adc_data*]
-if {[info exists ::adc_hold_at_pin] && $::adc_hold_at_pin} {
-    set adc_clock [list -clock clk_adc]
-}
-set_input_delay  {*}$adc_clock  -max 400             $adc_inputs
-set_input_delay  {*}$adc_clock  -min 60              $adc_inputs
+# The ADC bus is source-synchronous, so its window counts from clk_adc at
+# the lane pin, as at the top. The top's port buffers on data and clock
+# differ by their mismatch and by OCV, so the lane holds a window 10 ps
+# wider each way than the top's 60 to 400 ps. OpenSTA keeps one reference
+# for a port's delays, so both bounds move together.
+set adc_inputs  [get_ports adc_data*]
+set adc_widened 10
+set_input_delay  -clock clk_adc -max [expr {400 + $adc_widened}] $adc_inputs
+set_input_delay  -clock clk_adc -min [expr {60 - $adc_widened}]  $adc_inputs
 
 # Configuration, response, votes and core reset
 set core_inputs  [get_ports {cfg_data* cfg_valid rsp_ready pair_vote core_rst_n}]

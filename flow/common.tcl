@@ -95,14 +95,10 @@ proc read_sdc_strict {file} {
     }
 }
 
-# The lane's ADC hold is repaired against the clk_adc pin, as the top's
-# view of the lane times it. The flow times the scan links in the
-# functional clocks, so that hold
+# The flow times the scan links in the functional clocks, so that hold
 # repair covers them. Sign-off holds scan_en in each mode instead. The
 # enable's own fanout is left to the shift mode, and the lockup latch
 # between the clk_adc and clk_half segments only ever runs on scan_clk.
-set ::adc_hold_at_pin 1
-
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]

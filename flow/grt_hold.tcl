@@ -6,7 +6,9 @@
 source flow/common.tcl
 
 # The tree-stage passes see placement parasitics only, and the top's SRAM
-# inputs then missed hold by 36 ps at FF once routed. Each corner is
+# inputs then missed hold by 36 ps at FF once routed. The lane keeps about
+# 5 ps of hold at every corner for flat timing, where its hold reads a few
+# picoseconds worse than alone. Each corner is
 # repaired again here on global routes, one corner a session, with the SS
 # pass last so that it repairs setup after the others' buffers.
 set corner $::env(CORNER)
@@ -24,8 +26,12 @@ set stage 5_1_grt_$corner
 # ============================================================================
 # Global routing
 # ============================================================================
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+if {$::env(LEVEL) eq "top"} {
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6-M7 0.10
+} else {
+    set_global_routing_layer_adjustment M2-M7 0.25
+}
 set_macro_extension 2
 global_route -congestion_iterations 20
 
@@ -44,6 +50,11 @@ if {$corner eq "SS"} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
 }
 repair_timing -hold -hold_margin 15 -allow_setup_violations
+
+# Hold buffers went in after the last design-rule repair, and at the top
+# 13 of them drove nets past the 320 ps slew limit at SS. Each pass
+# therefore repairs slew and load again after its hold buffers.
+repair_design
 
 set added 0
 foreach inst [$block getInsts] {

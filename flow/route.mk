@@ -89,7 +89,7 @@ $(1)/6_final.gds: $(1)/6_final.odb $(1)/klayout.lyt $(4)
 endef
 
 LANE_ROUTE_SDC := $(LANE_SDC)
-$(eval $(call route_stages,lane,$(LANE_DIR),$(LANE_ROUTE_SDC),,$(LANE_ROUTE_THREADS),eco))
+$(eval $(call route_stages,lane,$(LANE_DIR),$(LANE_ROUTE_SDC),,$(LANE_ROUTE_THREADS),eco,hold))
 $(eval $(call gds_stage,$(LANE_DIR),rxfe_lane,,,))
 
 .PHONY: lane-grt lane-route lane-final lane-gds

@@ -1,19 +1,19 @@
 name,figure,value
 rxfe_lane,bench_samples_per_cycle,2
 rxfe_lane,bench_update_cycles,2606
-rxfe_lane,cell_area_um2,3632.05
+rxfe_lane,cell_area_um2,3666.84
 rxfe_lane,core_area_um2,6216.91
 rxfe_lane,die_area_um2,6533.24
 rxfe_lane,excepted_endpoints,98
 rxfe_lane,exceptions,14
-rxfe_lane,hold_slack_ns,3e-05
+rxfe_lane,hold_slack_ns,0.005707
 rxfe_lane,max_delays_ns,1.28889
 rxfe_lane,period_ns,0.888889
-rxfe_lane,power_mw,14.4701
-rxfe_lane,setup_slack_ns,0.010168
+rxfe_lane,power_mw,14.8146
+rxfe_lane,setup_slack_ns,0.018622
 rxfe_lane,synth_cells,27506
 rxfe_lane,timed_endpoints,10702
-rxfe_lane,wire_length_um,94036.5
+rxfe_lane,wire_length_um,96164.6
 rxfe_top,bench_samples_per_cycle,2
 rxfe_top,bench_update_cycles,2606
 rxfe_top,cell_area_um2,4841.6

@@ -25,6 +25,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, with lockup latches; the RTL ties the chain outputs low"
 
+# The lane at its own ports: lag products and sums against their
+# definition, ops that the top never forwards, and a core reset in test mode.
+[[extra_bench]]
+top      = "rxfe_lane_tb"
+files    = ["tb/rxfe_lane_tb.v"]
+inc      = ["rtl"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+21"]
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
@@ -42,11 +50,15 @@ reason = "bits 19 to 12 are zero in a header (interface specification, section 5
 # (wire across the spine and the top's register) and about 302 ps stays in
 # the lane. The clk_half outputs are caught by the top on the next clk_core
 # edge, so they keep the same 302 ps inside the lane.
+# The ADC window counts from clk_adc at the pin, as at the top, and is
+# 10 ps wider each way than the top's, for the mismatch and OCV of the top's
+# port buffers on data and clock.
 [[timing.port]]
 name      = ["adc_data*"]
 modes     = ["func"]
-input_ns  = [0.060, 0.400]
+input_ns  = [0.050, 0.410]
 driver    = "BUFx4_ASAP7_75t_R"
+against   = "pin"
 
 [[timing.port]]
 name      = ["cfg_data*", "cfg_valid", "rsp_ready", "pair_vote", "core_rst_n", "test_mode", "scan_en", "scan_in*"]

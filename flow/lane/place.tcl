@@ -57,13 +57,36 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
+# The top buffers each ADC pin in its inset, straight below the pin, with
+# one cell type for data and clock. The pins are spread at 18 M5 tracks so
+# that every buffer fits under its own pin and the wires match. clk_adc
+# and adc_rst_n sit at the middle of the bus.
+set adc_order {}
+for {set bit 0} {$bit < 16} {incr bit} { lappend adc_order "adc_data\[$bit\]" }
+lappend adc_order clk_adc adc_rst_n
+for {set bit 16} {$bit < 32} {incr bit} { lappend adc_order "adc_data\[$bit\]" }
+if {[lsort $adc_order] ne [lsort $south_pins]} {
+    utl::error FLW 20 "ADC pins differ from the planned order: $south_pins"
+}
+set m5_pitch   0.048
+set m5_offset  0.012
+set adc_pitch  [expr {18 * $m5_pitch}]
+set adc_start  [expr {$die_width / 2.0 - ([llength $adc_order] - 1) * $adc_pitch / 2.0}]
+set adc_start  [expr {$m5_offset + round(($adc_start - $m5_offset) / $m5_pitch) * $m5_pitch}]
+set index 0
+foreach name $adc_order {
+    place_pin -pin_name $name -layer M5 \
+        -location [list [expr {$adc_start + $index * $adc_pitch}] 0] \
+        -pin_size {0.024 0.084} -force_to_die_boundary
+    incr index
+}
+
 set_io_pin_constraint -pin_names $north_pins \
     -region top:$north_start-[expr {$die_width - $edge_clear}]
 
 # Each bus keeps its bits together and in order along its edge.
 set buses {}
-foreach name [concat $south_pins $north_pins] {
+foreach name $north_pins {
     if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
         dict lappend buses $bus [list $bit $name]
     }
