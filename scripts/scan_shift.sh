@@ -15,7 +15,7 @@ fail() {
 usage() {
     echo "usage: scripts/scan_shift.sh lane|top [--netlist FILE] [--report FILE]"
     echo "       [--lane-netlist FILE] [--lane-report FILE] [--break-chain N]"
-    echo "       [--sim verilator|icarus] [--out DIR]"
+    echo "       [--adc-fault N] [--sim verilator|icarus] [--out DIR]"
     exit 1
 }
 
@@ -31,6 +31,7 @@ report=build/rxfe_$level/4_scan_chains.rpt
 lane_netlist=build/rxfe_lane/6_final.v
 lane_report=build/rxfe_lane/4_scan_chains.rpt
 break_chain=
+adc_fault=
 sim=verilator
 out=build/scan/$level
 threads=${THREADS:-4}
@@ -44,6 +45,7 @@ while [ $# -gt 0 ]; do
         --lane-netlist) lane_netlist=$2 ;;
         --lane-report)  lane_report=$2 ;;
         --break-chain)  break_chain=$2 ;;
+        --adc-fault)    adc_fault=$2 ;;
         --sim)          sim=$2 ;;
         --out)          out=$2 ;;
         *)              usage ;;
@@ -236,21 +238,26 @@ if [ "$level" = top ]; then
 fi
 
 # ============================================================================
-# Planted break
+# Planted faults
 # ============================================================================
-# The SI pin of one flop of the chain is tied low in a copy of the netlist.
-# The report's last flop is used where the netlist holds it, else its first.
-if [ -n "$break_chain" ]; then
-    row=$(awk -v chain="$break_chain" 'NR > 1 && $1 == chain' "$report")
-    [ -n "$row" ] || fail "chain $break_chain missing from $report"
-    broken=
+# The report's last flop of a chain is used where the netlist holds it,
+# else its first.
+chain_flop() {
+    local row name
+    row=$(awk -v chain="$1" 'NR > 1 && $1 == chain' "$report")
+    [ -n "$row" ] || fail "chain $1 missing from $report"
     for name in $(echo "$row" | awk '{ print $5, $4 }'); do
         if in_netlist "$name" "$netlist"; then
-            broken=$(echo "$name" | sed 's/\\//g')
-            break
+            echo "$name" | sed 's/\\//g'
+            return
         fi
     done
-    [ -n "$broken" ] || fail "no flop of chain $break_chain found in $netlist"
+    fail "no flop of chain $1 found in $netlist"
+}
+
+# The SI pin of one flop of the chain is tied low in a copy of the netlist.
+if [ -n "$break_chain" ]; then
+    broken=$(chain_flop "$break_chain") || { echo "$broken"; exit 1; }
 
     escaped=" \\$broken  (" plain=" $broken (" awk '
         index($0, ENVIRON["escaped"]) || index($0, ENVIRON["plain"]) { inside = 1 }
@@ -260,6 +267,33 @@ if [ -n "$break_chain" ]; then
         || fail "cannot tie SI of $broken"
     echo "chain $break_chain broken: SI of $broken tied low"
     netlist=$out/broken.v
+fi
+
+# The SI pin of one flop of the chain takes its net XOR the first ADC data
+# input, in a copy of the netlist. The chain shifts while the ADC inputs are
+# held low, so only the toggling pass can fail.
+if [ -n "$adc_fault" ]; then
+    fed=$(chain_flop "$adc_fault") || { echo "$fed"; exit 1; }
+    adc_port=$([ "$level" = top ] && echo "adc0_data[0]" || echo "adc_data[0]")
+    escaped=" \\$fed  (" plain=" $fed (" port=$adc_port awk '
+        index($0, ENVIRON["escaped"]) || index($0, ENVIRON["plain"]) { inside = 1 }
+        inside && /\.SI\(/ {
+            match($0, /\.SI\([^)]*\)/)
+            net = substr($0, RSTART + 4, RLENGTH - 5)
+            sub(/\.SI\([^)]*\)/, ".SI(scan_adc_fault)")
+            inside = 0
+            edits++
+        }
+        /^endmodule/ && edits == 1 && !placed {
+            print " wire scan_adc_fault;"
+            print " XOR2xp5_ASAP7_75t_R scan_adc_fault_xor (.A(" net "), .B(" ENVIRON["port"] "), .Y(scan_adc_fault));"
+            placed = 1
+        }
+        { print }
+        END { exit !(edits == 1 && placed) }' "$netlist" > "$out/adc_fault.v" \
+        || fail "cannot feed SI of $fed from $adc_port"
+    echo "chain $adc_fault fed from $adc_port: SI of $fed"
+    netlist=$out/adc_fault.v
 fi
 
 sources="tb/scan_shift_tb.v $netlist"

@@ -9,8 +9,10 @@ module scan_shift_tb;
 
 `ifdef SCAN_TOP
   localparam integer CHAINS = 16;
+  localparam integer WORDS  = 8;
 `else
   localparam integer CHAINS = 2;
+  localparam integer WORDS  = 1;
 `endif
   localparam integer MAX_CYCLES = 16384;
   localparam real    PERIOD     = 10.0;
@@ -18,11 +20,13 @@ module scan_shift_tb;
   reg                 scan_clk;
   reg  [CHAINS-1:0]   scan_in;
   wire [CHAINS-1:0]   scan_out;
+  reg  [31:0]         adc_word [0:WORDS-1];
 
   // ==========================================================================
   // Design under test
   // ==========================================================================
-  // Functional inputs are tied low and every reset is held inactive.
+  // Functional inputs are tied low and every reset is held inactive. The
+  // ADC words are held low in the first pass and toggle in the second.
 `ifdef SCAN_TOP
   rxfe_top dut (
     .clk_core       (1'b0),
@@ -43,14 +47,14 @@ module scan_shift_tb;
     .rst_adc5_n     (1'b1),
     .rst_adc6_n     (1'b1),
     .rst_adc7_n     (1'b1),
-    .adc0_data      (32'd0),
-    .adc1_data      (32'd0),
-    .adc2_data      (32'd0),
-    .adc3_data      (32'd0),
-    .adc4_data      (32'd0),
-    .adc5_data      (32'd0),
-    .adc6_data      (32'd0),
-    .adc7_data      (32'd0),
+    .adc0_data      (adc_word[0]),
+    .adc1_data      (adc_word[1]),
+    .adc2_data      (adc_word[2]),
+    .adc3_data      (adc_word[3]),
+    .adc4_data      (adc_word[4]),
+    .adc5_data      (adc_word[5]),
+    .adc6_data      (adc_word[6]),
+    .adc7_data      (adc_word[7]),
     .eq0_data       (),
     .eq1_data       (),
     .eq2_data       (),
@@ -84,7 +88,7 @@ module scan_shift_tb;
   rxfe_lane dut (
     .clk_adc     (1'b0),
     .adc_rst_n   (1'b1),
-    .adc_data    (32'd0),
+    .adc_data    (adc_word[0]),
     .clk_core    (scan_clk),
     .core_rst_n  (1'b1),
     .eq_data     (),
@@ -114,7 +118,12 @@ module scan_shift_tb;
   // ==========================================================================
   reg     [MAX_CYCLES-1:0] sent     [0:CHAINS-1];
   reg     [MAX_CYCLES-1:0] seen     [0:CHAINS-1];
+  reg     [MAX_CYCLES-1:0] toggled  [0:CHAINS-1];
   reg     [31:0]           lfsr     [0:CHAINS-1];
+  reg     [31:0]           adc_lfsr [0:WORDS-1];
+  integer                  pass;
+  integer                  word;
+  integer                  differ_cycle;
   integer                  expected [0:CHAINS-1];
   integer                  measured [0:CHAINS-1];
   integer                  length;
@@ -148,6 +157,18 @@ module scan_shift_tb;
         if (match)
           first_delay = delay;
       end
+    end
+  endfunction
+
+  // First cycle, once every chain is full, at which the toggling pass
+  // differs from the held one. Returns -1 if none does.
+  function integer first_difference(input integer chain_index);
+    integer index;
+    begin
+      first_difference = -1;
+      for (index = longest; index < cycles && first_difference < 0; index = index + 1)
+        if (toggled[chain_index][index] !== seen[chain_index][index])
+          first_difference = index;
     end
   endfunction
 
@@ -185,9 +206,13 @@ module scan_shift_tb;
     end
 
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      lfsr[chain] = 32'h1234_5678 ^ (chain * 32'h9e37_79b9);
-      sent[chain] = {MAX_CYCLES{1'b0}};
-      seen[chain] = {MAX_CYCLES{1'bx}};
+      sent[chain]    = {MAX_CYCLES{1'b0}};
+      seen[chain]    = {MAX_CYCLES{1'bx}};
+      toggled[chain] = {MAX_CYCLES{1'bx}};
+    end
+    for (word = 0; word < WORDS; word = word + 1) begin
+      adc_word[word] = 32'd0;
+      adc_lfsr[word] = 32'h0bad_cafe ^ (word * 32'h7f4a_7c15);
     end
 
     // Clock low first so that the clock-gate latches open
@@ -195,20 +220,33 @@ module scan_shift_tb;
     scan_in  = {CHAINS{1'b0}};
     #(PERIOD);
 
-    // Shift
+    // Shift, twice with the same pattern
     // Inputs change at the falling edge and outputs are sampled 1 ns ahead
     // of the rising edge, so a chain of n flops shows a delay of exactly n.
-    for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
-      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        sent[chain][cycle] = lfsr[chain][0];
-        scan_in[chain]     = lfsr[chain][0];
-        lfsr[chain]        = lfsr_next(lfsr[chain]);
-      end
-      #(PERIOD / 2 - 1.0);
+    // Every ADC input takes a new random value on each cycle of pass 1.
+    for (pass = 0; pass < 2; pass = pass + 1) begin
       for (chain = 0; chain < CHAINS; chain = chain + 1)
-        seen[chain][cycle] = scan_out[chain];
-      #1.0 scan_clk = 1'b1;
-      #(PERIOD / 2) scan_clk = 1'b0;
+        lfsr[chain] = 32'h1234_5678 ^ (chain * 32'h9e37_79b9);
+      for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+        for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+          sent[chain][cycle] = lfsr[chain][0];
+          scan_in[chain]     = lfsr[chain][0];
+          lfsr[chain]        = lfsr_next(lfsr[chain]);
+        end
+        if (pass == 1)
+          for (word = 0; word < WORDS; word = word + 1) begin
+            adc_lfsr[word] = lfsr_next(adc_lfsr[word]);
+            adc_word[word] = adc_word[word] ^ adc_lfsr[word] ^ {adc_lfsr[word][15:0], adc_lfsr[word][31:16]};
+          end
+        #(PERIOD / 2 - 1.0);
+        for (chain = 0; chain < CHAINS; chain = chain + 1)
+          if (pass == 0)
+            seen[chain][cycle] = scan_out[chain];
+          else
+            toggled[chain][cycle] = scan_out[chain];
+        #1.0 scan_clk = 1'b1;
+        #(PERIOD / 2) scan_clk = 1'b0;
+      end
     end
 
     // Verdict
@@ -221,12 +259,15 @@ module scan_shift_tb;
       else
         measured_text = $sformatf("%5d", measured[chain]);
 
+      differ_cycle = first_difference(chain);
       if (x_cycle >= 0)
         verdict = $sformatf("FAIL  X on scan_out[%0d] at cycle %0d", chain, x_cycle);
       else if (measured[chain] < 0)
         verdict = $sformatf("FAIL  scan_out[%0d] never repeats scan_in[%0d]", chain, chain);
       else if (measured[chain] != expected[chain])
         verdict = "FAIL  delay differs from the report";
+      else if (differ_cycle >= 0)
+        verdict = $sformatf("FAIL  adc_data toggling changes scan_out[%0d] at cycle %0d", chain, differ_cycle);
       else
         verdict = "PASS";
 
@@ -236,7 +277,8 @@ module scan_shift_tb;
                chain, expected[chain], measured_text, verdict);
     end
 
-    $display("%0d cycles of %0.1f ns shifted", cycles, PERIOD);
+    $display("%0d cycles of %0.1f ns shifted twice, %0d ADC inputs held low, then toggled every cycle",
+             cycles, PERIOD, 32 * WORDS);
     if (failures == 0)
       $display("SCAN PASS");
     else
