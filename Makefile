@@ -13,6 +13,8 @@ include flow/flow.mk
 -include flow/checks.mk
 -include flow/scan.mk
 -include flow/flat.mk
+-include flow/views.mk
+-include flow/adc.mk
 
 SIGNOFF_DIR := build/signoff
 
@@ -52,9 +54,13 @@ mutants:
 	signoff run signoff/rxfe_top.toml --only mutants --out $(SIGNOFF_DIR)/mutants-top
 
 # Line and branch coverage of the bench, at each level.
-.PHONY: coverage
-coverage:
+.PHONY: coverage coverage-top coverage-lane
+coverage: coverage-top coverage-lane
+
+coverage-top:
 	signoff run signoff/rxfe_top.toml --only coverage --out $(SIGNOFF_DIR)/coverage-top
+
+coverage-lane:
 	signoff run signoff/rxfe_lane.toml --only coverage --out $(SIGNOFF_DIR)/coverage-lane
 
 # ============================================================================
@@ -87,17 +93,31 @@ ci-flow: lane-place lane-check lane-check-faults
 ci-checks: model reset-x sim-top sim-lane coverage ci-flow early
 
 ci:
-	$(MAKE) -j3 ci-checks
+	$(MAKE) -j6 ci-checks
 	$(MAKE) mutants
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, abstract LEF, netlist, and for each corner Liberty, SPEF and
+# stand-alone SDC of both modes, written from the final databases of both
+# levels into build/views/rxfe_lane/ and build/views/rxfe_top/ (not
+# committed). Each SDC is then read back by plain sta and must time as the
+# project SDC does. views-faults plants the faults of that check.
+.PHONY: views
+
+views: views-files views-check
 
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both levels are built to GDS, the lane's hand-off views are written from
-# its final database, and the sign-off command then judges the lane and the
-# top, each whole. The project's own checks follow: reset simulation, scan
-# shift, flat timing and the final-database checks, each with its planted
-# faults. With -k every part runs and a failure still fails the target.
+# Both levels are built to GDS, the hand-off views of both are written
+# from their final databases, and the sign-off command then judges the lane
+# and the top, each whole. The project's own checks follow: reset
+# simulation, scan shift, flat timing, the final-database checks and
+# hold-buffer table, the ADC window at the lane pins and the stand-alone
+# SDC check, each with its planted faults. With -k every part runs and a
+# failure still fails the target.
 .PHONY: signoff signoff-lane signoff-top project-checks
 
 signoff-lane: $(LANE_DIR)/6_final.gds lane-views
@@ -108,9 +128,11 @@ signoff-top: $(TOP_DIR)/6_final.gds signoff-lane
 
 project-checks: reset-x lane-scan-shift top-scan-shift scan-shift-fault \
                 flat-timing flat-timing-fault final-checks final-checks-faults \
-                lane-clock-final top-clock-final lane-clock-report-fault
+                lane-clock-final top-clock-final lane-clock-report-fault \
+                adc-window adc-window-fault hold-table views-faults
 
 signoff:
 	$(MAKE) lane-gds lane-views
 	$(MAKE) top-gds
+	$(MAKE) views
 	$(MAKE) -k signoff-lane signoff-top project-checks

@@ -64,3 +64,24 @@ lane-final-faults:
 
 top-final-faults:
 	$(call final_faults,top,$(TOP_FINAL_ODB),$(TOP_FINAL_FAULTS))
+
+# ============================================================================
+# Hold-buffer table
+# ============================================================================
+# Both levels by endpoint class, each class as a share of its level's cell
+# area, written to build/checks/hold_buffers.txt. The table is then made
+# again with hold buffers planted in the lane, which must fail the lane.
+HOLD_TABLE := $(CHECKS_DIR)/hold_buffers.txt
+
+.PHONY: hold-table
+
+hold-table:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_FINAL) --level top --odb $(TOP_FINAL_ODB) --hold-table $(HOLD_TABLE)
+	if output=$$($(CHECK_FINAL) --level top --odb $(TOP_FINAL_ODB) --inject hold_buffers \
+	        --hold-table $(CHECKS_DIR)/hold_buffers_fault.txt 2>&1); then \
+	    echo "$$output"; echo "the hold-buffer table passed with fault hold_buffers"; exit 1; \
+	fi; \
+	grep -q "^injected fault: hold_buffers " <<< "$$output" || { echo "$$output"; exit 1; }; \
+	line=$$(grep -m1 "^FAIL  hold_buffers  *lane:" <<< "$$output") || { echo "$$output"; exit 1; }; \
+	echo "lane hold_buffers fault: $$line"

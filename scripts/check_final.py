@@ -447,46 +447,115 @@ def classify(netlist, inst):
     return "other"
 
 
+class HoldCensus:
+    def __init__(self, netlist):
+        block = netlist.block
+        cells = standard_cells(block)
+        if not cells:
+            raise Unparsed("the database holds no standard cells")
+        self.cell_area = sum(area_um2(block, inst.getMaster()) for inst in cells)
+
+        self.holds = [inst for inst in cells if HOLD_NAME.match(inst.getName())]
+        not_buffers = [f"{plain_name(inst)} ({inst.getMaster().getName()})" for inst in self.holds
+                       if not BUFFER_MASTER.match(inst.getMaster().getName())]
+        if not_buffers:
+            raise Unparsed(f"hold-named cells that are no buffers {not_buffers[:3]}")
+
+        self.classes = {name: [0, 0.0] for name in HOLD_CLASSES}
+        for inst in self.holds:
+            entry = self.classes[classify(netlist, inst)]
+            entry[0] += 1
+            entry[1] += area_um2(block, inst.getMaster())
+        self.area = sum(area for count, area in self.classes.values())
+        self.share = 100.0 * self.area / self.cell_area
+
+        # Other tool-made buffer families are listed, so that a later stage
+        # that adds hold buffers under another name shows up here.
+        self.families = {}
+        for inst in cells:
+            match = TOOL_NAME.match(inst.getName())
+            if match and not HOLD_NAME.match(inst.getName()) and BUFFER_MASTER.match(inst.getMaster().getName()):
+                self.families[match.group(1)] = self.families.get(match.group(1), 0) + 1
+
+
 def check_hold_buffers(netlist, level, report):
-    block = netlist.block
-    cells = standard_cells(block)
-    cell_area = sum(area_um2(block, inst.getMaster()) for inst in cells)
-    if not cells:
-        raise Unparsed("the database holds no standard cells")
-
-    holds = [inst for inst in cells if HOLD_NAME.match(inst.getName())]
-    not_buffers = [f"{plain_name(inst)} ({inst.getMaster().getName()})" for inst in holds
-                   if not BUFFER_MASTER.match(inst.getMaster().getName())]
-    if not_buffers:
-        raise Unparsed(f"hold-named cells that are no buffers {not_buffers[:3]}")
-
-    classes = {name: [0, 0.0] for name in HOLD_CLASSES}
-    for inst in holds:
-        entry = classes[classify(netlist, inst)]
-        entry[0] += 1
-        entry[1] += area_um2(block, inst.getMaster())
-    total_area = sum(area for count, area in classes.values())
-    share = 100.0 * total_area / cell_area if cell_area else 100.0
+    census = HoldCensus(netlist)
     limit = HOLD_LIMIT_PCT[level]
-    report.item(share <= limit, "hold_buffers",
-                f"{len(holds)} hold buffers, {total_area:.1f} um2, {share:.2f}% of "
-                f"{cell_area:.1f} um2 of cells, limit {limit:.0f}%")
+    report.item(census.share <= limit, "hold_buffers",
+                f"{len(census.holds)} hold buffers, {census.area:.1f} um2, {census.share:.2f}% of "
+                f"{census.cell_area:.1f} um2 of cells, limit {limit:.0f}%")
 
     report.record(f"{'class':<10} {'buffers':>8} {'area_um2':>10} {'cells_pct':>10}")
     for name in HOLD_CLASSES:
-        count, area = classes[name]
-        report.record(f"{name:<10} {count:>8d} {area:>10.1f} {100.0 * area / cell_area:>10.2f}")
-    report.record(f"{'total':<10} {len(holds):>8d} {total_area:>10.1f} {share:>10.2f}")
+        count, area = census.classes[name]
+        report.record(f"{name:<10} {count:>8d} {area:>10.1f} {100.0 * area / census.cell_area:>10.2f}")
+    report.record(f"{'total':<10} {len(census.holds):>8d} {census.area:>10.1f} {census.share:>10.2f}")
 
-    # Other tool-made buffer families are listed, so that a later stage that
-    # adds hold buffers under another name shows up here.
-    families = {}
-    for inst in cells:
-        match = TOOL_NAME.match(inst.getName())
-        if match and not HOLD_NAME.match(inst.getName()) and BUFFER_MASTER.match(inst.getMaster().getName()):
-            families[match.group(1)] = families.get(match.group(1), 0) + 1
-    listed = ", ".join(f"{name} {count}" for name, count in sorted(families.items(), key=lambda item: -item[1]))
+    listed = ", ".join(f"{name} {count}" for name, count in
+                       sorted(census.families.items(), key=lambda item: -item[1]))
     report.record(f"other inserted buffers: {listed or 'none'}")
+
+
+# ============================================================================
+# Hold-buffer table
+# ============================================================================
+# Both levels in one table, each class as a share of its own level's cell
+# area. The all-levels row counts the top once and the lane eight times.
+LANE_COPIES = 8
+CLASS_TITLES = {"crossing": "cross-clock", "sram": "SRAM", "scan": "scan", "other": "other"}
+
+
+def write_hold_table(args, report):
+    lane_block = read_block(args.lane_odb)
+    top_block = read_block(args.odb)
+    lane_master = top_block.getDataBase().findMaster(LANE_MASTER)
+    if lane_master is None:
+        raise Unparsed(f"{args.odb} holds no {LANE_MASTER} macro")
+    copies = sum(1 for inst in top_block.getInsts() if inst.getMaster().getName() == LANE_MASTER)
+    if copies != LANE_COPIES:
+        raise Unparsed(f"{args.odb} holds {copies} lanes, not {LANE_COPIES}")
+
+    if args.inject:
+        if args.inject != "hold_buffers":
+            raise Unparsed(f"the table takes only the hold_buffers fault, not {args.inject}")
+        print(f"injected fault: hold_buffers (lane: {inject_hold_buffers(lane_block, 'lane')})")
+
+    censuses = {"lane": HoldCensus(Netlist(lane_block)),
+                "top": HoldCensus(Netlist(top_block, LaneView(args.lane_odb, lane_master)))}
+
+    rule = "-" * 66
+    lines = [f"Hold buffers of rxfe_lane ({args.lane_odb}) and rxfe_top ({args.odb})",
+             "written by scripts/check_final.py --hold-table",
+             "",
+             f"{'level':<6} {'class':<12} {'buffers':>8} {'area_um2':>10} {'cells_pct':>10} "
+             f"{'limit_pct':>10}  result",
+             rule]
+    for level in ("lane", "top"):
+        census = censuses[level]
+        limit = HOLD_LIMIT_PCT[level]
+        passed = census.share <= limit
+        for name in HOLD_CLASSES:
+            count, area = census.classes[name]
+            lines.append(f"{level:<6} {CLASS_TITLES[name]:<12} {count:>8d} {area:>10.1f} "
+                         f"{100.0 * area / census.cell_area:>10.2f}")
+        lines.append(f"{level:<6} {'total':<12} {len(census.holds):>8d} {census.area:>10.1f} "
+                     f"{census.share:>10.2f} {limit:>10.1f}  {'PASS' if passed else 'FAIL'}")
+        lines.append(f"{level:<6} {'cells':<12} {'':>8} {census.cell_area:>10.1f}")
+        lines.append(rule)
+        report.item(passed, "hold_buffers",
+                    f"{level}: {len(census.holds)} hold buffers, {census.share:.2f}% of cell area, "
+                    f"limit {limit:.0f}%")
+
+    lane, top = censuses["lane"], censuses["top"]
+    all_area = LANE_COPIES * lane.area + top.area
+    all_cells = LANE_COPIES * lane.cell_area + top.cell_area
+    lines.append(f"{'all':<6} {'total':<12} {LANE_COPIES * len(lane.holds) + len(top.holds):>8d} "
+                 f"{all_area:>10.1f} {100.0 * all_area / all_cells:>10.2f}")
+    lines.append(f"{'all':<6} {'cells':<12} {'':>8} {all_cells:>10.1f}")
+
+    with open(args.hold_table, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
 
 
 # ============================================================================
@@ -781,6 +850,8 @@ def main():
     parser.add_argument("--work", default="build/checks")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     parser.add_argument("--inject", help="plant this fault first; its item must then fail")
+    parser.add_argument("--hold-table", metavar="FILE",
+                        help="write the hold-buffer table of both levels; --odb is then the top's")
     parser.add_argument("--slew-mode", choices=MODES, help=argparse.SUPPRESS)
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
@@ -792,11 +863,15 @@ def main():
     try:
         if args.slew_mode:
             measure_slews(args)
+        elif args.hold_table:
+            write_hold_table(args, report)
         else:
             run_checks(args, report)
     except Unparsed as error:
         report.item(False, "input", str(error))
-    if not args.slew_mode:
+    if args.hold_table:
+        print(f"{'FAIL' if report.failures else 'PASS'}  hold-buffer table, {report.failures} failed")
+    elif not args.slew_mode:
         print(f"{'FAIL' if report.failures else 'PASS'}  {args.level} final checks, "
               f"{report.failures} failed")
     sys.stdout.flush()
