@@ -12,9 +12,10 @@ set scan_period 10000
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
 # The lane's timing view is written in func mode, where its ADC registers
-# take clk_adc. In shift those registers run on the lane's clk_core root, but
-# the view still checks adc_data against the lane's clk_adc pin, so each ADC
-# clock port carries a clock at the scan period to keep those checks timed.
+# take clk_adc. In shift those registers run on scan_clk through the lane's
+# test mux, but the view still checks adc_data against the lane's clk_adc
+# pin, so each ADC clock port carries a clock at the scan period as the
+# capture clock of those checks.
 for {set lane 0} {$lane < 8} {incr lane} {
     create_clock -name clk_adc$lane -period $scan_period [get_ports clk_adc$lane]
 }
@@ -52,16 +53,12 @@ set scan_clock [at_mean_arrival scan_clk]
 # Every port has 3 ns each way against scan_clk.
 set shift_share 3000
 
-set shift_inputs [get_ports {mgmt_in_data* mgmt_in_valid mgmt_out_ready
+# The ADC data inputs count from scan_clk like every other input, since
+# the ADC registers shift on scan_clk and take their scan input.
+set shift_inputs [get_ports {adc*_data* mgmt_in_data* mgmt_in_valid mgmt_out_ready
                              test_mode scan_en scan_in*}]
 set_input_delay {*}$scan_clock -max $shift_share $shift_inputs
 set_input_delay {*}$scan_clock -min 0            $shift_inputs
-
-for {set lane 0} {$lane < 8} {incr lane} {
-    set adc_clock [at_mean_arrival clk_adc$lane]
-    set_input_delay {*}$adc_clock -max $shift_share [get_ports adc${lane}_data*]
-    set_input_delay {*}$adc_clock -min 0            [get_ports adc${lane}_data*]
-}
 
 set shift_outputs [all_outputs]
 set_output_delay {*}$scan_clock -max $shift_share $shift_outputs

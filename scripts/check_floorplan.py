@@ -404,12 +404,20 @@ def top_keepout(block, die, report):
 
 
 def top_ports(block, die, keepout, lanes, spine, report):
+    # An ADC port reaches its lane pin through the top's port buffer.
     lane_pins = {}
     for bterm in block.getBTerms():
         net = bterm.getNet()
         if net is None:
             continue
+        iterms = list(net.getITerms())
         for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith("BUF") and iterm.getMTerm().getName() == "A":
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    iterms.extend(output.getITerms())
+        for iterm in iterms:
             if iterm.getInst().getMaster().getName() == "rxfe_lane":
                 lane_pins[bterm.getName()] = box_um(block, iterm.getBBox())
 

@@ -44,6 +44,16 @@ foreach inst $root_cells {
     $inst setPlacementStatus FIRM
 }
 
+# The east and west port buffers are resized by repair from here on, and a
+# larger one must be able to move aside, so only the ADC buffers, which
+# are kept as built, stay FIRM.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match port_buffer_* $name] && ![regexp {^port_buffer_(adc|clk_adc|rst_adc)} $name]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
@@ -61,6 +71,15 @@ puts "[llength $sram_pins] SRAM clock pins held off the tree"
 # clock the latest register 26 ps earlier than the stock spacing and
 # clusters of 30 within 50 um, with 13 ps less skew.
 set tree_buffer BUFx12f_ASAP7_75t_L
+
+# Each ADC clock passes only its port buffer, matched with the data
+# buffers, on the way to its lane pin, and gets no tree.
+set adc_clock_nets {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    lappend adc_clock_nets clk_adc$lane
+}
+set_cts_config -skip_nets $adc_clock_nets
+
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
     -sink_clustering_enable -apply_ndr none -distance_between_buffers 60 \
     -sink_clustering_size 20 -sink_clustering_max_diameter 30

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/ports.tcl
 
 read_top_lefs
 read_top_libs
@@ -24,7 +25,9 @@ proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-9) * $grid
 # The die follows the lane outline. The spine must be at least a quarter of
 # the die height and must leave a band between the two SRAM rows for the
 # east-west buses (22 um; half that overflowed M2 to M6 beside the SRAMs).
-# The widest channels then give a die near 2:1.
+# The widest channels then give a die near 2:1. The north and south insets
+# hold two rows for the ADC port buffers, below the lanes' 2 um halo, with
+# one row height left free at the die edge.
 set lane_master [[ord::get_db] findMaster rxfe_lane]
 set lane_width  [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
@@ -35,12 +38,13 @@ set sram_height [um [$sram_master getHeight]]
 set site_width   0.054
 set row_height   0.270
 set inset        2.160
+set inset_ns     2.970
 set channel_min  4.320
 set channel_max  12.000
 set sram_gap     2.160
 set spine_band   22.000
 
-set rows_height [expr {2 * $inset + 2 * $lane_height}]
+set rows_height [expr {2 * $inset_ns + 2 * $lane_height}]
 set spine [expr {max($rows_height / 3.0, 2 * ($sram_gap + $sram_height) + $spine_band)}]
 set height [snap_up [expr {$rows_height + $spine}] [expr {2 * $row_height}]]
 set width_min [expr {2 * $inset + 4 * $lane_width + 3 * $channel_min}]
@@ -51,7 +55,7 @@ if {$width > 2.0 * $height} {
 }
 set width   [snap_down $width 0.432]
 set channel [expr {($width - 2 * $inset - 4 * $lane_width) / 3.0}]
-set spine   [expr {$height - 2 * $inset - 2 * $lane_height}]
+set spine   [expr {$height - 2 * $inset_ns - 2 * $lane_height}]
 
 puts [format "Lane outline      %8.3f x %8.3f um" $lane_width $lane_height]
 puts [format "Die               %8.3f x %8.3f um  (ratio %.3f)" $width $height [expr {$width / $height}]]
@@ -60,7 +64,7 @@ puts [format "Spine             %8.3f um  (%.1f%% of the die height)" $spine [ex
 
 initialize_floorplan \
     -die_area  [list 0 0 $width $height] \
-    -core_area [list $inset $inset [expr {$width - $inset}] [expr {$height - $inset}]] \
+    -core_area [list $inset $row_height [expr {$width - $inset}] [expr {$height - $row_height}]] \
     -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -224,12 +228,27 @@ foreach bterm [$block getBTerms] {
         set y $height
     }
     place_pin -pin_name $port -layer M5 -location [list $x $y] \
-        -pin_size [list 0.024 [expr {2 * $pin_depth}]] -force_to_die_boundary
+        -pin_size {0.024 0.400} -force_to_die_boundary
     incr adc_count
 }
 puts "ADC ports placed: $adc_count"
 
-# Clock, reset and test ports on M6 within the keep-out span, clk_core at the middle
+# Clock, reset and test ports on M6 within the keep-out span, clk_core at the
+# middle. They stay in the band between the SRAMs of lanes 0 and 4, where
+# rows reach the keep-out for their buffers.
+set band_y1 0.0
+set band_y2 $height
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} { continue }
+    set box [$inst getBBox]
+    if {[um [$box yMax]] < $height / 2.0} {
+        set band_y1 [expr {max($band_y1, [um [$box yMax]] + $row_halo)}]
+    } else {
+        set band_y2 [expr {min($band_y2, [um [$box yMin]] - $row_halo)}]
+    }
+}
+set band_y1 [expr {max($band_y1, $keepout_y1)}]
+set band_y2 [expr {min($band_y2, $keepout_y2)}]
 set west_ports {}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
@@ -242,19 +261,19 @@ set west_half [expr {[llength $west_ports] / 2}]
 set west_ports [linsert $west_ports $west_half clk_core]
 set m6_pitch 0.064
 set m6_offset 0.016
-set west_step [expr {($keepout_y2 - $keepout_y1) / ([llength $west_ports] + 1)}]
+set west_step [expr {($band_y2 - $band_y1) / ([llength $west_ports] + 1)}]
 set index 0
 foreach port $west_ports {
     incr index
-    set y [expr {$keepout_y1 + $index * $west_step}]
+    set y [expr {$band_y1 + $index * $west_step}]
     set y [expr {$m6_offset + round(($y - $m6_offset) / $m6_pitch) * $m6_pitch}]
     place_pin -pin_name $port -layer M6 -location [list 0 $y] \
         -pin_size [list [expr {2 * $pin_depth}] 0.032] -force_to_die_boundary
 }
 
 # Equalizer and management ports on the east edge within the spine band
-set spine_y1 [expr {$inset + $lane_height}]
-set spine_y2 [expr {$height - $inset - $lane_height}]
+set spine_y1 [expr {$inset_ns + $lane_height}]
+set spine_y2 [expr {$height - $inset_ns - $lane_height}]
 set east_ports {}
 foreach bterm [$block getBTerms] {
     if {[regexp {^(eq[0-7]_|mgmt_)} [$bterm getName]]} {
@@ -262,7 +281,84 @@ foreach bterm [$block getBTerms] {
     }
 }
 set_io_pin_constraint -pin_names $east_ports -region right:[expr {$spine_y1 + 1.0}]-[expr {$spine_y2 - 1.0}]
+set buses {}
+foreach name $east_ports {
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+        dict lappend buses $bus [list $bit $name]
+    }
+}
+dict for {bus bits} $buses {
+    set ordered {}
+    foreach bit [lsort -integer -index 0 $bits] {
+        lappend ordered [lindex $bit 1]
+    }
+    set_io_pin_constraint -group -order -pin_names $ordered
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+# Every switching port gets a buffer of the top at its pin. The ADC buffers
+# sit in the inset straight below or above their lane pin, one cell type
+# for data, clock and reset, so the lane sees the top's window moved only
+# by their mismatch, and they and their nets are dont_touch. The others
+# stay free for the resizer, which cannot buffer a net in front of a
+# dont_touch load, and which keeps a buffer that meets a port. The scan
+# ports get theirs once the chains are stitched.
+set south_rows {}
+set north_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMax]] <= $inset_ns - $row_halo} {
+        lappend south_rows [list [$box yMin] $row]
+    } elseif {[um [$box yMin]] >= $height - $inset_ns + $row_halo} {
+        lappend north_rows [list [$box yMin] $row]
+    }
+}
+set south_rows [lsort -integer -index 0 $south_rows]
+set north_rows [lsort -integer -decreasing -index 0 $north_rows]
+
+# Rows holding x, nearest the die edge first
+proc inset_rows {rows x} {
+    set found {}
+    foreach item $rows {
+        set box [[lindex $item 1] getBBox]
+        if {[ord::microns_to_dbu $x] > [$box xMin] && [ord::microns_to_dbu $x] < [$box xMax]} {
+            lappend found [lindex $item 1]
+        }
+    }
+    return $found
+}
+
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^scan_(in|out)} $port]} { continue }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set buffer [buffer_port $port]
+    if {[regexp {^(adc[0-7]_data|clk_adc[0-7]|rst_adc[0-7]_n)} $port]} {
+        set rows [inset_rows [expr {$pin_y < $height / 2.0 ? $south_rows : $north_rows}] $pin_x]
+        place_port_buffer $buffer $rows $pin_x 2.0
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm A] getNet] setDoNotTouch 1
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    } elseif {$pin_x > $width / 2.0} {
+        set edge [expr {$width - $inset}]
+        place_port_buffer $buffer [rows_near $pin_y east [expr {$edge - 1.0}]] $edge
+    } else {
+        set edge [expr {$keepout_x2 + $row_halo}]
+        place_port_buffer $buffer [rows_near $pin_y west [expr {$edge + 1.0}]] $edge
+    }
+    lappend buffered $port
+}
+puts "Port buffers placed: [llength $buffered]"
+
+# The inset rows hold the ADC buffers only.
+create_blockage -region [list 0 0 $width [expr {$inset_ns - $row_halo}]]
+create_blockage -region [list 0 [expr {$height - $inset_ns + $row_halo}] $width $height]
 
 # ============================================================================
 # Checkpoint

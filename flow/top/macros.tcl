@@ -19,10 +19,10 @@ foreach inst [$block getInsts] {
     set column [expr {$lane % 4}]
     set x [snap_down [expr {$inset + $column * ($lane_width + $channel)}] 0.048]
     if {$lane < 4} {
-        set y $inset
+        set y $inset_ns
         set orient R0
     } else {
-        set y [snap_down [expr {$height - $inset - $lane_height}] 0.048]
+        set y [snap_down [expr {$height - $inset_ns - $lane_height}] 0.048]
         set orient MX
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

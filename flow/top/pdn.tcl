@@ -62,6 +62,61 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # ============================================================================
+# ADC pin tracks
+# ============================================================================
+# The insets' M5 straps feed the port buffer rows, but a strap on an ADC
+# pin's track would meet the port pin and the wire up to the lane pin.
+# Those pieces and their via stacks are taken out, and the rows keep the
+# straps on either side. Their M3 and M4 via landings go with them.
+set block  [ord::get_db_block]
+set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set lane_edge_south 0
+set lane_edge_north [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxfe_lane"} { continue }
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box yMin]] < $height / 2.0} {
+        set lane_edge_south [expr {max($lane_edge_south, [$box yMin])}]
+    } else {
+        set lane_edge_north [expr {min($lane_edge_north, [$box yMax])}]
+    }
+}
+set clear [ord::microns_to_dbu 0.150]
+set tracks {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(adc[0-7]_data|clk_adc[0-7]|rst_adc[0-7]_n)} [$bterm getName]]} { continue }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend tracks [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}]]
+}
+set doomed {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox yMin] >= $lane_edge_south && [$sbox yMax] <= $lane_edge_north} { continue }
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                set level [[$via getBottomLayer] getRoutingLevel]
+                if {$level < 2 || $level > 5} { continue }
+            } elseif {[[$sbox getTechLayer] getName] ni {M3 M4 M5}} {
+                continue
+            }
+            foreach track $tracks {
+                lassign $track x1 x2
+                if {[$sbox xMin] < $x2 && [$sbox xMax] > $x1} {
+                    lappend doomed $sbox
+                    break
+                }
+            }
+        }
+    }
+}
+foreach sbox $doomed {
+    odb::dbSBox_destroy $sbox
+}
+puts "Supply shapes taken off ADC pin tracks: [llength $doomed]"
+
+# ============================================================================
 # Checks
 # ============================================================================
 check_power_grid -net VDD

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/ports.tcl
 
 read_top_libs
 if {$::env(PLACE_PART) eq "stitch"} {
@@ -42,11 +43,9 @@ puts "dont_touch set on $kept instances"
 # is written and read again in a fresh session.
 if {$::env(PLACE_PART) eq "stitch"} {
     # Global placement
-    # Cells are spread once without the ports, the east ports follow them, and
-    # the timed placement starts from both. The ADC and west ports are fixed.
+    # Every port and its buffer stay where the floorplan put them.
     set density 0.55
     global_placement -skip_io -density $density
-    place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
 
     # Tie cells go in only now. Before placement they land on their loads,
     # and for the SRAM masks and lane pins that is inside a macro.
@@ -58,10 +57,69 @@ if {$::env(PLACE_PART) eq "stitch"} {
     set placer_log [utl::teeStringEnd]
     set overflow [lindex [regexp -all -inline {\n\s*\d+\s+\|\s+([0-9.]+)\s+\|} $placer_log] end]
 
-    # The clock root cells stayed FIRM by the keep-out through global placement.
-    # From here on they are legalized and repaired like any other cell.
+    # Equalizer output registers
+    # An equalizer output has 461.9 ps from the clock edge to the port, less
+    # the register's clock-to-output and the port buffer, so its register
+    # and inverter are held in a region at the east edge of the spine band.
+    # Each is found behind its port buffer through inverters and buffers,
+    # and moved beside that buffer before the chains are stitched. The
+    # global placer diverged with the region in place (GPL-0307), so only
+    # the legalizer sees it.
+    set die    [$block getDieArea]
+    set core   [$block getCoreArea]
+    set spine_y1 [$die yMin]
+    set spine_y2 [$die yMax]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] getName] ne "rxfe_lane"} { continue }
+        set box [$inst getBBox]
+        if {[$box yMin] < [$die yMax] / 2} {
+            set spine_y1 [expr {max($spine_y1, [$box yMax])}]
+        } else {
+            set spine_y2 [expr {min($spine_y2, [$box yMin])}]
+        }
+    }
+    set halo         [ord::microns_to_dbu 2.0]
+    set region_width [ord::microns_to_dbu 10.0]
+    set region [odb::dbRegion_create $block eq_outputs]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$core xMax] - $region_width}] [expr {$spine_y1 + $halo}] \
+        [$core xMax] [expr {$spine_y2 - $halo}]
+    set group [odb::dbGroup_create $region eq_outputs]
+
+    set held 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^eq[0-7]_} [$bterm getName]]} { continue }
+        set port_buffer [$block findInst port_buffer_[port_token [$bterm getName]]]
+        lassign [$port_buffer getLocation] buffer_x buffer_y
+        set net [[$port_buffer findITerm A] getNet]
+        set x [expr {$buffer_x - [ord::microns_to_dbu 2.0]}]
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} {
+                utl::error FLW 42 "Port [$bterm getName] has no driving register."
+            }
+            $group addInst $driver
+            set x [expr {$x - [[$driver getMaster] getWidth]}]
+            $driver setLocation $x $buffer_y
+            incr held
+            if {[[$driver getMaster] isSequential]} { break }
+            if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+                utl::error FLW 43 "Port [$bterm getName] is driven through [[$driver getMaster] getName]."
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts "Equalizer output cells held at the east edge: $held"
+
+    # The clock root cells stayed FIRM by the keep-out through global placement.
+    # From here on they are legalized and repaired like any other cell. The
+    # port buffers stay at their pins.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] &&
+            ![string match port_buffer_* [$inst getName]]} {
             $inst setPlacementStatus PLACED
         }
     }
@@ -71,11 +129,40 @@ if {$::env(PLACE_PART) eq "stitch"} {
     set scan_report $level_dir/4_scan_chains.rpt
     source scripts/scan_stitch.tcl
 
+    # Scan port buffers
+    # The chains are stitched to the ports' nets, so the scan ports get
+    # their buffers only now, at the keep-out's east side like the other
+    # west ports.
+    set edge [ord::dbu_to_microns [lindex [[$block findInst port_buffer_clk_core] getLocation] 0]]
+    set scan_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_(in|out)} [$bterm getName]]} { continue }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        set buffer [buffer_port [$bterm getName]]
+        place_port_buffer $buffer [rows_near $pin_y west [expr {$edge + 1.0}]] $edge
+        incr scan_buffers
+    }
+    puts "Scan port buffers placed: $scan_buffers"
+
     write_db $level_dir/4_place_stitched.odb
     set handle [open $level_dir/4_place_stitched.overflow w]
     puts $handle $overflow
     close $handle
     exit
+}
+
+# The insets' blockages kept the global placer out of the ADC buffer rows.
+# Under a hard blockage the legalizer counts those rows' cells as off their
+# rows, so from here on the inset blockages are soft. The keep-out stays
+# hard.
+set die_box [$block getDieArea]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] - [$box xMin] == [$die_box dx] &&
+        ([$box yMin] == [$die_box yMin] || [$box yMax] == [$die_box yMax])} {
+        $blockage setSoft
+    }
 }
 
 set handle [open $level_dir/4_place_stitched.overflow]
@@ -85,8 +172,6 @@ close $handle
 # ============================================================================
 # Repair
 # ============================================================================
-# No port buffers: the ADC ports run straight into the lanes across the
-# inset, where there are no rows, and every other port meets a register.
 estimate_parasitics -placement
 
 # scan_en and test_mode are constants in both modes, so repair_design would
@@ -101,7 +186,7 @@ proc repair_drv {} {
 }
 
 set test_loads {}
-foreach pin [get_pins -of_objects [get_nets test_mode] -filter "direction==input"] {
+foreach pin [get_pins -of_objects [get_nets port_net_test_mode] -filter "direction==input"] {
     if {![string match {*_mux.u_*} [get_full_name $pin]]} {
         lappend test_loads $pin
     }

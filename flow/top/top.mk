@@ -65,7 +65,7 @@ top-place:     $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.sdc_checked $(TOP_DIR)/
 
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/1_synth.v $(TOP_VIEWS) FORCE
 	$(call content_stamp,$< $(TOP_VIEWS) flow/top/floorplan.tcl flow/top/macros.tcl \
-	    scripts/scan_swap.tcl $(TOP_TCL),)
+	    flow/top/ports.tcl scripts/scan_swap.tcl $(TOP_TCL),)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	LANE_VIEWS=$(PLACE_VIEWS) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/2_floorplan.log
@@ -77,7 +77,8 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/pdn
 	LANE_VIEWS=$(PLACE_VIEWS) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/3_pdn.log
 
 $(TOP_DIR)/stamps/place: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$< $(TOP_VIEWS) flow/top/place.tcl scripts/scan_stitch.tcl $(TOP_SDC) $(TOP_TCL),)
+	$(call content_stamp,$< $(TOP_VIEWS) flow/top/place.tcl flow/top/ports.tcl scripts/scan_stitch.tcl \
+	    $(TOP_SDC) $(TOP_TCL),)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/place
 	PLACE_PART=stitch LANE_VIEWS=$(PLACE_VIEWS) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/4_place_stitch.log
