@@ -3,13 +3,15 @@
 # Flat timing of the top with its lanes
 # ============================================================================
 
-FLAT_DIR      := build/flat
-FLAT_MODES    := func shift
-FLAT_CORNERS  := SS TT FF
-FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-FLAT_JOBS     ?= 3
-FLAT_THREADS  ?= 4
-FLAT_SUMMARY  := python3 scripts/flat_summary.py --dir $(FLAT_DIR)
+FLAT_DIR          := build/flat
+FLAT_MODES        := func shift
+FLAT_CORNERS      := SS TT FF
+FLAT_SESSIONS     := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_LEVELS       := $(foreach level,lane top,$(foreach mode,$(FLAT_MODES),$(level)_$(mode)))
+FLAT_LEVEL_CORNER := SS
+FLAT_JOBS         ?= 3
+FLAT_THREADS      ?= 4
+FLAT_SUMMARY      := python3 scripts/flat_summary.py --dir $(FLAT_DIR)
 
 # ============================================================================
 # Netlists
@@ -55,23 +57,32 @@ endif
 # Every session runs again on each call, and the final views are no
 # prerequisites, so that a missing netlist or SPEF fails its session instead
 # of starting the level flows. A session that stops leaves its error in the
-# summary line, and one that crashes leaves none.
-.PHONY: flat-timing flat-timing-fault $(addprefix flat-session-,$(FLAT_SESSIONS))
+# summary line, and one that crashes leaves none. The level sessions time
+# each level alone in the same way, at one corner, so that the summary can
+# hold the flat endpoint count against theirs.
+.PHONY: flat-timing flat-timing-fault $(addprefix flat-session-,$(FLAT_SESSIONS)) \
+        $(addprefix flat-level-,$(FLAT_LEVELS))
 
-$(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%: flat-netlists
-	mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/$*.summary $(FLAT_DIR)/$*.rpt
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	FLAT_DIR=$(FLAT_DIR) LEVEL_DIR=$(FLAT_DIR) THREADS=$(FLAT_THREADS) \
+# $(call flat_run,scope,mode,corner), with $* as the session's name
+flat_run = mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/$*.summary $(FLAT_DIR)/$*.rpt && \
+	SCOPE=$(1) MODE=$(2) CORNER=$(3) FLAT_DIR=$(FLAT_DIR) LEVEL_DIR=$(FLAT_DIR) \
+	THREADS=$(FLAT_THREADS) LANE_VIEWS=$(LANE_VIEWS) \
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_LANE_SPEF) NO_SPEF=$(FLAT_NO_SPEF) \
 	sta -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
-	    > $(FLAT_DIR)/$*.log 2>&1 || { tail -3 $(FLAT_DIR)/$*.log; exit 1; }
+	    > $(FLAT_DIR)/$*.log 2>&1 || { tail -3 $(FLAT_DIR)/$*.log; exit 1; }; \
 	tail -1 $(FLAT_DIR)/$*.log
+
+$(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%: flat-netlists
+	$(call flat_run,flat,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(addprefix flat-level-,$(FLAT_LEVELS)): flat-level-%: flat-netlists
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_LEVEL_CORNER))
 
 # The sessions' failures are left to the summary, which names each of them.
 flat-timing:
-	-$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS))
+	-$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS)) \
+	    $(addprefix flat-level-,$(FLAT_LEVELS))
 	$(FLAT_SUMMARY)
 
 # ============================================================================
@@ -81,7 +92,8 @@ flat-timing:
 # accept, and then on copies that each hold one planted fault, each of which
 # must fail on the line that the fault should cause.
 FLAT_FAULT_DIR := $(FLAT_DIR)/fault
-FLAT_FAULTS    := missing crashed garbled negative_setup negative_hold skew incomplete
+FLAT_FAULTS    := missing crashed garbled negative_setup negative_hold skew incomplete \
+                  untimed insertion count level_untimed
 
 flat-timing-fault:
 	rm -rf $(FLAT_FAULT_DIR)
