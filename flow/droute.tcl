@@ -11,7 +11,10 @@ read_level_sdc
 set_flow_rc
 set_level_layers
 
-detailed_route -output_drc $level_dir/5_2_route.drc.rpt -droute_end_iter 64 \
+# The top reached one violation by the 24th round and its later rounds,
+# two minutes each, left it there (run R24). The nets of any violation
+# left after 24 rounds are rerouted by droute_fix.tcl instead.
+detailed_route -output_drc $level_dir/5_2_route.drc.rpt -droute_end_iter 24 \
     -save_guide_updates -verbose 1
 
 set violations [detailed_route_num_drvs]

@@ -43,11 +43,13 @@ $(2)/5_1_grt.odb: $(2)/stamps/grt
 	$(if $(7),$$(call grt_hold_passes,$(1),$(2)))
 
 $(2)/stamps/droute: $(2)/5_1_grt.odb FORCE
-	$$(call content_stamp,$$< flow/droute.tcl $(ROUTE_TCL),$(5))
+	$$(call content_stamp,$$< flow/droute.tcl flow/droute_fix.tcl $(ROUTE_TCL),$(5))
 
 $(2)/5_2_route.odb: $(2)/stamps/droute
 	LEVEL=$(1) LEVEL_DIR=$(2) THREADS=$(5) \
 	openroad -no_splash -exit -threads $(5) flow/droute.tcl 2>&1 | tee $(2)/5_2_route.log
+	LEVEL=$(1) LEVEL_DIR=$(2) THREADS=$(5) \
+	openroad -no_splash -exit -threads $(5) flow/droute_fix.tcl 2>&1 | tee $(2)/5_2_route_fix.log
 
 $(2)/stamps/eco: $(2)/5_2_route.odb FORCE
 	$$(call content_stamp,$$< flow/eco.tcl $(3) $(4) $(ROUTE_TCL),$(6))
