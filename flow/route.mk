@@ -20,6 +20,18 @@ define eco_pass
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(2)/5_3_eco_apply.log
 endef
 
+# eco_repair_pass(level, dir): register clock pins over the slew limit at
+# TT and hold misses at FF, found on the extracted parasitics one corner a
+# session, then repaired with slew and load at SS on the routed database.
+define eco_repair_pass
+	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb ECO_PART=clock \
+	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair_clock.log
+	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb ECO_PART=hold \
+	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair_hold.log
+	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb OUT_DB=$(2)/5_3_eco.odb ECO_PART=apply \
+	openroad -no_splash -exit -threads 8 flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair.log
+endef
+
 # grt_hold_passes(level, dir): hold repair on global routes at FF, TT and
 # then SS, one corner a session, after the global-route stage.
 define grt_hold_passes
@@ -32,7 +44,7 @@ define grt_hold_passes
 endef
 
 # route_stages(level, dir, sdc, extra inputs, detailed-route threads, eco,
-# hold on global routes)
+# hold on global routes, repair on the routed database)
 define route_stages
 
 $(2)/stamps/grt: $(2)/5_cts.odb FORCE
@@ -52,10 +64,11 @@ $(2)/5_2_route.odb: $(2)/stamps/droute
 	openroad -no_splash -exit -threads $(5) flow/droute_fix.tcl 2>&1 | tee $(2)/5_2_route_fix.log
 
 $(2)/stamps/eco: $(2)/5_2_route.odb FORCE
-	$$(call content_stamp,$$< flow/eco.tcl $(3) $(4) $(ROUTE_TCL),$(6))
+	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl) $(3) $(4) $(ROUTE_TCL),$(6))
 
 $(2)/5_3_eco.odb: $(2)/stamps/eco
 	$$(call eco_pass,$(1),$(2))
+	$(if $(8),$$(call eco_repair_pass,$(1),$(2)))
 
 $(2)/stamps/finish: $(2)/$(if $(6),5_3_eco,5_2_route).odb FORCE
 	$$(call content_stamp,$$< flow/finish.tcl $(3) $(ROUTE_TCL),)

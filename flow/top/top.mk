@@ -144,7 +144,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/cts
 	LEVEL=top LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/5_cts.log
 	$(call hold_passes,top,$(TOP_DIR))
 
-$(eval $(call route_stages,top,$(TOP_DIR),$(TOP_SDC),$(TOP_CORNER_VIEWS),$(TOP_ROUTE_THREADS),eco,hold))
+$(eval $(call route_stages,top,$(TOP_DIR),$(TOP_SDC),$(TOP_CORNER_VIEWS),$(TOP_ROUTE_THREADS),eco,hold,repair))
 $(eval $(call gds_stage,$(TOP_DIR),rxfe_top,$(LANE_VIEWS)/rxfe_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef,$(LANE_DIR)/6_final.gds,fakeregfile.*))
 
 top-cts:   $(TOP_DIR)/5_cts.odb

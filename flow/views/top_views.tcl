@@ -90,9 +90,15 @@ if {$corner eq "SS"} {
     set lef_file $views_dir/rxfe_top.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
 
-    set blockages [[ord::get_db_block] getBlockages]
+    # The insets' soft blockages only kept the placer out of the buffer rows.
+    set blockages {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend blockages $blockage
+        }
+    }
     if {[llength $blockages] != 1} {
-        error "expected the PLL keep-out as the one placement blockage, found [llength $blockages]"
+        error "expected the PLL keep-out as the one hard placement blockage, found [llength $blockages]"
     }
     set keepout [[lindex $blockages 0] getBBox]
     set die [[ord::get_db_block] getDieArea]
