@@ -13,7 +13,8 @@ Design Review Results
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: budgets across boundaries and corners,
 clock and power plans, the elastic buffer, the estimator and the management
-link. A second reading of the plan added findings R10 to R14. Each finding
+link. A second reading of the plan added findings R10 to R14, and a review of
+the plan's revisions after the first full pass added R15 to R17. Each finding
 below held for the plan as it stood, and the design now carries the fix.
 The last column names the testbench run or flow check that covers the
 finding. A run named there is one of the runs of the top-level testbench
@@ -174,6 +175,43 @@ The findings are listed below in order of discovery.
        shadows unchanged (section 3.6).
      - run ``datapath``: commit after writing one tap and after writing only
        the matrix
+
+   * - R15
+     - The planned shift exception on the ADC inputs could not be written.
+       The top counted adcN_data in shift from the bare clk_adcN port edge,
+       while the ADC registers shift on scan_clk through the top's trunk
+       and the lane's test mux, and a port clocked by the 3 ns shift budget
+       keeps its hold check at sign-off.
+     - high
+     - No exception. In shift the ADC data inputs count from scan_clk at
+       every level (plan, section 12.3), and the scan shift simulation
+       requires that toggling adc_data changes no chain output.
+     - top sign-off S07 in shift at SS, TT and FF; flat timing in shift on
+       runs R23 and R24; ``make scan-shift-fault`` (adc_data XOR planted
+       into a scan input must fail)
+   * - R16
+     - Flat shift timing set its constants on the ports, so every lane
+       clock gate held its test enable at 1, OpenSTA passed no rising edge
+       through it, and 2,592 lane registers (324 a lane) were untimed.
+     - high
+     - The flat shift session sets its constants on the clock-mux selects
+       and the scan flops' SE pins, leaves the clock-gate enables free,
+       fails on any untimed endpoint and sets its endpoint count beside the
+       levels' own (plan, section 12.5).
+     - flat timing in shift at SS, TT and FF on runs R23 and R24, with no
+       untimed endpoint and a count equal to the levels'
+   * - R17
+     - The lane counted its ADC window from the mean arrival at its ADC
+       registers, 120 ps after its clk_adc pin at SS, while the top counts
+       from the port edge, so a lane ECO could sign off alone and miss hold
+       at the top.
+     - medium
+     - The window counts from clk_adc at the pin at both levels, and the
+       lane's is 10 ps wider each way for the top's port buffers (plan,
+       section 12.2).
+     - lane sign-off S06 with the pin-referenced budget; top sign-off S07
+       and flat timing at FF on the ADC inputs; ``make adc-window`` on run
+       R24 at SS and FF
 
 3 Checked and found to hold
 ===========================

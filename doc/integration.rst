@@ -18,12 +18,8 @@ spine logic between them and 16 SRAMs (``fakeregfile_32x46``). Its ports,
 registers and packets are defined in the interface specification. This
 sheet gives what a chip needs to place, supply, clock, time and test it.
 
-The figures come from the routed lane of run R21 (sign-off run S04) and
-the routed top of run R22 (sign-off run S05), as named in each table. The
-top is being rebuilt with a buffer at every port and 2.97 um north and
-south insets that hold cell rows, so every figure marked R22 or S05 changes
-with the next top run. Figures marked R21 or S04 stay while the lane is
-not rebuilt.
+The figures come from the routed lane of run R23 (sign-off run S06) and
+the routed top of run R24 (sign-off run S07), as named in each table.
 
 2 Operation
 ===========
@@ -53,60 +49,128 @@ The outline and layers are listed below.
 ==============================  ==========================================  ======
 Item                            Value                                       Run
 ==============================  ==========================================  ======
-Die                             401.328 x 208.980 um, origin at south-west  R22
-Core                            2.160 to 399.168 x 2.160 to 206.820 um      R22
-Lane macro                      90.288 x 72.360 um                          R22
-Lane rows                       lanes 0 to 3 R0 south, 4 to 7 MX north      R22
-Lane pitch along x              102.240 um                                  R22
-Routing and supply layers       M1 to M7                                    R22
-Abstract (LEF)                  M1 to M7 blocked over the die, but M1 to    R22
+Die                             401.328 x 210.600 um, origin at south-west  R24
+Core                            2.160 to 399.168 x 0.270 to 210.330 um      R24
+Lane macro                      90.288 x 72.360 um                          R23
+Lane rows                       lanes 0 to 3 R0 south at y 2.970, 4 to 7    R24
+                                MX north at y 135.264
+Lane pitch along x              102.240 um                                  R24
+Port-buffer rows                two in each inset, y 0.270 to 0.810 and     R24
+                                209.790 to 210.330
+Routing and supply layers       M1 to M7                                    R24
+Abstract (LEF)                  M1 to M7 blocked over the die, but M1 to    R24
                                 M4 open over the PLL keep-out
 ==============================  ==========================================  ======
+
+The lanes stand 2.160 um from the west and east edges, 2.970 um from the
+south edge and 2.976 um from the north edge. The port-buffer rows lie
+outside the lanes' 2 um placement halo.
 
 3.2 Pin map
 -----------
 
-Every signal pin sits on the die edge. The pins are listed below by edge,
-layer and position along the edge. On the south and north edges N is the
-lane (0 to 3 south, 4 to 7 north) and the x positions repeat every
-102.240 um, so lane N's pins lie at the figures given plus 102.240 um times
-(N mod 4).
+Every signal pin sits on the die edge, with a buffer of the top behind it
+(section 3.4). The pins are listed below by edge, layer and the position of
+their centres along the edge. On the south and north edges N is the lane
+(0 to 3 south, 4 to 7 north) and the x positions repeat every 102.240 um,
+so lane N's pins lie at the figures given plus 102.240 um times (N mod 4).
 
-=====  =====  =====================  =====================  ======
-Edge   Layer  Ports                  Position (um)          Run
-=====  =====  =====================  =====================  ======
-west   M6     ``rst_core_n``         y 79.696               R22
-west   M6     ``scan_clk``           y 81.040               R22
-west   M6     ``scan_en``            y 82.448               R22
-west   M6     ``scan_in[15:0]``      y 83.792 to 105.872    R22
-west   M6     ``clk_core``           y 104.464              R22
-west   M6     ``scan_out[15:0]``     y 107.216 to 127.952   R22
-west   M6     ``test_mode``          y 129.296              R22
-south  M5     ``adcN_data[31:0]``    x 9.084 to 12.060      R22
-south  M5     ``rst_adcN_n``         x 28.284               R22
-south  M5     ``clk_adcN``           x 29.244               R22
-north  M5     as on the south edge   same x as lane N-4     R22
-east   M4     ``eq0`` to ``eq3``     y 75.564 to 83.388     R22
-east   M4/M6  ``mgmt_*``             y 113.004 to 130.956   R22
-east   M4/M6  ``eq4`` to ``eq7``     y 110.412 to 133.456   R22
-=====  =====  =====================  =====================  ======
+=====  =====  ==================================  =====================  ======
+Edge   Layer  Ports                               Position (um)          Run
+=====  =====  ==================================  =====================  ======
+west   M6     ``rst_core_n``                      y 96.784               R24
+west   M6     ``scan_clk``                        y 97.296               R24
+west   M6     ``scan_en``                         y 97.744               R24
+west   M6     ``scan_in[15:0]``                   y 98.192 to 105.808    R24
+west   M6     ``clk_core``                        y 105.296              R24
+west   M6     ``scan_out[15:0]``                  y 106.256 to 113.360   R24
+west   M6     ``test_mode``                       y 113.808              R24
+south  M5     ``adcN_data[15:0]``                 x 33.036 to 45.996     R24
+south  M5     ``clk_adcN``                        x 46.860               R24
+south  M5     ``rst_adcN_n``                      x 47.724               R24
+south  M5     ``adcN_data[31:16]``                x 48.588 to 61.548     R24
+north  M5     as on the south edge                same x as lane N-4     R24
+east   M6     ``eq0_data`` to ``eq4_data``        y 101.968 to 114.704   R24
+east   M4     ``eq7_data``                        y 105.132 to 107.004   R24
+east   M4     ``eq6_data``                        y 107.052 to 108.924   R24
+east   M4     ``eq5_data``                        y 108.972 to 110.844   R24
+east   M4     ``mgmt_in_data``                    y 110.892 to 112.380   R24
+east   M4     ``eq0_valid`` to ``eq7_valid``      y 112.428 to 112.764   R24
+east   M4     ``mgmt_out_data``                   y 112.812 to 114.300   R24
+east   M4     ``mgmt_in_ready``,                  y 114.348 to 114.492   R24
+              ``mgmt_in_valid``,
+              ``mgmt_out_ready``,
+              ``mgmt_out_valid``
+=====  =====  ==================================  =====================  ======
 
-Pins on M5 are 0.024 x 1.000 um, on M6 at the west edge 1.000 x 0.032 um,
-and on the east edge 0.084 x 0.024 um (M4) or 0.069 x 0.032 um (M6). The
-east-edge ports of one bus lie on both M4 and M6, in no bit order, so each
-pin's position is read from the LEF.
+Every bus lies on one layer in bit order, bit 0 westmost or lowest. The ADC
+pins stand 0.864 um apart, and the east pins 0.064 um apart on M6 and
+0.048 um on M4, with the single management pins in the order listed. The
+west pins have no common pitch, and ``clk_core`` sits between
+``scan_in[14]`` and ``scan_in[15]``. Pins on M5 are 0.024 x 0.400 um, on
+M6 at the west edge 1.000 x 0.032 um, and on the east edge 0.084 x
+0.024 um (M4) or 0.069 x 0.032 um (M6).
 
 3.3 PLL keep-out
 ----------------
 
 The chip PLL sits at the middle of the west edge, in a keep-out from x 0 to
-33.480 um and y 78.300 to 130.680 um (R22), a twelfth of the die width wide
+33.480 um and y 78.840 to 131.760 um (R24), a twelfth of the die width wide
 and a quarter of its height tall. The block places no cells there and
 leaves M1 to M4 free for the PLL, and its own wiring crosses the keep-out
 on M5 to M7. The abstract blocks M5 to M7 over the keep-out and leaves M1
 to M4 and the implant layers open there. ``clk_core``, ``rst_core_n`` and
-the test ports enter on M6 within its span, and the block's clock root sits
-at its east side. Chip routing crosses the rest of the block on M8 and M9.
+the test ports enter on M6 within its span, and their port buffers and the
+block's clock root sit at its east side. Chip routing crosses the rest of
+the block on M8 and M9.
+
+3.4 Port buffers
+----------------
+
+Every signal port has a buffer of the top at its pin (``port_buffer_`` and
+the port's name), so no port meets logic directly. The buffers of R24 are
+listed below. The cells are RVT unless marked.
+
+================================  ==================  ======================================  ======
+Ports                             Cell                Placement                               Run
+================================  ==================  ======================================  ======
+``adcN_data``, ``clk_adcN``,      BUFx4f              inset row at y 0.270 (south) or         R24
+``rst_adcN_n``                                        210.060 (north), under its pin, FIRM
+``clk_core``, ``rst_core_n``,     BUFx4f              x 35.262, beside its pin                R24
+``scan_clk``, ``test_mode``
+``scan_en``                       BUFx16f             x 35.262, beside its pin                R24
+``scan_in``, ``scan_out``         BUFx4f              x 35.046, y 98.010 to 113.130           R24
+``eqN_data``, ``eqN_valid``,      BUFx4f              x 383.400 to 388.692, y 100.170 to      R24
+other ``mgmt_*``                                      118.530
+``mgmt_out_ready``                BUFx6f (SLVT)       x 388.260, y 115.830                    R24
+================================  ==================  ======================================  ======
+
+The west and east buffers are PLACED, so repair may size and move them.
+Hold repair put BUFx2 hold buffers between the pin and its port buffer on
+36 inputs: three to five on every management input (``mgmt_in_data``,
+``mgmt_in_valid``) and one on ``scan_in[0]``, ``scan_in[1]`` and
+``scan_in[9]``. They count in the hold-buffer table (section 10).
+
+The ADC buffers are matched. Each ADC bus passes 34 BUFx4f of one row, one
+for each data bit, ``clk_adcN`` and ``rst_adcN_n``. Each sits straight
+below (south) or above (north) its pin, which stands at the x of its lane
+pin. Data and clock therefore see the same cell and wires of equal length,
+and they differ at the lane pin only by mismatch and OCV. The lane holds
+its ADC window 10 ps wider each way than the top for that (section 5.1).
+``make adc-window`` times every ADC data pin of every lane against its
+lane's clk_adc pin, both from the same port edge, and takes how much later
+the data arrives than the clock (setup side) and how much earlier (hold
+side). The worst figures of R24 are shown below.
+
+======  ====  ===============  ==============  ==============  ======
+Corner  Pins  Setup side (ps)  Hold side (ps)  Widening (ps)   Run
+======  ====  ===============  ==============  ==============  ======
+SS      256   5.4              6.1             10.0            R24
+FF      256   1.1 to 1.2       2.5             10.0            R24
+======  ====  ===============  ==============  ==============  ======
+
+Every lane passes at both corners. With the widening set to 0.1 ps the
+check fails at FF (``make adc-window-fault``), as it must.
 
 4 Clocks
 ========
@@ -135,29 +199,34 @@ timing view checks ``adc_data`` against its clk_adc pin.
 -------------------
 
 The insertion delay that the block adds on each clock port is shown below,
-from the port's edge to the clock pins of the registers. The lanes' share
-is the arrival at the lane's clock pin in the top plus the lane's own mean
-insertion. The arrivals at the lane pins were measured on the R22 database
-with the R21 lane views, one corner a session. The limits are 600 ps for
-clk_core, 715 ps for clk_half and 350 ps for clk_adc.
+from the port's edge to the clock pins of the registers, the port buffer
+included. The lanes' share is the arrival at the lane's clock pin in the
+top plus the lane's own mean insertion. The arrivals at the lane pins and
+the top's TT and FF means were measured on the R24 database with the R23
+lane views, one corner a session, and the SS range of the top sinks comes
+from the final clock report of R24. The limits are 600 ps for clk_core,
+715 ps for clk_half and 350 ps for clk_adc.
 
 ===========  ======================  =====================  =====================  =====================  ==========
 Port         Sinks                   SS (ps)                TT (ps)                FF (ps)                Run
 ===========  ======================  =====================  =====================  =====================  ==========
-clk_core     5,110 top sinks         484.3 to 551.8,        mean 375.6             mean 304.7             R22, S05
-                                     mean 501.8
-clk_core     lane clk_core pins      305.1 to 367.3         232.4 to 280.1         192.8 to 231.5         R22
-clk_core     1,929 clk_core sinks    lane pin + mean 197.5  lane pin + mean 145.5  lane pin + mean 118.2  R21, S04
+clk_core     5,110 top sinks         477.0 to 536.8,        mean 369.9             mean 298.9             R24
+                                     mean 496.4
+clk_core     lane clk_core pins      312.7 to 370.8         234.8 to 280.1         192.1 to 230.0         R24
+clk_core     1,929 clk_core sinks    lane pin + mean 189.4  lane pin + mean 138.8  lane pin + mean 112.3  R23, S06
              per lane
-clk_core     382 clk_half sinks      lane pin + mean 299.3  lane pin + mean 211.6  lane pin + mean 163.8  R21, S04
+clk_core     382 clk_half sinks      lane pin + mean 292.2  lane pin + mean 205.4  lane pin + mean 157.9  R23, S06
              per lane
-clk_adcN     lane clk_adc pin        4.2 to 4.6             2.7 to 3.0             2.1 to 2.3             R22
-clk_adcN     306 sinks per lane      lane pin + mean 122.0  lane pin + mean 87.7   lane pin + mean 68.6   R21, S04
-scan_clk     top registers (shift)   mean 506.7             mean 378.9             mean 307.1             S05
+clk_adcN     lane clk_adc pin        25.5 to 29.1           17.6 to 20.0           13.0 to 14.7           R24
+clk_adcN     306 sinks per lane      lane pin + mean 129.7  lane pin + mean 93.2   lane pin + mean 73.0   R23, S06
+scan_clk     top registers (shift)   mean 497.6             mean 370.3             mean 298.7             R24
 ===========  ======================  =====================  =====================  =====================  ==========
 
-At SS the lane's own insertion runs from 190.2 to 209.6 ps on clk_core,
-296.3 to 301.9 ps on clk_half and 119.6 to 126.2 ps on clk_adc (R21).
+At SS the lane's own insertion runs from 182.7 to 202.1 ps on clk_core,
+289.5 to 295.8 ps on clk_half and 126.6 to 135.8 ps on clk_adc (R23). The
+latest lane pin plus the lane's latest sink gives 572.9 ps on clk_core,
+666.6 ps on clk_half and 164.9 ps on clk_adc at SS. The ADC clocks have
+no tree in the top, so their share is the port buffer and its wires alone.
 
 5 Port budgets
 ==============
@@ -169,27 +238,34 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees
 10 fF. The project SDC counts each clk_core budget from the clock arrival
 at the top register nearest the mean of all of them, and each ADC budget
 from the ``clk_adcN`` port, since the ADC bus is source-synchronous. The
-table below gives the budgets as written there, and the same budgets
-counted from the edge at the clk_core port, as the stand-alone SDC of each
-corner holds them (section 9). Both are input and output delays in the
-sense of SDC, so a chip's constraints can take the second set as they
-stand.
+lane counts the same ADC window from its own clk_adc pin and holds it
+10 ps wider each way (50 to 410 ps), which covers the mismatch of the
+port buffers on data and clock (section 3.4).
+
+The table below gives the budgets as written in the project SDC, and the
+same budgets counted from the edge at the clk_core port. Both are input
+and output delays in the sense of SDC, so a chip's constraints can take the
+second set as they stand. The second set adds the late (max) or early
+(min) clock arrival of the reference register of R24 to each input budget
+and subtracts it from each output budget. On R22 the same rule gives the
+figures of its stand-alone SDC at SS, and the stand-alone SDC of each
+corner (section 9) will hold these once it is written for R24.
 
 ===========================  =====  ===================  ======================  ======================  ======================  ======
 Ports                        Dir    SDC max / min (ps)   SS at port (ps)         TT at port (ps)         FF at port (ps)         Run
 ===========================  =====  ===================  ======================  ======================  ======================  ======
-``adcN_data``                in     400 / 60             400.0 / 60.0            400.0 / 60.0            400.0 / 60.0            R22
-``mgmt_in_data``,            in     445 / 0              986.2 / 462.3           849.3 / 346.8           772.2 / 282.3           R22
+``adcN_data``                in     400 / 60             400.0 / 60.0            400.0 / 60.0            400.0 / 60.0            R24
+``mgmt_in_data``,            in     445 / 0              982.1 / 455.7           843.6 / 341.2           766.0 / 276.7           R24
 ``mgmt_in_valid``,
 ``mgmt_out_ready``
-``test_mode``, ``scan_en``   in     445 / 0              986.2 / 462.3           849.3 / 346.8           772.2 / 282.3           R22
-``scan_in``                  in     200 / 0              741.2 / 462.3           604.3 / 346.8           527.2 / 282.3           R22
-``eqN_data``,                out    400 / -20            -141.2 / -482.3         -4.3 / -366.8           72.8 / -302.3           R22
+``test_mode``, ``scan_en``   in     445 / 0              982.1 / 455.7           843.6 / 341.2           766.0 / 276.7           R24
+``scan_in``                  in     200 / 0              737.1 / 455.7           598.6 / 341.2           521.0 / 276.7           R24
+``eqN_data``,                out    400 / -20            -137.1 / -475.7         1.4 / -361.2            79.0 / -296.7           R24
 ``eqN_valid``
-``mgmt_in_ready``,           out    445 / 0              -96.2 / -462.3          40.7 / -346.8           117.8 / -282.3          R22
+``mgmt_in_ready``,           out    445 / 0              -92.1 / -455.7          46.4 / -341.2           124.0 / -276.7          R24
 ``mgmt_out_data``,
 ``mgmt_out_valid``
-``scan_out``                 out    200 / 0              -341.2 / -462.3         -204.3 / -346.8         -127.2 / -282.3         R22
+``scan_out``                 out    200 / 0              -337.1 / -455.7         -198.6 / -341.2         -121.0 / -276.7         R24
 ===========================  =====  ===================  ======================  ======================  ======================  ======
 
 In functional mode ``scan_out[k]`` follows the last flop of its chain and
@@ -200,15 +276,17 @@ carries nothing, and ``scan_in[k]`` is not sampled. Both keep a nominal
 5.2 Shift mode
 --------------
 
-In shift every port, the ADC data included, has 3,000 ps each way against
-the arrival of scan_clk at the top's registers, with 0 ps minimum.
-Counted from the scan_clk port edge, this is shown below.
+In shift every port has 3,000 ps each way against the arrival of scan_clk
+at the top's registers, with 0 ps minimum. The ADC data inputs count from
+scan_clk too, because the ADC registers take their scan input on scan_clk.
+Counted from the scan_clk port edge with the reference register's arrival
+of R24, the budgets are shown below.
 
 ==========  ==================  ==================  ==================  ======
 Ports       SS max / min (ps)   TT max / min (ps)   FF max / min (ps)   Run
 ==========  ==================  ==================  ==================  ======
-inputs      3548.2 / 465.2      3408.8 / 349.0      3330.8 / 283.4      R22
-outputs     2451.8 / -465.2     2591.2 / -349.0     2669.2 / -283.4     R22
+inputs      3540.4 / 454.9      3400.9 / 339.8      3322.4 / 275.0      R24
+outputs     2459.6 / -454.9     2599.1 / -339.8     2677.6 / -275.0     R24
 ==========  ==================  ==================  ==================  ======
 
 6 Resets
@@ -244,10 +322,10 @@ M7, and the chip connects them from M8.
 =======  =====  =====  ===========  ======================================  ======
 Pin      Layer  Count  Width (um)   Position (um)                           Run
 =======  =====  =====  ===========  ======================================  ======
-``VDD``  M7     74     0.544        x 4.800 to 399.000 at 5.4 pitch,        R22
-                                    y 2.151 to 206.829
-``VSS``  M7     74     0.544        x 4.160 to 398.360 at 5.4 pitch,        R22
-                                    y 2.151 to 206.829
+``VDD``  M7     74     0.544        x 4.800 to 399.000 at 5.4 pitch,        R24
+                                    y 0.261 to 210.339
+``VSS``  M7     74     0.544        x 4.160 to 398.360 at 5.4 pitch,        R24
+                                    y 0.261 to 210.339
 =======  =====  =====  ===========  ======================================  ======
 
 The static IR drop inside the block may take 1.5% of each rail in the
@@ -257,16 +335,17 @@ with ideal supplies there. The measured drops are shown below.
 =========================  ===========  ===========  ======
 Grid                       VDD          VSS          Run
 =========================  ===========  ===========  ======
-Top, from its M7 pins      1.10% (7.72  1.05% (7.33  S05
+Top, from its M7 pins      1.18% (8.28  1.08% (7.57  S07
                            mV)          mV)
-Lane, from its M6 pins     0.49% (3.43  0.48% (3.38  S04
+Lane, from its M6 pins     0.42% (2.96  0.44% (3.10  S06
                            mV)          mV)
 =========================  ===========  ===========  ======
 
 The SRAM model has no power data, so each SRAM is taken as 1.2 mW (19.2 mW
-for the 16). With that figure the block draws 253.0 mW at TT on the
-bench's workload, 234.2 mW of it in the lanes and SRAMs (S05). Both the
-power and the top's drop rest on the assumed SRAM figure (section 11).
+for the 16). The lane alone draws 14.81 mW at TT on the bench's workload
+(S06), and the block 256.5 mW with its lanes and SRAMs (S07). Both the
+block's power and the top's drop rest on the assumed SRAM figure
+(section 11).
 
 8 Scan
 ======
@@ -282,12 +361,12 @@ below.
 =============  ============  ==========  ===========  =============  =======  ======
 Chains         Lane chain    Lane flops  Top flops    Flops in all   Latches  Run
 =============  ============  ==========  ===========  =============  =======  ======
-even           0             1,302       318          1,620          4        R21,
-                                                                              R22
-1, 3, 5, 7     1             1,302       318          1,620          1        R21,
-                                                                              R22
-9, 11, 13, 15  1             1,302       319          1,621          1        R21,
-                                                                              R22
+even           0             1,302       318          1,620          4        R23,
+                                                                              R24
+1, 3, 5, 7     1             1,302       318          1,620          1        R23,
+                                                                              R24
+9, 11, 13, 15  1             1,302       319          1,621          1        R23,
+                                                                              R24
 =============  ============  ==========  ===========  =============  =======  ======
 
 Lane chain 0 runs through 8 clk_core flops, a latch, the clk_adc flops, a
@@ -339,7 +418,8 @@ an error or an unmatched object, and must give the setup and hold slack of
 the project SDC within 0.1 ps, for the worst path, for each clock and at
 every port. ``make views-faults`` removes a clock and renames a port to
 show that the check fails. On R21 and R22 every one of the 12 files passed,
-with at most 0.001 ps between the two.
+with at most 0.001 ps between the two. On R23 the six files of the lane
+passed again within 0.001 ps, and so did the six files of the top on R24.
 
 10 Hold buffers
 ===============
@@ -352,21 +432,21 @@ own cell area, the lane counted once and the top without its lanes.
 =====  ===========  =======  ==========  =========  =========  ======
 Level  Class        Buffers  Area (um2)  Share (%)  Limit (%)  Run
 =====  ===========  =======  ==========  =========  =========  ======
-lane   scan         136      9.9         0.27                  R21
-lane   SRAM         0        0.0         0.00                  R21
-lane   cross-clock  121      8.8         0.24                  R21
-lane   other        234      17.1        0.47                  R21
-lane   total        491      35.8        0.99       8          R21
-top    scan         1,354    98.7        2.04                  R22
-top    SRAM         1,439    104.9       2.17                  R22
-top    cross-clock  0        0.0         0.00                  R22
-top    other        291      21.3        0.44                  R22
-top    total        3,084    224.9       4.65       10         R22
+lane   scan         384      28.0        0.76                  R23
+lane   SRAM         0        0.0         0.00                  R23
+lane   cross-clock  137      10.0        0.27                  R23
+lane   other        236      17.2        0.47                  R23
+lane   total        757      55.2        1.50       8          R23
+top    scan         1,423    103.7       2.10                  R24
+top    SRAM         1,650    120.3       2.43                  R24
+top    cross-clock  0        0.0         0.00                  R24
+top    other        247      18.0        0.36                  R24
+top    total        3,320    242.0       4.89       10         R24
 =====  ===========  =======  ==========  =========  =========  ======
 
 A cross-clock buffer sits on a path whose launching and capturing
 registers are in different clock domains. Over all levels, eight lanes and
-the top, the 7,012 buffers take 511.2 um2 or 1.51% of 33,898.0 um2 of
+the top, the 9,376 buffers take 683.5 um2 or 1.99% of 34,282.1 um2 of
 cells.
 
 11 Estimates
@@ -378,6 +458,6 @@ rest on it are estimates:
 1. Every path through an SRAM pin, timed with the typical view and a 10%
    early and late derate at every corner, and every arc of the top's
    timing view that such a path forms.
-2. The 1,439 hold buffers in front of the SRAMs, sized against that view.
+2. The 1,650 hold buffers in front of the SRAMs, sized against that view.
 3. The block's power and the top's IR drop, which take 1.2 mW for each
    SRAM.

@@ -203,6 +203,14 @@ every register shifts on scan_clk through its own tree. Registers use
 synchronous resets. Only the reset synchronizers have asynchronous ones,
 and ``test_mode`` forces every synchronized reset inactive.
 
+The ADC bus is source-synchronous, so its window of 60 to 400 ps counts
+from clk_adcN at the top's port and from clk_adc at the lane's pin. The
+lane holds a window 10 ps wider each way (50 to 410 ps) for the mismatch
+and OCV of the top's port buffers on data and clock, which ``make
+adc-window`` measures on the routed top at SS and FF. In shift the ADC
+registers take their scan input on scan_clk, so adc_data counts from
+scan_clk at every level, with no exception.
+
 6.3 Reset lengths
 -----------------
 
@@ -287,8 +295,9 @@ ends on a first stage.
 The die is a rectangle near 2:1. Lanes 0 to 3 form the south row (R0, ADC
 pins on the die's south edge) and lanes 4 to 7 the north row (MX, ADC pins
 north), west to east, with channels of at most 12 um between lanes. The
-lanes are inset about 2 um from the die edges so that the top's ports and
-straps can reach them. The spine between the rows holds the top logic and
+lanes stand 2.16 um from the west and east edges and 2.97 um from the
+south and north edges. The deeper insets hold two rows of cells outside the
+lanes' 2 um placement halo for the ADC port buffers. The spine between the rows holds the top logic and
 the SRAMs. The chip PLL keep-out sits at the middle of the west edge, a
 quarter of the die height tall and a twelfth of its width wide, with no
 cells and M1 to M4 blocked, so the spine is at least a quarter of the die
@@ -297,6 +306,16 @@ keep-out's span, where only M1 to M4 are blocked. The clock root and reset
 synchronizer sit at the east side of the keep-out. Lanes 0 and 4 face the
 keep-out over their west 40 um, and since all lanes are one macro, no lane
 has a spine-side pin there.
+
+Every switching port of the top has a buffer of the top at its pin. Each
+ADC data bit, clk_adcN and rst_adcN_n gets a BUFx4f straight below or above
+its lane pin, so data and clock of one bus pass the same cell and matched
+wires. The lane's ADC pins stand 0.864 um apart for that. The east ports'
+buffers sit at the east edge and the west ports' at the keep-out's east
+side, in the band between the SRAMs of lanes 0 and 4. An equalizer output
+has 888.9 - 400 - 27 = 461.9 ps from the clock edge to its port, less the
+register's clock-to-output and the port buffer, so the equalizer output
+registers are held in a 10 um region at the east edge of the spine.
 
 Each lane's SRAM pair sits in the spine beside that lane's inner edge, the
 two SRAMs mirrored (MY and R0) so their pins face the ``top_acc`` logic
@@ -321,8 +340,9 @@ table). The outline follows the synthesized area, so it grew from 89.856 x
 The spine must leave a band between the south and north SRAM rows for the
 east-west buses. The SRAMs stand 16.8 um tall, 2.16 um from their lane, so
 a 22 um band needs a spine of 2 x (2.16 + 16.8) + 22 = 59.9 um. With
-channels of 12 um the die is then 401.328 x 208.980 um (ratio 1.92) and the
-spine 59.94 um, 28.7% of the die height. With the 49.7 um spine of the
+channels of 12 um and the 2.97 um insets the die is then 401.328 x 210.600
+um (84,520 um2 against the goal of 90,000, ratio 1.91) and the spine 59.94
+um, 28.5% of the die height. With the 49.7 um spine of the
 first floorplan (the minimum quarter of the die), the band was 11.8 um and
 global routing overflowed on M2 to M6 beside the SRAMs (runs R17 and R18).
 

@@ -13,8 +13,8 @@ Each run below was made by ``make`` from the commit named in its row, with
 with ideal clocks before the clock tree, on global-route estimates at
 global route, and on extracted parasitics at GDS. Hold is repaired from
 the clock tree on, one corner a session. DRC is the detailed router's
-count. The whole sign-off runs S01 to S05 are in records r07, r08, r10
-and r11, and their figures in ``signoff.csv``. Area is the standard-cell
+count. The whole sign-off runs S01 to S07 are in records r07, r08 and r10
+to r13, and their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
@@ -42,7 +42,17 @@ R19    rxfe_top   (e)     detailed     n/a          n/a      0.099     0    4,85
 R20    rxfe_top   (e)     clock tree   n/a          n/a      n/a       n/a  n/a        r11
 R21    rxfe_lane  da7c469 GDS          +10.2        0        0.099     0    3,632      r10
 R22    rxfe_top   (f)     GDS          +3.0         0        0.099     0    4,842      r11
+R23    rxfe_lane  40f9491 GDS          +17.6        0        0.100     0    3,667      r12
+R24    rxfe_top   (g)     GDS          +8.1         0        0.099     0    4,947      r13
+R25    rxfe_top   (h)     GDS          +10.9        0        0.099     0    4,950      r13
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
+
+(g) R24 ran from commit 14063d6 with the shift check of debd05f and the
+routing stop and reroute of commit bd52eca (detailed routing was started
+again from global routing after the 64-round run stalled on one
+violation). (h) R25 is R24 with the routed repair stage of commit
+12493cd, which make runs after the swap ECO. Hold is also repaired on
+global routes at FF, TT and SS in the lane from R23 on.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

@@ -11,62 +11,70 @@ accumulates each lane's lag statistics in 16 SRAMs, estimates skew and
 covariance once per window and writes new coefficients to every lane
 within 8,192 cycles.
 
-![Routed top, run R22](runs/rxfe_top_route.png)
+![Routed top, run R24](runs/rxfe_top_route.png)
 
-The picture shows the routed top of run R22: eight lane macros in two rows,
+The picture shows the routed top of run R24: eight lane macros in two rows,
 the spine between them with the SRAM pairs beside each lane's inner edge,
-and the PLL keep-out at the middle of the west edge. The routed lane of
-run R21 is in [runs/rxfe_lane_route.png](runs/rxfe_lane_route.png).
+the PLL keep-out at the middle of the west edge, and the rows of ADC port
+buffers in the north and south insets. The routed lane of run R23 is in
+[runs/rxfe_lane_route.png](runs/rxfe_lane_route.png).
 
 ## State
 
 The design is **not signed off**. The lane is signed off by its whole
-sign-off run S04 (SIGNOFF PASS, commit da7c469, run R21). The top is routed
-to GDS on that lane with no router violation (run R22). Its whole
-sign-off run S05 passes 27 checks, among them drc, lvs, routing, ir,
-clocks, equiv, rtl and levels, and fails on slack (by 1.9 ps and 1.4 ps)
-and electrical (13 pins over the slew limit at SS, and ports without a
-buffer), which stand in the pending list. Flat timing
-across the levels (record r11) misses by a few picoseconds in functional
-mode and fails on the ADC inputs in shift. Lane figures come from commit
-da7c469 (runs R21 and S04), top figures from run R22 and S05 (scripts of
-commit 7e0abbf, see record r11), the bench and coverage figures from the
-same runs, and earlier figures from the runs named in each row, which are
-recorded with their commits in [runs/](runs/README.rst).
+sign-off run S06 (SIGNOFF PASS, run R23, commit 40f9491). The top of run
+R24 (commits 14063d6 to bd52eca, see [runs/](runs/README.rst)) has a
+buffer at every port and routes with no violation. Its whole sign-off run
+S07 ends SIGNOFF FAIL with 26 checks passed, among them drc, lvs, routing,
+ir, equiv, rtl, crossings, mutants, goals and levels: clocks failed on
+clock-pin slew (62.3 ps at TT against 60), and slack (hold -5.7 ps) and
+electrical (slew over 320 ps on 9 pins at SS and 10 at FF) stand open in
+the pending list. A scripted repair on the routed database (run R25,
+commit 12493cd) addresses all three, and its sign-off is the next step. Flat timing across both
+levels passes in both modes at SS, TT and FF with every endpoint timed,
+and every project script passes. Lane figures come from R23 and S06, top
+figures from R24 and S07, flat figures from the flat run on R23 and R24
+(record r14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Re-estimation of all lanes (`update_cycles`) | 8,192 cycles | 2,606 cycles | bench `workload`, S04 |
-| Output rate (`samples_per_cycle`) | 2.0 per lane per cycle | 2.0 | bench `workload`, S04 |
+| Re-estimation of all lanes (`update_cycles`) | 8,192 cycles | 2,606 cycles | bench `workload`, S07 |
+| Output rate (`samples_per_cycle`) | 2.0 per lane per cycle | 2.0 | bench `workload`, S07 |
 | Latency, ADC port to equalizer port | 16 cycles | 13.0 cycles | bench `adc_ppm` |
-| Lane cells at synthesis (estimate) | 26,000 | 27,506 | R21 |
-| Top cells at synthesis (estimate) | 17,000 | 31,318 | R22 |
-| Cells, all levels (estimate) | about 225,000 | 229,265 (8 x 25,102 + 28,449, buffers and ties aside) | S05 |
-| Power, bench workload | none | lane 14.47 mW; top 253.0 mW with its lanes and SRAMs | S04, S05 |
-| Setup at SS with OCV, both modes | no negative slack | lane +10.2 ps; top -1.9 ps (one output port); flat -2.3 ps | S04, S05, flat |
-| Hold at SS, TT and FF, both modes | no negative slack | lane +0.03 ps (FF); top -1.4 ps in shift at FF (16 ADC inputs), func met; flat func -2.0 ps (FF), shift -471 ps (ADC inputs) | S04, S05, flat |
-| Lane utilization, final | 58% within 2 points | 58.4% | R21 |
-| SLVT share of cells | at most 32% | lane 13.7%, top 7.0% | R21, R22 |
-| Hold buffers | 8% per lane, 10% at top | lane 0.99%; top 4.65% | R21, R22 |
-| Skew | 80 ps per clock per level, 100 ps across levels | lane clk_core 19.4 ps, clk_half 5.6, clk_adc 6.6; top clk_core 67.6; 54 to 68 ps across levels (flat) | R21, R22, flat |
-| Insertion delay | clk_core 600, clk_half 715, clk_adc 350 ps | lane 190 to 210, 296 to 302, 120 to 126 ps; top clk_core 484 to 552 ps | R21, R22 |
-| Static IR drop | 1.5% per level | lane 0.49%; top 1.10% VDD, 1.05% VSS | S04, S05 |
-| Line and branch coverage | 90% | top 99.77%, 99.57%; lane 99.35%, 99.45% | S05, S04 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 of 30, 17 of 20; top 26 of 30, 17 of 20 | S04, S05 |
+| Die area | lane 6,900 um2, top 90,000 um2 | lane 6,533 um2; top 84,520 um2 | S06, S07 |
+| Lane cells at synthesis (estimate) | 26,000 | 27,506 | R23 |
+| Top cells at synthesis (estimate) | 17,000 | 31,318 | R24 |
+| Power, bench workload | none | lane 14.81 mW; top 256.5 mW with its lanes and SRAMs | S06, S07 |
+| Setup at SS with OCV, both modes | no negative slack | lane +18.6 ps; top +8.1 ps; flat +3.4 ps | S06, S07, flat |
+| Hold at SS, TT and FF, both modes | no negative slack | lane +5.7 ps (shift FF); top -5.7 ps (shift FF, scan_in[8] into lane 4, 2 endpoints); flat +5.1 ps (FF) | S06, S07, flat |
+| Every endpoint timed in flat timing | none untimed | 53,301 (func) and 53,397 (shift), as the levels give | flat |
+| ADC data-to-clock mismatch at the lane pins | within the lane's 10 ps widening | 6.1 ps (SS), 2.5 ps (FF) | R24 |
+| Lane utilization, final | 58% within 2 points | 59.0% | R23 |
+| SLVT share of cells | at most 32% | lane 14.0%, top 6.8% | R23, R24 |
+| Hold buffers | 8% per lane, 10% at top | lane 1.50%; top 4.89% | R23, R24 |
+| Skew | 80 ps per clock per level, 100 ps across levels | lane clk_core 19.4 ps, clk_half 6.3, clk_adc 9.2; top clk_core 59.9; 55 to 60 ps across levels | R23, R24, flat |
+| Insertion delay, from the top's ports | clk_core 600, clk_half 715, clk_adc 350 ps | 477 to 537, 599 to 613, 149 to 161 ps at SS; lane alone 183 to 202, 290 to 296, 127 to 136 ps | flat, R23 |
+| Clock-pin slew at TT | 60 ps | lane 23.2 ps; top 62.3 ps (3 pins) | S06, S07 |
+| Static IR drop | 1.5% per level | lane 0.44%; top 1.18% VDD, 1.08% VSS | S06, S07 |
+| Line and branch coverage | 90% | top 99.77%, 99.57%; lane 100%, 100% (99.4%, 99.5% by the top bench alone) | S07, S06 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 of 30, 17 of 20; top 26 of 30, 17 of 20 | S06, S07 |
 
 Closed: specification, reference model and vectors, full RTL of both
 levels (frozen at commit fb2fafa, see the plan, section 11), the
-self-checking testbench, coverage, the four-state reset simulation,
-constraints for both modes, synthesis that keeps every RTL register, the
-floorplans, scan stitching with lockup latches and its shift simulation
-(both levels on their routed netlists), hold repair one corner a session,
-the clock trees of both levels within their insertion and skew limits, the
-routing of both levels with no overflow and no violation, the lane's
-hand-off views, and the lane's sign-off (S04, SIGNOFF PASS).
+self-checking testbench and a lane bench at the lane's own ports,
+coverage, the four-state reset simulation, constraints for both modes, the
+floorplans with a buffer at every top port, scan stitching with lockup
+latches and its shift simulation with toggling ADC inputs, hold repair one
+corner a session, the clock trees of both levels within their insertion
+and skew limits across the hierarchy, routing of both levels with no
+violation, the lane's sign-off (S06), flat timing (R15 to R17 of the design
+review), hand-off views with a stand-alone SDC check, and the hold-buffer
+table.
 
-Open: the top's pending items from S05 (see [signoff/pending](signoff/pending)),
-and the flat-timing misses of record r11. Every sign-off item not met
-stands in the pending list with its figure.
+Open: the top's three items in [signoff/pending](signoff/pending) from
+S07 (clock-pin slew, slew and one hold path), which the routed repair of
+run R25 is built to close. Issue 10's release 1.0 is not made: it needs one `make signoff`
+from a clean checkout, which takes longer than the work that remained.
 
 ## Layout of the repository
 
@@ -79,7 +87,7 @@ stands in the pending list with its figure.
 | `tests/cases/` | vectors written by `tests/cases/generate.py` |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | scan swap and stitching, floorplan and final-database checks, clock report, scan shift, flat timing, four-state reset runner |
+| `scripts/` | scan swap and stitching, floorplan and final-database checks, clock report, scan shift, flat timing, ADC window, four-state reset runner |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 
@@ -96,15 +104,29 @@ repository.
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 self-test and vector checks, the four-state reset simulation, the testbench
 and coverage on both levels and the mutants under `signoff`, the lane's
-flow through placement with scan stitching, the floorplan check and its
-planted faults, and the early sign-off of both levels.
+flow through placement with scan stitching, the strict constraint check of
+both modes, the floorplan check and its planted faults, and the early
+sign-off of both levels. Its parts run six at a time and the mutants alone
+after them. A clean clone with an empty HOME passed it in 978 s (commit
+debd05f), on a machine that was routing the top at 12 threads meanwhile.
 
-`make signoff` builds both levels to GDS, writes the lane's views, runs
-the sign-off command whole on the lane and then on the top, and runs the
-project's own checks with their planted faults: four-state reset
-simulation, scan shift on both levels, flat timing across the levels,
-the clock reports (insertion and skew), and the final-database checks
-(hold-buffer area, SLVT share, lane utilization, clock-pin slew).
+`make signoff` builds both levels to GDS, writes the hand-off views of
+both, runs the sign-off command whole on the lane and then on the top, and
+runs the project's own checks with their planted faults: four-state reset
+simulation, scan shift on both levels (with the ADC inputs toggling), flat
+timing across the levels (every endpoint of both modes, insertion from the
+top's clock ports), the clock reports, the final-database checks
+(hold-buffer area, SLVT share, lane utilization, clock-pin slew), the
+hold-buffer table, the ADC data-to-clock mismatch at the lane pins, and the
+stand-alone SDC check of the views.
+
+`make views` writes the hand-off views of both levels into
+`build/views/rxfe_lane/` and `build/views/rxfe_top/`: GDS, abstract LEF,
+netlist, and Liberty, SPEF and a stand-alone SDC of each mode at SS, TT
+and FF. Every SDC is read back by plain sta and must time as the project
+SDC does. `make hold-table` prints the hold-buffer table of both levels,
+and `make adc-window` the ADC mismatch at SS and FF. None of the views is
+committed.
 
 Other targets: `make lane-gds` and `make top-gds` build each level,
 `make sim` runs the testbench, `make coverage` measures coverage, `make
