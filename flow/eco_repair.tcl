@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-# Sign-off found three small classes on the routed top (S07): register
+# Sign-off found three small classes on the routed top (S07 and S08): register
 # clock pins over 60 ps of slew at TT far from their leaf buffer, long
 # cfg_data wires and scan-enable pins over 320 ps at SS and FF, and two
 # scan inputs short of hold at FF. Each is found on the extracted
@@ -38,8 +38,29 @@ proc read_list {file} {
 # ============================================================================
 # Find: clock pins at TT, hold at FF
 # ============================================================================
-if {$part eq "clock" || $part eq "hold"} {
-    read_level_libs [expr {$part eq "clock" ? "TT" : "FF"}]
+# Drivers of any pin over 300 ps of slew, 20 ps below the limit, on the
+# extracted parasitics of this session
+proc slew_drivers {} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= 300.0} { continue }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} { continue }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {[[$inst getMaster] isBlock]} { continue }
+            dict set drivers [$inst getName] [format "%.1f ps at %s" $slew [get_full_name $pin]]
+        }
+    }
+    dict for {name text} $drivers {
+        puts "$::stage: slew $text, driver $name"
+    }
+    return [dict keys $drivers]
+}
+
+if {$part in {clock hold slew}} {
+    read_level_libs [dict get {clock TT hold FF slew SS} $part]
     read_db $::env(IN_DB)
     read_level_sdc
     set_flow_rc
@@ -56,7 +77,11 @@ if {$part eq "clock" || $part eq "hold"} {
                 puts [format "%s: clock pin %s %.1f ps" $stage [get_full_name $pin] $slew]
             }
         }
+    } elseif {$part eq "slew"} {
+        set found [slew_drivers]
     } else {
+        write_list $lists.slew_FF [slew_drivers]
+
         # Hold endpoints short at FF in func. A delay buffer adds about
         # 9 ps there, which also covers the further 2.7 ps that shift lost
         # on the same path in S07.
@@ -95,8 +120,21 @@ estimate_parasitics -placement
 # Clock pins: a buffer beside each group of far sinks on one leaf net
 set index 0
 set clock_pins {}
+# A pin is looked up by its escaped name, and a bus bit of a macro by its
+# plain one. A name that matches nothing stops the stage.
+proc find_pin {name} {
+    set pin [get_pins -quiet [escaped $name]]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+        error "$::stage: no single pin $name"
+    }
+    return $pin
+}
+
 foreach name [read_list $lists.clock] {
-    set pin [get_pins [escaped $name]]
+    set pin [find_pin $name]
     dict lappend clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
 }
 dict for {net_name pins} $clock_pins {
@@ -118,7 +156,7 @@ puts "$stage: $index clock buffers"
 # Hold: a delay buffer in front of each short input
 set hold_count 0
 foreach name [read_list $lists.hold] {
-    set pin [get_pins [escaped $name]]
+    set pin [find_pin $name]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
         -buffer_name hold_eco_$hold_count -net_name hold_eco_net_$hold_count
     incr hold_count
@@ -133,6 +171,39 @@ puts "$stage: $hold_count hold buffers"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+
+# The estimate missed some of them, so each driver that extraction put
+# over 300 ps at SS or FF gets a cell of at least twice its drive.
+proc stronger_master {master} {
+    if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive fast vt]} {
+        return ""
+    }
+    foreach size {2 3 4 5 6 8 10 11 12 13 16 24} {
+        if {$size < 2 * $drive} { continue }
+        foreach suffix {"" f} {
+            set name ${kind}x$size${suffix}_ASAP7_75t_$vt
+            if {[[ord::get_db] findMaster $name] ne "NULL"} {
+                return $name
+            }
+        }
+    }
+    return ""
+}
+set resized 0
+foreach name [lsort -unique [concat [read_list $lists.slew_FF] [read_list $lists.slew]]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "$stage: no driver $name"
+    }
+    set target [stronger_master [[$inst getMaster] getName]]
+    if {$target eq ""} {
+        puts "$stage: no stronger cell for $name ([[$inst getMaster] getName])"
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr resized
+}
+puts "$stage: $resized slew drivers made stronger"
 
 # ============================================================================
 # Legalization and routing of the touched nets

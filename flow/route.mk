@@ -21,13 +21,16 @@ define eco_pass
 endef
 
 # eco_repair_pass(level, dir): register clock pins over the slew limit at
-# TT and hold misses at FF, found on the extracted parasitics one corner a
-# session, then repaired with slew and load at SS on the routed database.
+# TT, hold misses at FF and slew at FF and SS, found on the extracted
+# parasitics one corner a session, then repaired at SS on the routed
+# database.
 define eco_repair_pass
 	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb ECO_PART=clock \
 	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair_clock.log
 	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb ECO_PART=hold \
 	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair_hold.log
+	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb ECO_PART=slew \
+	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair_slew.log
 	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb OUT_DB=$(2)/5_3_eco.odb ECO_PART=apply \
 	openroad -no_splash -exit -threads 8 flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair.log
 endef
