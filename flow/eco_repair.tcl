@@ -82,10 +82,11 @@ if {$part in {clock hold slew}} {
     } else {
         write_list $lists.slew_FF [slew_drivers]
 
-        # Hold endpoints short at FF in func. A delay buffer adds about
-        # 9 ps there, which also covers the further 2.7 ps that shift lost
-        # on the same path in S07.
-        foreach end [find_timing_paths -path_delay min -slack_max 0.5 -group_path_count 200 \
+        # Hold endpoints within 3 ps at FF in func, since shift lost a
+        # further 2.4 to 2.7 ps on the same paths in S07 and S08, and this
+        # extraction read 1.1 ps kinder than sign-off's. A delay buffer
+        # adds about 9 ps there.
+        foreach end [find_timing_paths -path_delay min -slack_max 3.0 -group_path_count 200 \
                          -endpoint_path_count 1] {
             set pin [$end pin]
             if {[get_property $pin direction] ne "input"} { continue }

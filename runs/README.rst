@@ -13,7 +13,7 @@ Each run below was made by ``make`` from the commit named in its row, with
 with ideal clocks before the clock tree, on global-route estimates at
 global route, and on extracted parasitics at GDS. Hold is repaired from
 the clock tree on, one corner a session. DRC is the detailed router's
-count. The whole sign-off runs S01 to S07 are in records r07, r08 and r10
+count. The whole sign-off runs S01 to S08 are in records r07, r08 and r10
 to r13, and their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -45,6 +45,7 @@ R22    rxfe_top   (f)     GDS          +3.0         0        0.099     0    4,84
 R23    rxfe_lane  40f9491 GDS          +17.6        0        0.100     0    3,667      r12
 R24    rxfe_top   (g)     GDS          +8.1         0        0.099     0    4,947      r13
 R25    rxfe_top   (h)     GDS          +10.9        0        0.099     0    4,950      r13
+R26    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,950      r13
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -52,7 +53,9 @@ routing stop and reroute of commit bd52eca (detailed routing was started
 again from global routing after the 64-round run stalled on one
 violation). (h) R25 is R24 with the routed repair stage of commit
 12493cd, which make runs after the swap ECO. Hold is also repaired on
-global routes at FF, TT and SS in the lane from R23 on.
+global routes at FF, TT and SS in the lane from R23 on. (i) R26 is R25
+with a second round of the repair stage of commit 93b43e9, run by hand on
+R25's database; make from that commit applies the stage once.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

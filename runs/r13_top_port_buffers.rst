@@ -156,5 +156,60 @@ resized cells, and routes only the touched nets again. On R24 it found
 four clock pins on one leaf net and one short input, resized 16 cells,
 added 18 and routed 59 nets again with no violation (run R25).
 
-The whole sign-off of R25 (S08) is the next run, and its figures will be
-recorded here.
+The whole sign-off S08 of R25 ended::
+
+    SIGNOFF FAIL rxfe_top (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+=================================  ==================  ==================
+Figure                             R24, S07            R25, S08
+=================================  ==================  ==================
+Clock-pin slew at TT               62.3 ps, 3 pins     51.0 ps, 0 pins
+Slew over 320 ps at SS             9 pins, 390.5 ps    7 pins, 384.6 ps
+Slew over 320 ps at FF             10 pins, 326.8 ps   10 pins, 326.8 ps
+Hold at FF, func / shift           -3.0 / -5.7 ps      -3.0 / -5.4 ps
+Setup at SS                        +8.1 ps             +8.1 ps
+IR drop VDD / VSS                  1.18% / 1.08%       1.18% / 1.08%
+=================================  ==================  ==================
+
+The clock-pin slew class is closed: every clock item of S08 passed, and
+the check failed only on the pending row that S07 had left for it, which
+is now removed. The other two classes stayed. The slew repair on estimates
+left seven of the INVx1 cfg_data drivers over the limit, and the scan-
+enable pins at FF sit behind BUFx24 load buffers, the largest there is.
+The hold buffer was never inserted: the pin ``u_lane4/scan_in[0]`` is a
+bus bit of the lane macro, its escaped name matched nothing, and
+``insert_buffer`` only warned (RSZ-3015).
+
+5 Second routed repair (run R26)
+================================
+
+The stage now looks a pin up by its plain name when the escaped one
+matches nothing and stops on a name that matches nothing, and it finds
+slew on the extracted parasitics at SS and FF (any pin over 300 ps) and
+gives each driving inverter or buffer a cell of at least twice its drive.
+Run on R25 (commit 93b43e9), it made 12 drivers stronger, inserted the
+hold buffer and routed 26 nets again with no violation (run R26). R26 is
+R24 with two rounds of the repair stage; a make run from the committed
+scripts applies the present stage once.
+
+A sign-off run of R26 with ``--only slack,electrical,clocks`` (its own
+folder, not a whole run) gave::
+
+    PASS  clocks       10 of 10 items passed
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/FF: 10 pins over; worst u_cordic.y[41]$_DFFE_PP_/SE 0.3268 ns (at most 0.32)
+    OPEN  slack        40 of 42 items passed
+          fail hold/func/FF: -0.000648 ns, scan_in[9] to u_lane4/scan_in[1]; 1 of 11521 endpoints miss
+          fail hold/shift/FF: -0.002954 ns, scan_in[9] to u_lane4/scan_in[1]; 1 of 11520 endpoints miss
+
+The slew at SS is closed, and so is the hold of ``scan_in[8]``. The second
+scan input into lane 4 now misses by 0.6 ps in func and 3.0 ps in shift:
+the stage had taken only inputs short in func on its own extraction, where
+this one read +0.5 ps. The scan-enable pins at FF stay at 326.8 ps. Their
+drivers are BUFx24 load buffers, the largest cell there is, and neither
+repair on estimates nor a stronger driver moves them, so the scan-enable
+tree needs its loads split, which none of the three attempts (R24, R25,
+R26) did. That class stays pending with its best figure.
+
+The stage now takes hold endpoints within 3 ps at FF in func, so that the
+further loss in shift is covered.

@@ -11,9 +11,9 @@ accumulates each lane's lag statistics in 16 SRAMs, estimates skew and
 covariance once per window and writes new coefficients to every lane
 within 8,192 cycles.
 
-![Routed top, run R24](runs/rxfe_top_route.png)
+![Routed top, run R25](runs/rxfe_top_route.png)
 
-The picture shows the routed top of run R24: eight lane macros in two rows,
+The picture shows the routed top of run R25: eight lane macros in two rows,
 the spine between them with the SRAM pairs beside each lane's inner edge,
 the PLL keep-out at the middle of the west edge, and the rows of ADC port
 buffers in the north and south insets. The routed lane of run R23 is in
@@ -22,42 +22,47 @@ buffers in the north and south insets. The routed lane of run R23 is in
 ## State
 
 The design is **not signed off**. The lane is signed off by its whole
-sign-off run S06 (SIGNOFF PASS, run R23, commit 40f9491). The top of run
-R24 (commits 14063d6 to bd52eca, see [runs/](runs/README.rst)) has a
-buffer at every port and routes with no violation. Its whole sign-off run
-S07 ends SIGNOFF FAIL with 26 checks passed, among them drc, lvs, routing,
-ir, equiv, rtl, crossings, mutants, goals and levels: clocks failed on
-clock-pin slew (62.3 ps at TT against 60), and slack (hold -5.7 ps) and
-electrical (slew over 320 ps on 9 pins at SS and 10 at FF) stand open in
-the pending list. A scripted repair on the routed database (run R25,
-commit 12493cd) addresses all three, and its sign-off is the next step. Flat timing across both
-levels passes in both modes at SS, TT and FF with every endpoint timed,
-and every project script passes. Lane figures come from R23 and S06, top
-figures from R24 and S07, flat figures from the flat run on R23 and R24
-(record r14).
+sign-off run S06 (SIGNOFF PASS, run R23, commit 40f9491). The top has a
+buffer at every port and routes with no violation (run R24, commits
+14063d6 to bd52eca, see [runs/](runs/README.rst)). Its whole sign-off run
+S07 ended SIGNOFF FAIL with 26 checks passed, among them drc, lvs,
+routing, ir, equiv, rtl, crossings, mutants, goals and levels. A scripted
+repair on the routed database (run R25, commit 12493cd) closed the
+clock-pin slew (51.0 ps at TT in S08), and S08 again passed 26 checks and
+failed clocks only on the pending row for that closed class. Slack (hold
+-5.4 ps at FF on one scan input) and electrical (slew over 320 ps on 7
+pins at SS and 10 at FF) stay open in the pending list. A second repair round (run R26, commit
+93b43e9, checked by a sign-off run of slack, electrical and clocks only)
+met slew at SS and the hold of that scan input, and left slew at FF on 10
+scan-enable pins (326.8 ps, after three attempts) and hold -3.0 ps at FF
+on the next scan input into lane 4. Flat
+timing across both levels passes in both modes at SS, TT and FF with
+every endpoint timed, and every project script passes. Lane figures come
+from R23 and S06, top figures from R25 and S08, flat figures from the flat
+run on R23 and R25 (record r14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Re-estimation of all lanes (`update_cycles`) | 8,192 cycles | 2,606 cycles | bench `workload`, S07 |
-| Output rate (`samples_per_cycle`) | 2.0 per lane per cycle | 2.0 | bench `workload`, S07 |
+| Re-estimation of all lanes (`update_cycles`) | 8,192 cycles | 2,606 cycles | bench `workload`, S08 |
+| Output rate (`samples_per_cycle`) | 2.0 per lane per cycle | 2.0 | bench `workload`, S08 |
 | Latency, ADC port to equalizer port | 16 cycles | 13.0 cycles | bench `adc_ppm` |
-| Die area | lane 6,900 um2, top 90,000 um2 | lane 6,533 um2; top 84,520 um2 | S06, S07 |
+| Die area | lane 6,900 um2, top 90,000 um2 | lane 6,533 um2; top 84,520 um2 | S06, S08 |
 | Lane cells at synthesis (estimate) | 26,000 | 27,506 | R23 |
 | Top cells at synthesis (estimate) | 17,000 | 31,318 | R24 |
-| Power, bench workload | none | lane 14.81 mW; top 256.5 mW with its lanes and SRAMs | S06, S07 |
-| Setup at SS with OCV, both modes | no negative slack | lane +18.6 ps; top +8.1 ps; flat +3.4 ps | S06, S07, flat |
-| Hold at SS, TT and FF, both modes | no negative slack | lane +5.7 ps (shift FF); top -5.7 ps (shift FF, scan_in[8] into lane 4, 2 endpoints); flat +5.1 ps (FF) | S06, S07, flat |
+| Power, bench workload | none | lane 14.81 mW; top 256.5 mW with its lanes and SRAMs | S06, S08 |
+| Setup at SS with OCV, both modes | no negative slack | lane +18.6 ps; top +8.1 ps; flat +3.4 ps | S06, S08, flat |
+| Hold at SS, TT and FF, both modes | no negative slack | lane +5.7 ps (shift FF); top -5.4 ps (shift FF, scan_in[8] into lane 4, 2 endpoints); flat +5.1 ps (FF) | S06, S08, flat |
 | Every endpoint timed in flat timing | none untimed | 53,301 (func) and 53,397 (shift), as the levels give | flat |
-| ADC data-to-clock mismatch at the lane pins | within the lane's 10 ps widening | 6.1 ps (SS), 2.5 ps (FF) | R24 |
+| ADC data-to-clock mismatch at the lane pins | within the lane's 10 ps widening | 6.1 ps (SS), 2.5 ps (FF) | R24, R25 |
 | Lane utilization, final | 58% within 2 points | 59.0% | R23 |
-| SLVT share of cells | at most 32% | lane 14.0%, top 6.8% | R23, R24 |
-| Hold buffers | 8% per lane, 10% at top | lane 1.50%; top 4.89% | R23, R24 |
-| Skew | 80 ps per clock per level, 100 ps across levels | lane clk_core 19.4 ps, clk_half 6.3, clk_adc 9.2; top clk_core 59.9; 55 to 60 ps across levels | R23, R24, flat |
+| SLVT share of cells | at most 32% | lane 14.0%, top 6.8% | R23, R25 |
+| Hold buffers | 8% per lane, 10% at top | lane 1.50%; top 4.89% | R23, R25 |
+| Skew | 80 ps per clock per level, 100 ps across levels | lane clk_core 19.4 ps, clk_half 6.3, clk_adc 9.2; top clk_core 59.9; 55 to 60 ps across levels | R23, R25, flat |
 | Insertion delay, from the top's ports | clk_core 600, clk_half 715, clk_adc 350 ps | 477 to 537, 599 to 613, 149 to 161 ps at SS; lane alone 183 to 202, 290 to 296, 127 to 136 ps | flat, R23 |
-| Clock-pin slew at TT | 60 ps | lane 23.2 ps; top 62.3 ps (3 pins) | S06, S07 |
-| Static IR drop | 1.5% per level | lane 0.44%; top 1.18% VDD, 1.08% VSS | S06, S07 |
-| Line and branch coverage | 90% | top 99.77%, 99.57%; lane 100%, 100% (99.4%, 99.5% by the top bench alone) | S07, S06 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 of 30, 17 of 20; top 26 of 30, 17 of 20 | S06, S07 |
+| Clock-pin slew at TT | 60 ps | lane 23.2 ps; top 51.0 ps | S06, S08 |
+| Static IR drop | 1.5% per level | lane 0.44%; top 1.18% VDD, 1.08% VSS | S06, S08 |
+| Line and branch coverage | 90% | top 99.77%, 99.57%; lane 100%, 100% (99.4%, 99.5% by the top bench alone) | S08, S06 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 of 30, 17 of 20; top 26 of 30, 17 of 20 | S06, S08 |
 
 Closed: specification, reference model and vectors, full RTL of both
 levels (frozen at commit fb2fafa, see the plan, section 11), the
@@ -71,10 +76,11 @@ violation, the lane's sign-off (S06), flat timing (R15 to R17 of the design
 review), hand-off views with a stand-alone SDC check, and the hold-buffer
 table.
 
-Open: the top's three items in [signoff/pending](signoff/pending) from
-S07 (clock-pin slew, slew and one hold path), which the routed repair of
-run R25 is built to close. Issue 10's release 1.0 is not made: it needs one `make signoff`
-from a clean checkout, which takes longer than the work that remained.
+Open: the top's two items in [signoff/pending](signoff/pending), slew on
+the scan-enable tree at FF and hold on one scan input at FF, each with its
+figure and cause. The hold-buffer table, views and integration notes of
+issue 10 are done on R23 and R24/R25; release 1.0 is not made, since it
+needs a whole sign-off from a clean checkout with nothing open.
 
 ## Layout of the repository
 
