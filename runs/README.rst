@@ -46,6 +46,7 @@ R23    rxfe_lane  40f9491 GDS          +17.6        0        0.100     0    3,66
 R24    rxfe_top   (g)     GDS          +8.1         0        0.099     0    4,947      r13
 R25    rxfe_top   (h)     GDS          +10.9        0        0.099     0    4,950      r13
 R26    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,950      r13
+R27    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,950      r13
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -54,8 +55,9 @@ again from global routing after the 64-round run stalled on one
 violation). (h) R25 is R24 with the routed repair stage of commit
 12493cd, which make runs after the swap ECO. Hold is also repaired on
 global routes at FF, TT and SS in the lane from R23 on. (i) R26 is R25
-with a second round of the repair stage of commit 93b43e9, run by hand on
-R25's database; make from that commit applies the stage once.
+with a second round of the repair stage of commit 93b43e9, and R27 R26 with
+a third of commit 7881882, each run by hand on the database before; make
+applies the stage once.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

@@ -212,4 +212,32 @@ tree needs its loads split, which none of the three attempts (R24, R25,
 R26) did. That class stays pending with its best figure.
 
 The stage now takes hold endpoints within 3 ps at FF in func, so that the
-further loss in shift is covered.
+further loss in shift is covered. A third round on R26 (run R27, commit
+7881882) put a delay buffer before ``u_lane4/scan_in[1]``, made three more
+drivers stronger and routed 8 nets again with no violation. The same
+sign-off run of slack, electrical and clocks gave::
+
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/FF: 10 pins over; worst u_cordic.y[41]$_DFFE_PP_/SE 0.3269 ns (at most 0.32)
+    FAIL  slack        42 of 43 items passed
+          fail pending/*: nothing fails under the pending row rxfe_top:slack: remove the row
+    PASS  clocks       10 of 10 items passed
+    figures: setup_slack_ns=0.008048 hold_slack_ns=0.001106
+
+Every setup and hold item now passes in both modes at SS, TT and FF (worst
+hold +1.1 ps), and the slack row is removed from the pending list. The
+figures of the three rounds are given below.
+
+=============================  ==============  ==============  ==============
+Figure                         R25 (S08)       R26 (--only)    R27 (--only)
+=============================  ==============  ==============  ==============
+Clock-pin slew at TT           51.0 ps         met             met
+Slew over 320 ps at SS         7 pins          0               0
+Slew over 320 ps at FF         10 pins, 326.8  10 pins, 326.8  10 pins, 326.9
+Hold at FF, worst              -5.4 ps         -3.0 ps         +1.1 ps
+Setup at SS                    +8.1 ps         +8.0 ps         +8.0 ps
+=============================  ==============  ==============  ==============
+
+R27 is R24 with three hand-run rounds of the repair stage, each on the
+database of the one before. A make run from commit 7881882 applies the
+stage once, so its result is not R27's, and no whole sign-off ran on R27.

@@ -29,17 +29,17 @@ S07 ended SIGNOFF FAIL with 26 checks passed, among them drc, lvs,
 routing, ir, equiv, rtl, crossings, mutants, goals and levels. A scripted
 repair on the routed database (run R25, commit 12493cd) closed the
 clock-pin slew (51.0 ps at TT in S08), and S08 again passed 26 checks and
-failed clocks only on the pending row for that closed class. Slack (hold
--5.4 ps at FF on one scan input) and electrical (slew over 320 ps on 7
-pins at SS and 10 at FF) stay open in the pending list. A second repair round (run R26, commit
-93b43e9, checked by a sign-off run of slack, electrical and clocks only)
-met slew at SS and the hold of that scan input, and left slew at FF on 10
-scan-enable pins (326.8 ps, after three attempts) and hold -3.0 ps at FF
-on the next scan input into lane 4. Flat
+failed clocks only on the pending row for that closed class, with slack
+(hold -5.4 ps at FF on one scan input) and electrical (slew over 320 ps
+on 7 pins at SS and 10 at FF) open. Two more repair rounds (runs R26 and
+R27, commits 93b43e9 and 7881882, checked by sign-off runs of slack,
+electrical and clocks only) met slew at SS and every hold item (worst +1.1
+ps at FF). Slew at FF on 10 scan-enable pins (326.8 ps against 320) stays
+pending after three attempts. No whole sign-off ran on R27. Flat
 timing across both levels passes in both modes at SS, TT and FF with
 every endpoint timed, and every project script passes. Lane figures come
-from R23 and S06, top figures from R25 and S08, flat figures from the flat
-run on R23 and R25 (record r14).
+from R23 and S06, top figures from R25 and S08 and, where named, R27,
+flat figures from the flat run on R23 and R25 (record r14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,8 +50,9 @@ run on R23 and R25 (record r14).
 | Lane cells at synthesis (estimate) | 26,000 | 27,506 | R23 |
 | Top cells at synthesis (estimate) | 17,000 | 31,318 | R24 |
 | Power, bench workload | none | lane 14.81 mW; top 256.5 mW with its lanes and SRAMs | S06, S08 |
-| Setup at SS with OCV, both modes | no negative slack | lane +18.6 ps; top +8.1 ps; flat +3.4 ps | S06, S08, flat |
-| Hold at SS, TT and FF, both modes | no negative slack | lane +5.7 ps (shift FF); top -5.4 ps (shift FF, scan_in[8] into lane 4, 2 endpoints); flat +5.1 ps (FF) | S06, S08, flat |
+| Setup at SS with OCV, both modes | no negative slack | lane +18.6 ps; top +8.0 ps; flat +3.4 ps | S06, R27, flat |
+| Hold at SS, TT and FF, both modes | no negative slack | lane +5.7 ps (shift FF); top +1.1 ps (FF); flat +5.1 ps (FF) | S06, R27, flat |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | lane met; top 326.8 ps on 10 scan-enable pins at FF (limit 320), the rest met, every port buffered | S06, R27 |
 | Every endpoint timed in flat timing | none untimed | 53,301 (func) and 53,397 (shift), as the levels give | flat |
 | ADC data-to-clock mismatch at the lane pins | within the lane's 10 ps widening | 6.1 ps (SS), 2.5 ps (FF) | R24, R25 |
 | Lane utilization, final | 58% within 2 points | 59.0% | R23 |
@@ -59,7 +60,7 @@ run on R23 and R25 (record r14).
 | Hold buffers | 8% per lane, 10% at top | lane 1.50%; top 4.89% | R23, R25 |
 | Skew | 80 ps per clock per level, 100 ps across levels | lane clk_core 19.4 ps, clk_half 6.3, clk_adc 9.2; top clk_core 59.9; 55 to 60 ps across levels | R23, R25, flat |
 | Insertion delay, from the top's ports | clk_core 600, clk_half 715, clk_adc 350 ps | 477 to 537, 599 to 613, 149 to 161 ps at SS; lane alone 183 to 202, 290 to 296, 127 to 136 ps | flat, R23 |
-| Clock-pin slew at TT | 60 ps | lane 23.2 ps; top 51.0 ps | S06, S08 |
+| Clock-pin slew at TT | 60 ps | lane 23.2 ps; top 51.0 ps | S06, S08, R27 |
 | Static IR drop | 1.5% per level | lane 0.44%; top 1.18% VDD, 1.08% VSS | S06, S08 |
 | Line and branch coverage | 90% | top 99.77%, 99.57%; lane 100%, 100% (99.4%, 99.5% by the top bench alone) | S08, S06 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28 of 30, 17 of 20; top 26 of 30, 17 of 20 | S06, S08 |
@@ -76,9 +77,10 @@ violation, the lane's sign-off (S06), flat timing (R15 to R17 of the design
 review), hand-off views with a stand-alone SDC check, and the hold-buffer
 table.
 
-Open: the top's two items in [signoff/pending](signoff/pending), slew on
-the scan-enable tree at FF and hold on one scan input at FF, each with its
-figure and cause. The hold-buffer table, views and integration notes of
+Open: the top's slew at FF on the scan-enable tree, in
+[signoff/pending](signoff/pending) with its figure, cause and three
+attempts, and a whole sign-off of the repaired top (R27 was checked on
+slack, electrical and clocks only). The hold-buffer table, views and integration notes of
 issue 10 are done on R23 and R24/R25; release 1.0 is not made, since it
 needs a whole sign-off from a clean checkout with nothing open.
 
