@@ -241,3 +241,5 @@ Setup at SS                    +8.1 ps         +8.0 ps         +8.0 ps
 R27 is R24 with three hand-run rounds of the repair stage, each on the
 database of the one before. A make run from commit 7881882 applies the
 stage once, so its result is not R27's, and no whole sign-off ran on R27.
+On R27 flat timing passed (record r14), and the scan shift simulation
+passed all 16 chains with the ADC inputs toggling.

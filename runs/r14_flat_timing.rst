@@ -83,8 +83,9 @@ shift  FF      pins       +865.2    +5.1      0 / 0       53,397    0
 The levels alone give 8 x (5,351 - 115) + (11,909 - 496) = 53,301
 endpoints in func and 8 x (5,363 - 115) + 11,413 = 53,397 in shift, the
 flat counts exactly. The summary ended ``flat timing: PASS``. The same
-run on R23 and the repaired top R25 passed again with the same figures
-within 0.1 ps (func SS hold +20.1 ps, func FF setup +183.6 ps).
+run on R23 and the repaired tops R25 and R27 passed again with the same
+figures within 0.1 ps (func SS hold +20.0 to +20.1 ps, func FF setup
++183.6 ps, hold at FF +5.1 ps in both modes).
 
 Insertion from the top's clock ports over the register sinks of both
 levels is given below (min to max and skew, in ps). clk_adc now includes

@@ -39,7 +39,8 @@ pending after three attempts. No whole sign-off ran on R27. Flat
 timing across both levels passes in both modes at SS, TT and FF with
 every endpoint timed, and every project script passes. Lane figures come
 from R23 and S06, top figures from R25 and S08 and, where named, R27,
-flat figures from the flat run on R23 and R25 (record r14).
+flat figures from the flat runs on R23 with R25 and with R27, which agree
+within 0.1 ps (record r14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
