@@ -46,7 +46,7 @@ within 0.1 ps (record r14).
 |---|---|---|---|
 | Re-estimation of all lanes (`update_cycles`) | 8,192 cycles | 2,606 cycles | bench `workload`, S08 |
 | Output rate (`samples_per_cycle`) | 2.0 per lane per cycle | 2.0 | bench `workload`, S08 |
-| Latency, ADC port to equalizer port | 16 cycles | 13.0 cycles | bench `adc_ppm` |
+| Latency, ADC port to equalizer port | 16 cycles | 13.0 cycles | bench `adc_ppm`, S08 |
 | Die area | lane 6,900 um2, top 90,000 um2 | lane 6,533 um2; top 84,520 um2 | S06, S08 |
 | Lane cells at synthesis (estimate) | 26,000 | 27,506 | R23 |
 | Top cells at synthesis (estimate) | 17,000 | 31,318 | R24 |
