@@ -11,10 +11,17 @@ source flow/common.tcl
 # scan inputs short of hold at FF. Each is found on the extracted
 # parasitics at its own corner, one corner a session, and all are then
 # repaired in one session at SS, where only the touched nets are routed
-# again and every other wire stays.
+# again and every other wire stays. The make rule runs rounds of extract,
+# find and repair until a round finds nothing (flow/route.mk).
+#
+# ECO_PART: extract, clock (TT), hold (FF: hold and slew), slew (SS), apply.
 set part   $::env(ECO_PART)
 set stage  5_3_eco_repair
 set lists  $level_dir/$stage
+# The finders read the parasitics of the round's database, which the
+# extract part writes in a session of its own: extraction rewrites the
+# router's patch wires, so no session that extracts writes a database.
+set spef   $level_dir/$stage.spef
 
 proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -50,6 +57,13 @@ proc slew_drivers {} {
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
             if {[[$inst getMaster] isBlock]} { continue }
+            # Only buffers and inverters are repaired (see the repair below);
+            # the rest are printed, so that the rounds end.
+            if {![regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+                puts [format "%s: slew %.1f ps at %s, driver %s (%s) left as it is" $::stage \
+                    $slew [get_full_name $pin] [$inst getName] [[$inst getMaster] getName]]
+                continue
+            }
             dict set drivers [$inst getName] [format "%.1f ps at %s" $slew [get_full_name $pin]]
         }
     }
@@ -59,12 +73,20 @@ proc slew_drivers {} {
     return [dict keys $drivers]
 }
 
+if {$part eq "extract"} {
+    read_level_libs SS
+    read_db $::env(IN_DB)
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
+
 if {$part in {clock hold slew}} {
     read_level_libs [dict get {clock TT hold FF slew SS} $part]
     read_db $::env(IN_DB)
     read_level_sdc
     set_flow_rc
-    read_spef $level_dir/5_3_eco.spef
+    read_spef $spef
     set found {}
     if {$part eq "clock"} {
         # Register clock pins over 57 ps, 3 ps below the sign-off limit
@@ -173,8 +195,15 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-# The estimate missed some of them, so each driver that extraction put
-# over 300 ps at SS or FF gets a cell of at least twice its drive.
+# The estimate missed some of them. A driver that extraction put over
+# 300 ps at SS or FF is cured where the slew comes from:
+# - more than 12 loads: the wire's resistance, not the driver, gives the
+#   slew (in R27 a BUFx24 had 23 ps at its output and 325 ps at scan-enable
+#   pins 30 um away). Its loads are split by location, halving the longer
+#   side of their box until a group has at most 12, and each group gets a
+#   BUFx6f at its centre, so that every net is short;
+# - a load over 60 um from the driver gets a repeater half way;
+# - otherwise the driver gets a cell of at least twice its drive.
 proc stronger_master {master} {
     if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive fast vt]} {
         return ""
@@ -190,11 +219,94 @@ proc stronger_master {master} {
     }
     return ""
 }
+
+# Load groups of at most $limit pins, each a list of {pin x y}
+proc split_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 $half-1] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc centre_um {loads} {
+    set x 0
+    set y 0
+    foreach load $loads {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+    }
+    set count [llength $loads]
+    return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+}
+
 set resized 0
+set split_buffers 0
+set repeaters 0
 foreach name [lsort -unique [concat [read_list $lists.slew_FF] [read_list $lists.slew]]] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "$stage: no driver $name"
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    if {$output eq ""} {
+        error "$stage: driver $name has no output net"
+    }
+    # A register or logic driver keeps its net: a buffer behind it would
+    # lengthen functional paths, and none of them has come over the limit.
+    if {![regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+        puts "$stage: $name is no buffer or inverter ([[$inst getMaster] getName]), left as it is"
+        continue
+    }
+    lassign [$output getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output || ![$iterm isInputSignal]} { continue }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend loads [list [find_pin $pin_name] $x $y]
+    }
+    if {[llength $loads] > 12} {
+        set groups [split_groups $loads 12]
+        foreach group $groups {
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R \
+                -load_pins [lmap load $group { lindex $load 0 }] -location [centre_um $group] \
+                -buffer_name slew_split_$split_buffers -net_name slew_split_net_$split_buffers
+            incr split_buffers
+        }
+        puts "$stage: $name drove [llength $loads] loads, now [llength $groups] buffers"
+        continue
+    }
+    set far 0
+    foreach load $loads {
+        lassign $load pin x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {[ord::dbu_to_microns $distance] <= 60.0} { continue }
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pin \
+            -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+                            [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
+            -buffer_name slew_repeater_$repeaters -net_name slew_repeater_net_$repeaters
+        incr repeaters
+        incr far
+    }
+    if {$far > 0} {
+        puts "$stage: $name has $far loads over 60 um away, each with a repeater"
+        continue
     }
     set target [stronger_master [[$inst getMaster] getName]]
     if {$target eq ""} {
@@ -204,7 +316,7 @@ foreach name [lsort -unique [concat [read_list $lists.slew_FF] [read_list $lists
     $inst swapMaster [[ord::get_db] findMaster $target]
     incr resized
 }
-puts "$stage: $resized slew drivers made stronger"
+puts "$stage: $resized slew drivers made stronger, $split_buffers split buffers, $repeaters repeaters"
 
 # ============================================================================
 # Legalization and routing of the touched nets
@@ -252,4 +364,4 @@ if {$violations > 0} {
 
 write_db $::env(OUT_DB)
 write_stage_summary $stage [list clock_buffers $index hold_buffers $hold_count \
-    cells_added $added nets_rerouted [dict size $touched] router_violations $violations]
+    slew_resized $resized slew_split_buffers $split_buffers slew_repeaters $repeaters cells_added $added nets_rerouted [dict size $touched] router_violations $violations]

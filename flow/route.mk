@@ -20,19 +20,39 @@ define eco_pass
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(2)/5_3_eco_apply.log
 endef
 
-# eco_repair_pass(level, dir): register clock pins over the slew limit at
-# TT, hold misses at FF and slew at FF and SS, found on the extracted
-# parasitics one corner a session, then repaired at SS on the routed
-# database.
+# eco_repair_pass(level, dir): rounds of routed repair on a copy of the
+# swap ECO's database. Each round extracts the round's database, finds
+# register clock pins over the slew limit at TT, hold misses and slew at FF
+# and slew at SS, one corner a session, and repairs them at SS, where only
+# the touched nets are routed again. The rounds end when a round finds
+# nothing, and after four repairs at most; what the last round still finds
+# is printed and left to sign-off.
+ECO_REPAIR_ROUNDS ?= 4
 define eco_repair_pass
-	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb ECO_PART=clock \
-	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair_clock.log
-	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb ECO_PART=hold \
-	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair_hold.log
-	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb ECO_PART=slew \
-	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair_slew.log
-	LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco.odb OUT_DB=$(2)/5_3_eco.odb ECO_PART=apply \
-	openroad -no_splash -exit -threads 8 flow/eco_repair.tcl 2>&1 | tee $(2)/5_3_eco_repair.log
+	cp $(2)/5_3_eco.odb $(2)/5_3_eco_repair.odb
+	rm -f $(2)/5_3_eco_repair.rounds
+	for round in $$(seq 1 $$(($(ECO_REPAIR_ROUNDS) + 1))); do \
+	    LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb ECO_PART=extract \
+	    $(OPENROAD) flow/eco_repair.tcl > $(2)/5_3_eco_repair_extract_$$round.log 2>&1 \
+	        || { tail -20 $(2)/5_3_eco_repair_extract_$$round.log; exit 1; }; \
+	    for part in clock hold slew; do \
+	        LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb ECO_PART=$$part \
+	        $(OPENROAD) flow/eco_repair.tcl > $(2)/5_3_eco_repair_$${part}_$$round.log 2>&1 \
+	            || { tail -20 $(2)/5_3_eco_repair_$${part}_$$round.log; exit 1; }; \
+	    done; \
+	    found=$$(cat $(2)/5_3_eco_repair.clock $(2)/5_3_eco_repair.hold \
+	        $(2)/5_3_eco_repair.slew $(2)/5_3_eco_repair.slew_FF | grep -c . || true); \
+	    echo "round $$round: $$found items found" | tee -a $(2)/5_3_eco_repair.rounds; \
+	    grep -h "^5_3_eco_repair: " $(2)/5_3_eco_repair_*_$$round.log | tee -a $(2)/5_3_eco_repair.rounds; \
+	    if [ "$$found" -eq 0 ]; then break; fi; \
+	    if [ "$$round" -gt $(ECO_REPAIR_ROUNDS) ]; then \
+	        echo "items left after $(ECO_REPAIR_ROUNDS) rounds of repair" | tee -a $(2)/5_3_eco_repair.rounds; break; fi; \
+	    LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb OUT_DB=$(2)/5_3_eco_repair.odb ECO_PART=apply \
+	    openroad -no_splash -exit -threads 8 flow/eco_repair.tcl > $(2)/5_3_eco_repair_apply_$$round.log 2>&1 \
+	        || { tail -20 $(2)/5_3_eco_repair_apply_$$round.log; exit 1; }; \
+	    grep "^5_3_eco_repair: " $(2)/5_3_eco_repair_apply_$$round.log | tee -a $(2)/5_3_eco_repair.rounds; \
+	done
+	mv $(2)/5_3_eco_repair.odb $(2)/5_3_eco.odb
 endef
 
 # grt_hold_passes(level, dir): hold repair on global routes at FF, TT and
@@ -67,7 +87,7 @@ $(2)/5_2_route.odb: $(2)/stamps/droute
 	openroad -no_splash -exit -threads $(5) flow/droute_fix.tcl 2>&1 | tee $(2)/5_2_route_fix.log
 
 $(2)/stamps/eco: $(2)/5_2_route.odb FORCE
-	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl) $(3) $(4) $(ROUTE_TCL),$(6))
+	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS)))
 
 $(2)/5_3_eco.odb: $(2)/stamps/eco
 	$$(call eco_pass,$(1),$(2))
