@@ -23,9 +23,11 @@ LANE_UTILIZATION_TOLERANCE = 2.0
 # Cells
 # ============================================================================
 # repair_timing -hold names each buffer it inserts hold<N>, with one counter
-# shared by all the resizer's new instances. Only this name marks a hold
-# buffer, so a buffer that another command adds for hold is not counted.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# shared by all the resizer's new instances, and the routed repair
+# (flow/eco_repair.tcl) names its delay buffers hold_eco_<N>. Only these
+# names mark a hold buffer, so a buffer that another command adds for hold
+# is not counted.
+HOLD_NAME = re.compile(r"^hold(_eco_)?\d+$")
 TOOL_NAME = re.compile(r"^([a-z_]+?)_?\d+$")
 
 BUFFER_MASTER     = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
