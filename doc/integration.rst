@@ -18,8 +18,14 @@ spine logic between them and 16 SRAMs (``fakeregfile_32x46``). Its ports,
 registers and packets are defined in the interface specification. This
 sheet gives what a chip needs to place, supply, clock, time and test it.
 
-The figures come from the routed lane of run R23 (sign-off run S06) and
-the routed top of run R24 (sign-off run S07), as named in each table.
+The figures come from the routed lane of run R23 and the routed top of
+run R28, the databases of release 1.0 (sign-off runs S11 and S12 with
+``--release``, S09 and S10 of ``make signoff``), or from earlier runs where
+a table names them. R28 is R24 with the routed repair: its floorplan, pins,
+clock tree and routing are R24's, with 73 cells added on the routed
+database (one clock-pin buffer, two hold buffers, buffers that split the
+scan-enable nets and repeaters on long wires into lanes), so figures of
+R24 that those cells do not touch stand for R28 too.
 
 2 Operation
 ===========
@@ -160,13 +166,13 @@ its ADC window 10 ps wider each way than the top for that (section 5.1).
 ``make adc-window`` times every ADC data pin of every lane against its
 lane's clk_adc pin, both from the same port edge, and takes how much later
 the data arrives than the clock (setup side) and how much earlier (hold
-side). The worst figures of R24 are shown below.
+side). The worst figures of R28, equal to those of R24, are shown below.
 
 ======  ====  ===============  ==============  ==============  ======
 Corner  Pins  Setup side (ps)  Hold side (ps)  Widening (ps)   Run
 ======  ====  ===============  ==============  ==============  ======
-SS      256   5.4              6.1             10.0            R24
-FF      256   1.1 to 1.2       2.5             10.0            R24
+SS      256   5.4              6.1             10.0            R28
+FF      256   1.1 to 1.2       2.5             10.0            R28
 ======  ====  ===============  ==============  ==============  ======
 
 Every lane passes at both corners. With the widening set to 0.1 ps the
@@ -204,14 +210,15 @@ included. The lanes' share is the arrival at the lane's clock pin in the
 top plus the lane's own mean insertion. The arrivals at the lane pins and
 the top's TT and FF means were measured on the R24 database with the R23
 lane views, one corner a session, and the SS range of the top sinks comes
-from the final clock report of R24. The limits are 600 ps for clk_core,
+from the final clock report of R28; the TT and FF means of the top sinks
+in R28's sign-off (S12) equal R24's within 0.2 ps. The limits are 600 ps for clk_core,
 715 ps for clk_half and 350 ps for clk_adc.
 
 ===========  ======================  =====================  =====================  =====================  ==========
 Port         Sinks                   SS (ps)                TT (ps)                FF (ps)                Run
 ===========  ======================  =====================  =====================  =====================  ==========
-clk_core     5,110 top sinks         477.0 to 536.8,        mean 369.9             mean 298.9             R24
-                                     mean 496.4
+clk_core     5,110 top sinks         477.0 to 536.9,        mean 369.8             mean 298.8             R28
+                                     mean 496.3
 clk_core     lane clk_core pins      312.7 to 370.8         234.8 to 280.1         192.1 to 230.0         R24
 clk_core     1,929 clk_core sinks    lane pin + mean 189.4  lane pin + mean 138.8  lane pin + mean 112.3  R23, S06
              per lane
@@ -219,7 +226,7 @@ clk_core     382 clk_half sinks      lane pin + mean 292.2  lane pin + mean 205.
              per lane
 clk_adcN     lane clk_adc pin        25.5 to 29.1           17.6 to 20.0           13.0 to 14.7           R24
 clk_adcN     306 sinks per lane      lane pin + mean 129.7  lane pin + mean 93.2   lane pin + mean 73.0   R23, S06
-scan_clk     top registers (shift)   mean 497.6             mean 370.3             mean 298.7             R24
+scan_clk     top registers (shift)   mean 497.5             mean 370.3             mean 298.6             R28
 ===========  ======================  =====================  =====================  =====================  ==========
 
 At SS the lane's own insertion runs from 182.7 to 202.1 ps on clk_core,
@@ -335,15 +342,15 @@ with ideal supplies there. The measured drops are shown below.
 =========================  ===========  ===========  ======
 Grid                       VDD          VSS          Run
 =========================  ===========  ===========  ======
-Top, from its M7 pins      1.18% (8.28  1.08% (7.57  S07
+Top, from its M7 pins      1.18% (8.27  1.08% (7.57  S12
                            mV)          mV)
-Lane, from its M6 pins     0.42% (2.96  0.44% (3.10  S06
+Lane, from its M6 pins     0.42% (2.96  0.44% (3.10  S11
                            mV)          mV)
 =========================  ===========  ===========  ======
 
 The SRAM model has no power data, so each SRAM is taken as 1.2 mW (19.2 mW
 for the 16). The lane alone draws 14.81 mW at TT on the bench's workload
-(S06), and the block 256.5 mW with its lanes and SRAMs (S07). Both the
+(S11), and the block 256.5 mW with its lanes and SRAMs (S12). Both the
 block's power and the top's drop rest on the assumed SRAM figure
 (section 11).
 
@@ -419,7 +426,8 @@ the project SDC within 0.1 ps, for the worst path, for each clock and at
 every port. ``make views-faults`` removes a clock and renames a port to
 show that the check fails. On R21 and R22 every one of the 12 files passed,
 with at most 0.001 ps between the two. On R23 the six files of the lane
-passed again within 0.001 ps, and so did the six files of the top on R24.
+passed again within 0.001 ps, and so did the six files of the top on R24
+and on R28 (``make signoff``).
 
 10 Hold buffers
 ===============
@@ -437,17 +445,20 @@ lane   SRAM         0        0.0         0.00                  R23
 lane   cross-clock  137      10.0        0.27                  R23
 lane   other        236      17.2        0.47                  R23
 lane   total        757      55.2        1.50       8          R23
-top    scan         1,423    103.7       2.10                  R24
-top    SRAM         1,650    120.3       2.43                  R24
-top    cross-clock  0        0.0         0.00                  R24
-top    other        247      18.0        0.36                  R24
-top    total        3,320    242.0       4.89       10         R24
+top    scan         1,425    103.9       2.10                  R28
+top    SRAM         1,650    120.3       2.43                  R28
+top    cross-clock  0        0.0         0.00                  R28
+top    other        247      18.0        0.36                  R28
+top    total        3,322    242.2       4.88       10         R28
 =====  ===========  =======  ==========  =========  =========  ======
 
 A cross-clock buffer sits on a path whose launching and capturing
 registers are in different clock domains. Over all levels, eight lanes and
-the top, the 9,376 buffers take 683.5 um2 or 1.99% of 34,282.1 um2 of
-cells.
+the top, the 9,378 buffers take 683.7 um2 or 1.99% of 34,292.5 um2 of
+cells (R23 and R28). The count takes the buffers of ``repair_timing
+-hold`` (``hold<N>``) and the delay buffers of the routed repair
+(``hold_eco_<N>``, two in R28); up to commit 2f05047 the table missed the
+second kind, and ``make signoff`` of release 1.0 printed 3,320.
 
 11 Estimates
 ============

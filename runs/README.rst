@@ -14,7 +14,8 @@ with ideal clocks before the clock tree, on global-route estimates at
 global route, and on extracted parasitics at GDS. Hold is repaired from
 the clock tree on, one corner a session. DRC is the detailed router's
 count. The whole sign-off runs S01 to S08 are in records r07, r08 and r10
-to r13, and their figures in ``signoff.csv``. Area is the standard-cell
+to r13, S09 to S12 (the runs of ``make signoff`` and the release runs of
+release 1.0) in record r16, and their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
@@ -47,6 +48,7 @@ R24    rxfe_top   (g)     GDS          +8.1         0        0.099     0    4,94
 R25    rxfe_top   (h)     GDS          +10.9        0        0.099     0    4,950      r13
 R26    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,950      r13
 R27    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,950      r13
+R28    rxfe_top   709f5cb GDS          +8.3         0        0.099     0    4,958      r16
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -57,7 +59,12 @@ violation). (h) R25 is R24 with the routed repair stage of commit
 global routes at FF, TT and SS in the lane from R23 on. (i) R26 is R25
 with a second round of the repair stage of commit 93b43e9, and R27 R26 with
 a third of commit 7881882, each run by hand on the database before; make
-applies the stage once.
+applied the stage once up to that commit. R28 is the make run of ``make
+signoff`` from commit 709f5cb: the swap ECO and the repair stage, now run
+by make in rounds, on the routed database of R24, with every earlier stage
+of both levels up to date by content. The WNS of R25 to R27 is the repair
+stage's figure at SS on estimates, that of R28 the final stage's at SS on
+the flow's extraction (the repair stage read +10.9 ps there too).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from
