@@ -17,16 +17,17 @@ slew at FF on the scan-enable tree. The tool's line on R27 was::
 
 A session on the final database of R27 with the FF libraries and the
 extracted parasitics read the ten pins on four nets, each driven by a
-BUFx24 load buffer of the scan_en tree with 59 to 74 scan-enable loads in
+BUFx24 load buffer of the scan_en tree with 59 to 73 loads, nearly all
+scan-enable pins, in
 a box of about 30 x 13 um:
 
 =============  ======  ==========================  ==================
 Driver         Loads   Slew at the driver output   Worst load pin
 =============  ======  ==========================  ==================
-load_slew6567  60      23.0 ps                     325.8 ps
-load_slew6528  74      23.3 ps                     310.5 ps
-load_slew6561  67      22.5 ps                     304.1 ps
-load_slew6551  65      19.5 ps                     304.4 ps
+load_slew6567  59      23.0 ps                     325.8 ps
+load_slew6528  73      23.3 ps                     310.5 ps
+load_slew6561  66      22.5 ps                     304.1 ps
+load_slew6551  64      19.5 ps                     304.4 ps
 =============  ======  ==========================  ==================
 
 Net net6566 behind load_slew6567 had 16.5 fF of wire and 58.3 to 72.3 fF
@@ -60,8 +61,8 @@ at SS, one corner a session, and repair at SS, until a round finds nothing
 or after four repairs. R25 to R27 had needed hand-run rounds.
 
 On R27, one round split the four nets into 32 groups and put a repeater
-on the lane 3 scan input, and no pin then read over 300 ps at FF (scratch
-run, commit 709f5cb).
+on the lane 3 scan input, and no pin then read over 300 ps at FF (a scratch run
+of the working copy that became commit 709f5cb).
 
 3 Run R28
 =========
@@ -79,9 +80,9 @@ minutes, finishing and GDS 2 more, and the final database has setup +8.3
 ps at SS on the flow's own extraction. Cell area is 4,957.7 um2 (R27
 4,950.5).
 
-The pending row of the class was removed in commit 2f05047, before the
-first sign-off run of ``make signoff`` started, so that a pass under it
-is not a stale row.
+The pending row of the class was removed in commit 2f05047 (19:54),
+before the first sign-off run of ``make signoff`` started (20:02), so that
+a pass under it is not a stale row.
 
 4 Sign-off
 ==========
@@ -90,10 +91,13 @@ is not a stale row.
 2f05047 on the databases
 of R23 (lane) and R28 (top): S09 on the lane (20:02 to 20:36) and S10 on
 the top (20:36 to 21:28), each with ``-j 8 --record``. Alongside them, on
-the same databases and the same commit, the release runs S11 (lane, 19:53
-to 20:23) and S12 (top, 20:25 to 21:15) ran with ``--release -j 8`` in
-folders of their own. The working copy differed from 2f05047 only in the
-routed picture of the top. The verdicts were::
+the same databases, the release runs S11 (lane, 19:53 to 20:23) and S12
+(top, 20:25 to 21:15) ran with ``--release -j 8`` in folders of their own.
+S12 ran at commit 2f05047. S11 started at 709f5cb, 33 seconds before that
+commit, when the pending list still held the top's row; the two commits
+differ only in that row, which names no lane item. The working copy
+differed from its commit only in the routed picture of the top. The
+verdicts were::
 
     S09  SIGNOFF PASS rxfe_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     S10  SIGNOFF PASS rxfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -133,10 +137,10 @@ Power, bench workload             not run             256.5 mW
 Verdict                           no whole run        SIGNOFF PASS
 ================================  ==================  ==================
 
-The worst slew at FF is now on a scan-enable pin behind one of the new
-split buffers, 20.9 ps under the limit. The worst slew at SS is still on
-the register outputs of ``u_mgmt.rsp_data_q`` that the stage leaves
-alone, 9.8 ps under the limit. The hold margin of +1.1 ps in shift at FF
+The worst slew at FF is now on the scan-enable pin of
+``u_acc6.first_in``, 20.9 ps under the limit. The worst slew at SS is
+still at a load of a ``u_mgmt.rsp_data_q`` register output, which the
+stage leaves alone, 9.8 ps under the limit. The hold margin of +1.1 ps in shift at FF
 (``scan_in[1]`` into ``u_lane0/scan_in[1]``) is thin: the stage takes hold
 endpoints within 3 ps in func at FF, and this one reads +3.4 ps there.
 
@@ -176,7 +180,7 @@ of both levels were not run again for this release.
 =============
 
 Both release runs, S11 and S12, ended SIGNOFF PASS with nothing open, on
-the lane of R23 and the top of R28 at commit 2f05047. The signoff.csv
+the lane of R23 and the top of R28 (commits as in section 4). The signoff.csv
 written by S09 and S10, this record, the README and the integration notes
 were committed after them, and the annotated tag ``v1.0`` marks the commit
 that gives release 1.0 in the README; from 2f05047 to the tag only

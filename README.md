@@ -26,15 +26,18 @@ sign-off command, `signoff run --release`, ended SIGNOFF PASS with nothing
 open on the lane (run S11, 28 checks passed) and on the top (run S12, 30
 checks passed), and the sign-off runs of `make signoff` ended SIGNOFF PASS
 too (S09 on the lane, S10 on the top), with every project check passing.
-All four ran at commit 2f05047 on the lane of run R23 and the top of run
-R28; from 2f05047 to the tag `v1.0` only records, documents, the routed
-picture, `runs/signoff.csv` and the hold-buffer count of the project's
+All four ran on the lane of run R23 and the top of run R28, at commit
+2f05047; the lane's release run S11 started 33 seconds before that commit,
+at 709f5cb, which differs only in the top's pending row. From 2f05047 to
+the tag `v1.0` only records, documents, the routed picture,
+`runs/signoff.csv` and the hold-buffer count of the project's
 final-database check (which now also counts the routed repair's two delay
 buffers) change. `make signoff` started from a clean working copy at
 commit 709f5cb, and its sign-off runs read commit 2f05047, which only took
 the closed row off the pending list before they began. Its build folder
 was not empty: the stages of both levels up to the top's detailed routing
-were up to date by content and were not run again (record r16). The record of the release is
+were up to date by content and were not run again (record r16). The record
+of the release is
 [runs/r16_scan_enable_release.rst](runs/r16_scan_enable_release.rst), and
 the integration notes are [doc/integration.rst](doc/integration.rst).
 
@@ -132,7 +135,9 @@ timing across the levels (every endpoint of both modes, insertion from the
 top's clock ports), the clock reports, the final-database checks
 (hold-buffer area, SLVT share, lane utilization, clock-pin slew), the
 hold-buffer table, the ADC data-to-clock mismatch at the lane pins, and the
-stand-alone SDC check of the views.
+stand-alone SDC check of the views. A release then runs `signoff run
+signoff/rxfe_lane.toml --release` and the same for `rxfe_top`, each with
+its own `--out`, as release 1.0 did (record r16).
 
 `make views` writes the hand-off views of both levels into
 `build/views/rxfe_lane/` and `build/views/rxfe_top/`: GDS, abstract LEF,
