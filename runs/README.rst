@@ -49,6 +49,7 @@ R25    rxfe_top   (h)     GDS          +10.9        0        0.099     0    4,95
 R26    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,950      r13
 R27    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,950      r13
 R28    rxfe_top   709f5cb GDS          +8.3         0        0.099     0    4,958      r16
+R29    rxfe_lane  547cb81 GDS          +17.6        0        0.100     0    3,667      r16
 =====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -64,7 +65,9 @@ signoff`` from commit 709f5cb: the swap ECO and the repair stage, now run
 by make in rounds, on the routed database of R24, with every earlier stage
 of both levels up to date by content. The WNS of R25 to R27 is the repair
 stage's figure at SS on estimates, that of R28 the final stage's at SS on
-the flow's extraction (the repair stage read +10.9 ps there too).
+the flow's extraction (the repair stage read +10.9 ps there too). R29 is
+the lane built by make on an empty build folder in a fresh clone; it
+equals R23 (record r16).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

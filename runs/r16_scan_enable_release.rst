@@ -172,9 +172,17 @@ each passed, with every planted fault failing its check:
 ``make signoff`` ended with exit 0 at 21:57, 2 hours 36 minutes after it
 started. Its build folder was not empty: it held every stage of R23 and of
 R24 up to detailed routing, which make found up to date by content, so the
-run rebuilt the top from the swap ECO on. A make run on an empty build
-folder was not made, so synthesis, placement, the clock trees and routing
-of both levels were not run again for this release.
+run rebuilt the top from the swap ECO on. A make run of both levels on an
+empty build folder was not made, so the top's synthesis, placement, clock
+tree and routing were not run again for this release.
+
+After the release, ``make lane-gds`` ran in a fresh clone of commit
+547cb81 on an empty build folder (run R29, 27 minutes). Its synthesized
+netlist, stage summaries, swap list, final netlist and DEF (less its date
+and version lines) equal those of R23, and its GDS equals R23's record for
+record apart from the dates of the library and its structures. The lane
+of release 1.0 is thus rebuilt exactly from committed files at the pinned
+thread counts. The top was not rebuilt so.
 
 7 Release 1.0
 =============

@@ -36,7 +36,9 @@ buffers) change. `make signoff` started from a clean working copy at
 commit 709f5cb, and its sign-off runs read commit 2f05047, which only took
 the closed row off the pending list before they began. Its build folder
 was not empty: the stages of both levels up to the top's detailed routing
-were up to date by content and were not run again (record r16). The record
+were up to date by content and were not run again. A later `make
+lane-gds` on an empty build folder (run R29) rebuilt the lane of R23
+exactly; the top was not rebuilt from an empty folder (record r16). The record
 of the release is
 [runs/r16_scan_enable_release.rst](runs/r16_scan_enable_release.rst), and
 the integration notes are [doc/integration.rst](doc/integration.rst).
