@@ -89,8 +89,8 @@ outputs of `u_mgmt.rsp_data_q` drive 304 to 311 ps of slew at SS (limit
 320), which the routed repair leaves alone; the top's worst hold margin is
 +1.1 ps (shift, FF, `scan_in[1]` into lane 0); the lane view has no slew
 limit on its pins, so sign-off does not judge slew at the lanes' scan and
-configuration inputs (the repair puts a repeater on any such wire over 60
-um); top mutant 30 and lane mutants 21, 97 and 107 survive unexplained
+configuration inputs (the routed repair puts a repeater half way on such
+a wire when a load over 60 um away reads over 300 ps); top mutant 30 and lane mutants 21, 97 and 107 survive unexplained
 (record r15); flat timing's level sessions run at SS only; every figure
 that rests on the typical-only SRAM view is an estimate (integration
 notes, section 11).
