@@ -59,7 +59,7 @@ LANE_VIEW_WORK := $(call view_work,lane)
 TOP_VIEW_DIR   := $(call view_dir,top)
 TOP_VIEW_WORK  := $(call view_work,top)
 
-$(LANE_VIEW_WORK)/rxfe_lane_%.lib: $(LANE_VIEW_WORK)/stamp flow/top/lane_views.tcl \
+$(LANE_VIEW_WORK)/rxfe_lane_%.lib: $(LANE_VIEW_WORK)/stamp flow/top/lane_views.tcl flow/views/pin_limits.tcl \
                                    constraints/rxfe_lane_func.sdc constraints/rxfe_margins.tcl $(COMMON_TCL)
 	mkdir -p $(@D)
 	LEVEL_DIR=$(LANE_VIEW_WORK) LANE_DB=$(LANE_DIR)/6_final.odb LANE_SPEF=$(LANE_DIR)/6_final.spef \
@@ -77,7 +77,7 @@ $(LANE_VIEW_DIR)/rxfe_lane.lef: $(LANE_VIEW_WORK)/rxfe_lane.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_VIEW_DIR)/rxfe_top_%.lib: $(TOP_VIEW_WORK)/stamp $(LANE_VIEW_DIR)/rxfe_lane_%.lib flow/views/top_views.tcl \
+$(TOP_VIEW_DIR)/rxfe_top_%.lib: $(TOP_VIEW_WORK)/stamp $(LANE_VIEW_DIR)/rxfe_lane_%.lib flow/views/top_views.tcl flow/views/pin_limits.tcl \
                                 constraints/rxfe_top_func.sdc constraints/rxfe_margins.tcl $(COMMON_TCL)
 	mkdir -p $(@D) $(TOP_VIEW_WORK)
 	LEVEL=top LEVEL_DIR=$(TOP_VIEW_WORK) LEVEL_DB=$(TOP_DIR)/6_final.odb LEVEL_SPEF=$(TOP_DIR)/6_final.spef \

@@ -145,6 +145,11 @@ foreach port [all_outputs] {
 }
 puts "Added clk_core arcs to [llength $added] clk_half outputs"
 
+# Pin limits
+source flow/views/pin_limits.tcl
+set lib_text [write_pin_limits $lib_text [measure_pin_limits] \
+    "Pin max_transition and max_capacitance added by flow/views/pin_limits.tcl at $corner"]
+
 set handle [open $lib_file w]
 puts -nonewline $handle $lib_text
 close $handle

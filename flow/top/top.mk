@@ -32,7 +32,7 @@ export LANE_VIEWS
 define lane_view_rules
 
 $(1)/stamp: $(2) $(3) FORCE
-	$$(call content_stamp,$(2) $(3) flow/top/lane_views.tcl \
+	$$(call content_stamp,$(2) $(3) flow/top/lane_views.tcl flow/views/pin_limits.tcl \
 	    constraints/rxfe_lane_func.sdc constraints/rxfe_margins.tcl $(COMMON_TCL),)
 
 $(1)/rxfe_lane_%.lib: $(1)/stamp

@@ -75,6 +75,11 @@ foreach port [get_ports {rst_core_n rst_adc*_n}] {
 }
 puts "Reset pins given recovery and removal checks: $reset_pins"
 
+# Pin limits
+source flow/views/pin_limits.tcl
+set lib_text [write_pin_limits $lib_text [measure_pin_limits] \
+    "Pin max_transition and max_capacitance added by flow/views/pin_limits.tcl at $corner"]
+
 set handle [open $lib_file w]
 puts -nonewline $handle $lib_text
 close $handle
