@@ -45,6 +45,33 @@ proc read_list {file} {
 # ============================================================================
 # Find: clock pins at TT, hold at FF
 # ============================================================================
+# The next cell of at least twice the drive, for buffers, inverters and
+# scan flops; a flop without one takes the strongest above it.
+proc stronger_master {master} {
+    if {[regexp {^(SDF[HL])x(\d+)_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
+        set found ""
+        foreach size {2 3 4} {
+            if {$size <= $drive} { continue }
+            set found ${kind}x${size}_ASAP7_75t_$vt
+            if {$size >= 2 * $drive} { break }
+        }
+        return $found
+    }
+    if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive fast vt]} {
+        return ""
+    }
+    foreach size {2 3 4 5 6 8 10 11 12 13 16 24} {
+        if {$size < 2 * $drive} { continue }
+        foreach suffix {"" f} {
+            set name ${kind}x$size${suffix}_ASAP7_75t_$vt
+            if {[[ord::get_db] findMaster $name] ne "NULL"} {
+                return $name
+            }
+        }
+    }
+    return ""
+}
+
 # Drivers of any pin over 300 ps of slew, 20 ps below the limit, on the
 # extracted parasitics of this session
 proc slew_drivers {} {
@@ -57,9 +84,12 @@ proc slew_drivers {} {
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
             if {[[$inst getMaster] isBlock]} { continue }
-            # Only buffers and inverters are repaired (see the repair below);
-            # the rest are printed, so that the rounds end.
-            if {![regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+            # Buffers, inverters and scan flops with a stronger size are
+            # repaired (see the repair below); the rest are printed, so that
+            # the rounds end.
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(INV|BUF)x} $master]
+                && !([regexp {^SDF} $master] && [stronger_master $master] ne "")} {
                 puts [format "%s: slew %.1f ps at %s, driver %s (%s) left as it is" $::stage \
                     $slew [get_full_name $pin] [$inst getName] [[$inst getMaster] getName]]
                 continue
@@ -204,22 +234,6 @@ set_case_analysis 0 [get_ports scan_en]
 #   BUFx6f at its centre, so that every net is short;
 # - a load over 60 um from the driver gets a repeater half way;
 # - otherwise the driver gets a cell of at least twice its drive.
-proc stronger_master {master} {
-    if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive fast vt]} {
-        return ""
-    }
-    foreach size {2 3 4 5 6 8 10 11 12 13 16 24} {
-        if {$size < 2 * $drive} { continue }
-        foreach suffix {"" f} {
-            set name ${kind}x$size${suffix}_ASAP7_75t_$vt
-            if {[[ord::get_db] findMaster $name] ne "NULL"} {
-                return $name
-            }
-        }
-    }
-    return ""
-}
-
 # Load groups of at most $limit pins, each a list of {pin x y}
 proc split_groups {loads limit} {
     if {[llength $loads] <= $limit} {
@@ -264,9 +278,22 @@ foreach name [lsort -unique [concat [read_list $lists.slew_FF] [read_list $lists
     if {$output eq ""} {
         error "$stage: driver $name has no output net"
     }
-    # A register or logic driver keeps its net: a buffer behind it would
-    # lengthen functional paths, and none of them has come over the limit.
-    if {![regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+    # A scan flop takes a stronger size rather than a buffer behind it,
+    # which would lengthen its functional paths (four rsp_data_q flops of
+    # R28 drove 304 to 311 ps at SS as SDFHx1). Logic drivers keep theirs.
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+        set target [stronger_master $master]
+        if {$target eq ""} {
+            puts "$stage: no stronger flop for $name ($master)"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        puts "$stage: flop $name from $master to $target"
+        incr resized
+        continue
+    }
+    if {![regexp {^(INV|BUF)x} $master]} {
         puts "$stage: $name is no buffer or inverter ([[$inst getMaster] getName]), left as it is"
         continue
     }
