@@ -117,14 +117,20 @@ views: views-files views-check
 # simulation, scan shift, flat timing, the final-database checks and
 # hold-buffer table, the ADC window at the lane pins and the stand-alone
 # SDC check, each with its planted faults. With -k every part runs and a
-# failure still fails the target.
+# failure still fails the target. The lane's sign-off runs beside the top's
+# build, which only reads the lane, and the project checks beside the top's
+# sign-off. The two sign-off runs stay one after the other, since both add
+# their figures to runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top project-checks
 
-signoff-lane: $(LANE_DIR)/6_final.gds lane-views
-	signoff run signoff/rxfe_lane.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_lane
+SIGNOFF_LANE = signoff run signoff/rxfe_lane.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_lane
+SIGNOFF_TOP  = signoff run signoff/rxfe_top.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_top
 
-signoff-top: $(TOP_DIR)/6_final.gds signoff-lane
-	signoff run signoff/rxfe_top.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_top
+signoff-lane: $(LANE_DIR)/6_final.gds lane-views
+	$(SIGNOFF_LANE)
+
+signoff-top: $(TOP_DIR)/6_final.gds lane-views
+	$(SIGNOFF_TOP)
 
 project-checks: reset-x lane-scan-shift top-scan-shift scan-shift-fault \
                 flat-timing flat-timing-fault final-checks final-checks-faults \
@@ -133,6 +139,14 @@ project-checks: reset-x lane-scan-shift top-scan-shift scan-shift-fault \
 
 signoff:
 	$(MAKE) lane-gds lane-views
-	$(MAKE) top-gds
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF_LANE) > $(SIGNOFF_DIR)/rxfe_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) top-gds; top=$$?; \
+	wait $$lane; tail -n 3 $(SIGNOFF_DIR)/rxfe_lane.log; \
+	test $$top -eq 0
 	$(MAKE) views
-	$(MAKE) -k signoff-lane signoff-top project-checks
+	$(SIGNOFF_TOP) > $(SIGNOFF_DIR)/rxfe_top.log 2>&1 & top=$$!; \
+	$(MAKE) -k project-checks; checks=$$?; \
+	wait $$top; tail -n 3 $(SIGNOFF_DIR)/rxfe_top.log; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_lane.log && \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top.log && test $$checks -eq 0
