@@ -360,6 +360,29 @@ puts "Port buffers placed: [llength $buffered]"
 create_blockage -region [list 0 0 $width [expr {$inset_ns - $row_halo}]]
 create_blockage -region [list 0 [expr {$height - $inset_ns + $row_halo}] $width $height]
 
+# Between an SRAM of the south row and the one above it, the spine band is
+# all the east-west buses have. The placer filled it with logic, and global
+# routing overflowed there by one track on M2, M4 and M6 (a build from an
+# empty folder at commit 506d771), so the band is kept free of cells.
+set band_blockages 0
+foreach south [$block getInsts] {
+    if {[[$south getMaster] getName] ne "fakeregfile_32x46"} { continue }
+    set south_box [$south getBBox]
+    foreach north [$block getInsts] {
+        if {[[$north getMaster] getName] ne "fakeregfile_32x46"} { continue }
+        set north_box [$north getBBox]
+        if {[$north_box yMin] <= [$south_box yMax] || [$north_box xMin] != [$south_box xMin]} { continue }
+        set blockage [odb::dbBlockage_create $block \
+            [expr {[$south_box xMin] - [ord::microns_to_dbu $row_halo]}] [$south_box yMax] \
+            [expr {[$south_box xMax] + [ord::microns_to_dbu $row_halo]}] [$north_box yMin]]
+        $blockage setSoft
+        incr band_blockages
+    }
+}
+if {$band_blockages != 8} {
+    error "expected 8 SRAM pairs across the spine band, found $band_blockages"
+}
+
 # ============================================================================
 # Checkpoint
 # ============================================================================
