@@ -24,20 +24,6 @@ set block [ord::get_db_block]
 if {$::env(LEVEL) eq "top"} {
     set_global_routing_layer_adjustment M2-M5 0.25
     set_global_routing_layer_adjustment M6-M7 0.10
-
-    # The spine band between two SRAMs holds no cells, so its tracks need
-    # no pin access and only a tenth is held back there.
-    foreach blockage [[ord::get_db_block] getBlockages] {
-        set box [$blockage getBBox]
-        if {![$blockage isSoft] || [$box yMin] == 0 || [$box yMax] == [[[ord::get_db_block] getDieArea] yMax]} {
-            continue
-        }
-        set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-                         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-        foreach layer {M2 M3 M4 M5} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.10
-        }
-    }
 } else {
     set_global_routing_layer_adjustment M2-M7 0.25
 }
