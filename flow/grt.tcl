@@ -21,8 +21,11 @@ set block [ord::get_db_block]
 # A quarter of each layer is held back for the detailed router's pin
 # access and the vias down to M1. At the top, M6 carries the east-west
 # nets of the spine and M7 is almost empty, so they keep a tenth back.
+# The top's rows are sparse (6% of the core holds cells), and a quarter on
+# M2 to M5 left its global routes a few tracks short (builds at 506d771 and
+# f58cc22), so the top keeps a fifth there.
 if {$::env(LEVEL) eq "top"} {
-    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M2-M5 0.20
     set_global_routing_layer_adjustment M6-M7 0.10
 } else {
     set_global_routing_layer_adjustment M2-M7 0.25

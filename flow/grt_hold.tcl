@@ -27,7 +27,7 @@ set stage 5_1_grt_$corner
 # Global routing
 # ============================================================================
 if {$::env(LEVEL) eq "top"} {
-    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M2-M5 0.20
     set_global_routing_layer_adjustment M6-M7 0.10
 } else {
     set_global_routing_layer_adjustment M2-M7 0.25
