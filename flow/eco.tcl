@@ -48,11 +48,11 @@ report_stage_timing $stage.before
 # Each failing endpoint's path gives its cells to the next faster flavour
 # (R to L, L to SL), slowest flavour first, one at a time, until the
 # endpoint meets the margin. Each swap also speeds the hold paths through
-# that cell, so no more cells change than the endpoint needs. The routed
-# repair and the finish stage that follow took 2.6 ps of it on R28, and a
-# margin of 3 ps left the build at 3ef4f1f with +2.4 ps here, so the swaps
-# aim at 8 ps.
-set margin_ps 8.0
+# that cell, so no more cells change than the endpoint needs. At the top
+# the routed repair and the finish stage that follow took 2.6 ps of it on
+# R28, and a margin of 3 ps left the build at 3ef4f1f with +2.4 ps here, so
+# the top's swaps aim at 8 ps.
+set margin_ps [expr {$::env(LEVEL) eq "top" ? 8.0 : 3.0}]
 set order {_R _L _SL}
 set swapped {}
 
