@@ -412,6 +412,42 @@ arc. The top's view is written on the lanes' views of the same corner, so
 it models the whole top with its lanes inside. In both views the
 asynchronous resets carry recovery and removal checks.
 
+Every input pin of a Liberty view carries a ``max_transition`` and every
+output pin a ``max_capacitance``, each for the view's corner. An input's
+limit is the largest slew at the pin for which every cell input on its net
+inside the level stays within its own Liberty limit of 320 ps, after the
+wire between them has degraded the slew. An output's limit is the largest
+load outside the level for which the cell that drives the pin, and every
+cell input on its net, stays within its slew and load limits. Both are
+found by bisection in the session that writes the view, on the level's
+extracted parasitics, after ``write_timing_model`` (``flow/views/pin_limits.tcl``),
+and a comment at the head of the file says so. The lane's views of the
+routed lane, which the top is built and signed off with, carry the same
+limits, so the top's sign-off judges slew at every lane input and load at
+every lane output. The limits are shown below. The lane's come from the
+views of R23 (equal to R33's lane), the top's from a scratch session at SS
+on the routed top of R28, since no top of release 1.0.1 reached its views.
+
+==============================  ============================  ==========  ==========  ==========
+Pins                            Cell at the pin               SS          TT          FF
+==============================  ============================  ==========  ==========  ==========
+lane data and control inputs    BUFx2 (hold or input buffer)  319 ps      319 ps      319 ps
+lane ``clk_core``               three clock-tree buffers      275 ps      273 ps      271 ps
+lane ``cfg_data[19:12]``        none (not read)               320 ps      320 ps      320 ps
+lane outputs                    BUFx2 (LVT output buffer)     54.6 fF     84.8 fF     93.1 fF
+top ADC data, ``clk_adcN``,     BUFx4f port buffer            319 ps
+``rst_adcN_n``
+top ``clk_core``, ``scan_clk``  BUFx4f port buffer            316 to
+``test_mode``, ``rst_core_n``                                 317 ps
+top ``scan_in``, ``scan_en``    port buffer, hold buffers     314 to
+                                                              317 ps
+top ``mgmt_in_data``,           hold buffers before the       302 to
+``mgmt_in_valid``,              port buffer                   316 ps
+``mgmt_out_ready``
+top outputs                     BUFx4f port buffer            88.0 to
+                                                              88.2 fF
+==============================  ============================  ==========  ==========  ==========
+
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same values.
 

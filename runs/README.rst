@@ -15,12 +15,13 @@ global route, and on extracted parasitics at GDS. Hold is repaired from
 the clock tree on, one corner a session. DRC is the detailed router's
 count. The whole sign-off runs S01 to S08 are in records r07, r08 and r10
 to r13, S09 to S12 (the runs of ``make signoff`` and the release runs of
-release 1.0) in record r16, and their figures in ``signoff.csv``. Area is the standard-cell
+release 1.0) in record r16, S13 and S15 (the lane's runs for release
+1.0.1) in record r17, and their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
-=====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
+=====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 Run    Level      Commit  Stage        WNS (ps)     TNS      Overflow  DRC  Area um2   Record
-=====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
+=====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 R01    both       f092561 synthesis    n/a          n/a      n/a       n/a  3,957      r01
 R02    rxfe_lane  f092561 placement    +19.1        0        0.099     n/a  4,064      r02
 R03    rxfe_lane  fb2fafa placement    +25.2        0        0.099     n/a  3,425      r02
@@ -36,7 +37,7 @@ R12    rxfe_lane  fc20964 route        n/a          n/a      n/a       n/a  n/a 
 R13    rxfe_lane  e7d0617 GDS          +14.3        0        n/a       0    3,545      r07
 R15    rxfe_top   e7d0617 placement    +3.0         0        0.099     n/a  4,464      r08
 R16    rxfe_top   e7d0617 clock tree   +10.8        0        n/a       n/a  4,771      r08
-R17    rxfe_top   7ea37df global route -18.0        -245.3   n/a       n/a  4,795      r08
+R17    rxfe_top   7ea37df gl. route    -18.0        -245.3   n/a       n/a  4,795      r08
 R18    rxfe_top   51be82e GDS          -29.3        -297.6   n/a       317  4,795      r08
 R19    rxfe_top   (e)     detailed     n/a          n/a      0.099     0    4,857      r11
                           route
@@ -50,7 +51,11 @@ R26    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,95
 R27    rxfe_top   (i)     GDS          +10.9        0        0.099     0    4,950      r13
 R28    rxfe_top   709f5cb GDS          +8.3         0        0.099     0    4,958      r16
 R29    rxfe_lane  547cb81 GDS          +17.6        0        0.100     0    3,667      r16
-=====  =========  ======  ===========  ===========  =======  ========  ===  =========  ============
+R30    both       506d771 gl. route    n/a          n/a      n/a       n/a  n/a        r17
+R31    rxfe_top   b9fdd8d gl. route    n/a          n/a      0.225     n/a  n/a        r17
+R32    rxfe_top   f58cc22 gl. route    +4.4         0        0.225     n/a  4,861      r17
+R33    both       (k)     swap ECO     +4.4         0        0.225     n/a  4,934      r17
+=====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
 routing stop and reroute of commit bd52eca (detailed routing was started
@@ -68,6 +73,17 @@ stage's figure at SS on estimates, that of R28 the final stage's at SS on
 the flow's extraction (the repair stage read +10.9 ps there too). R29 is
 the lane built by make on an empty build folder in a fresh clone; it
 equals R23 (record r16).
+
+(j) R30 to R32 (stage "gl. route") are builds from an empty folder that stopped in the top's
+global routing: R30 with 18 tracks of overflow in the spine band at
+x 240 um, R31 with 4,290 after a region adjustment that multiplied the
+routing resources, R32 in the FF hold pass (its figures are the first
+global route's, after repair). Their lanes equal R23. (k) R33 is the build
+of release 1.0.1 from an empty folder at f58cc22, 3ef4f1f, 3c9c6b5 and
+1c80efb, one ``make signoff`` each (record r17); its lane equals R23, and
+its top stopped in the routed repair with DRT-1231, so the figures are the
+swap stage's at SS on the flow's extraction. Overflow in these rows is the
+top's placement overflow; the lane's was 0.100.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

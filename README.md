@@ -19,6 +19,42 @@ the PLL keep-out at the middle of the west edge, and the rows of ADC port
 buffers in the north and south insets. The routed lane of run R23 is in
 [runs/rxfe_lane_route.png](runs/rxfe_lane_route.png).
 
+## Work after release 1.0
+
+Release 1.0.1 (pin limits in the views, the surviving mutants, and a
+rebuild from an empty build folder) is **not yet signed off**, and release
+1.1 (per-lane manual control, as an ECO on the routed top) is in progress.
+Every figure in the table below is still release 1.0's, from the runs it
+names. What changed after release 1.0, and where it stands:
+
+- Every Liberty view that the flow writes now carries a `max_transition`
+  on each input pin and a `max_capacitance` on each output pin, for its
+  corner, found by `flow/views/pin_limits.tcl` (integration notes, section
+  9). On the lane of R23: 319 ps at data and control inputs, 275 ps at
+  `clk_core` (SS), and 54.6, 84.8 and 93.1 fF at the outputs (SS, TT, FF).
+  The top's electrical sign-off on R28 with these lane views passed
+  (`--only electrical`). The top's sign-off with them on a release 1.0.1
+  top was not made.
+- The routed repair gives a scan flop that drives over 300 ps a stronger
+  SDFH size instead of leaving it; on a copy of R28 it made the four
+  `u_mgmt.rsp_data_q` flops SDFHx2 and routed clean.
+- Top mutant 30 and lane mutants 21, 97 and 107 are now caught by
+  testbench checks (record r17, section 3): top 27 of 30, lane 29 of 30
+  with the lane bench, 29 of 30 and 18 of 20 in control logic by the top
+  bench alone (S15). Lane mutant 107 is seen only by the lane bench.
+- `make signoff` runs the lane's sign-off beside the top's build and the
+  project checks beside the top's sign-off.
+- Built from an empty folder (R30 to R33, record r17), the top first
+  overflowed global routing in the spine band between two stacked SRAMs.
+  The floorplan now keeps those eight bands free of cells, and the top's
+  global routes hold back a fifth of M2 to M5 instead of a quarter; the
+  routed swap ECO aims at 8 ps at the top. R33, at commits f58cc22 to
+  1c80efb, built the lane (equal to R23) and the top up to the routed
+  repair, whose detailed route stops with DRT-1231 on
+  `u_est.ymax[4]/SE` after it splits that flop's scan-enable net. That is
+  the open item of release 1.0.1. The lane's release run S15 on R33's
+  lane ended SIGNOFF PASS (28 passed, nothing open) at 3ef4f1f.
+
 ## Release 1.0
 
 Release 1.0 is **signed off** at both levels. The release runs of the
@@ -84,16 +120,16 @@ both levels, flat timing (R15 to R17 of the design review), hand-off views
 with a stand-alone SDC check, the hold-buffer table, the integration notes
 and release 1.0. [signoff/pending](signoff/pending) is empty.
 
-Open and known weaknesses, none of them a sign-off item: four register
-outputs of `u_mgmt.rsp_data_q` drive 304 to 311 ps of slew at SS (limit
-320), which the routed repair leaves alone; the top's worst hold margin is
-+1.1 ps (shift, FF, `scan_in[1]` into lane 0); the lane view has no slew
-limit on its pins, so sign-off does not judge slew at the lanes' scan and
-configuration inputs (the routed repair puts a repeater half way on such
-a wire when a load over 60 um away reads over 300 ps); top mutant 30 and lane mutants 21, 97 and 107 survive unexplained
-(record r15); flat timing's level sessions run at SS only; every figure
-that rests on the typical-only SRAM view is an estimate (integration
-notes, section 11).
+Open and known weaknesses of release 1.0, none of them a sign-off item:
+four register outputs of `u_mgmt.rsp_data_q` drive 304 to 311 ps of slew
+at SS (limit 320); the top's worst hold margin is +1.1 ps (shift, FF,
+`scan_in[1]` into lane 0); the lane view of release 1.0 has no slew limit
+on its pins; flat timing's level sessions run at SS only; every figure that
+rests on the typical-only SRAM view is an estimate (integration notes,
+section 11). The pin limits, the flop repair and the mutant tests after
+release 1.0 address the first, third and the survivors of record r15, but
+are not yet in a signed-off release. Lane mutants 6 and 110 and top
+mutants 6, 10, 27, 94, 108 and 113 survive (records r15 and r17).
 
 ## Layout of the repository
 
@@ -130,8 +166,9 @@ after them. A clean clone with an empty HOME passed it in 853 s (commit
 709f5cb).
 
 `make signoff` builds both levels to GDS, writes the hand-off views of
-both, runs the sign-off command whole on the lane and then on the top, and
-runs the project's own checks with their planted faults: four-state reset
+both, runs the sign-off command whole on the lane while the top is built
+and on the top while the project's own checks run, and runs those checks
+with their planted faults: four-state reset
 simulation, scan shift on both levels (with the ADC inputs toggling), flat
 timing across the levels (every endpoint of both modes, insertion from the
 top's clock ports), the clock reports, the final-database checks
