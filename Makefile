@@ -15,6 +15,8 @@ include flow/flow.mk
 -include flow/flat.mk
 -include flow/views.mk
 -include flow/adc.mk
+-include flow/eco1.mk
+-include flow/eco1_sim.mk
 
 SIGNOFF_DIR := build/signoff
 

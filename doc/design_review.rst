@@ -16,6 +16,9 @@ clock and power plans, the elastic buffer, the estimator and the management
 link. A second reading of the plan added findings R10 to R14, and a review of
 the plan's revisions after the first full pass added R15 to R17. Each finding
 below held for the plan as it stood, and the design now carries the fix.
+The specification of per-lane manual control for release 1.1 added R18 to
+R22, whose fixes are in the release 1.1 patches (``eco/``) and the ECO
+stage, and are not in the released RTL.
 The last column names the testbench run or flow check that covers the
 finding. A run named there is one of the runs of the top-level testbench
 (``tb/rxfe_tb.v``, selected by ``+test=``).
@@ -212,6 +215,77 @@ The findings are listed below in order of discovery.
      - lane sign-off S06 with the pin-referenced budget; top sign-off S07
        and flat timing at FF on the ADC inputs; ``make adc-window`` on run
        R24 at SS and FF
+   * - R18
+     - A per-lane enable field that reset to ones changed what a host
+       written for release 1.0 sees. CONTROL read 0xFF01 after reset
+       instead of 1, and a host that wrote CONTROL = 1 to restore AUTO
+       cleared every lane's enable, so no lane was updated again.
+     - high
+     - The field is LANE_MANUAL (CONTROL bits 15:8), whose set bits take
+       lanes out of automatic control, and it resets to 0. A write of 1
+       leaves every lane automatic, and CONTROL reads 1 after reset
+       (interface specification, sections 4.7 and 6.2).
+     - patched testbench ``test=lane_manual``: CONTROL reads 1 after a
+       core reset taken with CONTROL = 0xA501, and CONTROL = 0xFF01 and
+       then 1 before window 3, every lane committed in that window;
+       ``test=control``: a write of 1 with LANE_MANUAL bits set
+   * - R19
+     - With CONTROL sampled at the start of each lane's update, as AUTO
+       is sampled in release 1.0, a host that took a lane out (or cleared
+       AUTO) while the lane's estimate was being formed, and then wrote and
+       committed the lane, was served at once. The burst that followed,
+       decided on the old value, replaced the host's set.
+     - high
+     - The sequencer decides whether a lane is automatic in the cycle where
+       its burst would start, from the value of CONTROL then. A started
+       burst holds the lane link against later host requests, and every
+       host request is decoded after the CONTROL writes ahead of it have
+       taken effect, so the host's set is the last one written (sections
+       4.7, 5.3 and 8).
+     - patched testbench ``test=lane_manual``: lanes 1, 3, 5 and 7 made
+       manual (round B0) or AUTO cleared (round B1) at offsets of -306 to
+       +22 cycles from the expected estimate record, then written and
+       committed, with the host's set active and ESTIMATE equal to the
+       model
+   * - R20
+     - The scan shift simulation of the ECO (``scripts/scan_shift.sh
+       top``) reads the released top's chain report
+       (``build/rxfe_top/4_scan_chains.rpt``) unless another is named. The
+       ECO adds flip-flops to the chains (LANE_MANUAL and the CONTROL
+       write flag), so the run would shift the ECO's netlist against chain
+       lengths and an order that it does not have.
+     - medium
+     - The ECO stage writes its own chain report beside its netlist, and
+       the ECO's scan shift run names both (``--netlist`` and
+       ``--report``).
+     - the ECO's scan shift on the ECO's netlist and chain report, and the
+       same run with ``--break-chain`` set, which must fail (not yet run)
+   * - R21
+     - Taking the new field's write data from the host buffer's read mux,
+       as AUTO is taken in release 1.0, would add endpoints to the top's
+       worst setup path, which runs from ``u_mgmt.in_read_slot`` through
+       that mux (+8.3 ps at SS in release 1.0).
+     - medium
+     - LANE_MANUAL is loaded one cycle after the CONTROL write is decoded,
+       from the registered copy of the written word that ``top_mgmt``
+       keeps for STATUS (``status_clear_mask``), which still lands before
+       the next host request is decoded. AUTO is loaded on the same edge
+       from bit 0 of that copy, so the two fields change together
+       (section 6.2).
+     - the ECO's setup at SS on extracted parasitics (attempt 2 on the
+       release 1.0 database, record r18); the ECO's sign-off is not yet run
+   * - R22
+     - The change was scoped to ``top_mgmt`` and ``top_seq``, but the lane
+       bits reach the sequencer through ``rxfe_top``, which gains an
+       nine-bit connection from ``u_mgmt`` to ``u_seq`` (LANE_MANUAL and
+       the CONTROL write flag). A patch and a list of changed cells
+       limited to the two modules left that connection out.
+     - medium
+     - The wiring in ``rxfe_top`` is part of the patch and of the ECO's
+       changed cells.
+     - the ECO's frozen check, with the changed cells naming the
+       ``u_mgmt`` to ``u_seq`` connection and nothing else outside
+       ``top_mgmt`` and ``top_seq`` (not yet run)
 
 3 Checked and found to hold
 ===========================

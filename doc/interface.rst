@@ -18,8 +18,9 @@ filters each tributary with a fractional-delay FIR, applies a 2x2 whitening
 matrix and sends a 40-bit word with a valid to the equalizer. Lanes 2c and
 2c+1 carry the two polarizations of channel c. The top accumulates each
 lane's lag statistics in SRAM, estimates skew and covariance once per window
-and writes new coefficients to every lane. A host reads and writes registers
-over the management link.
+and writes new coefficients to every lane under automatic control. A host
+reads and writes registers over the management link, and can take any lane
+out of automatic control to set its coefficients itself.
 
 All numbers are two's complement unless a field is called unsigned. Bit 0 is
 the least significant bit. ``>>>`` is an arithmetic right shift, which rounds
@@ -136,7 +137,7 @@ F         Action                                     Valid
 ========  =========================================  ============
 0         hold, nothing is read                      low
 1 to 2    read one word                              high
-3 or more read one word, or discard one (3.2)        high
+3 and up  read one word, or discard one (3.2)        high
 ========  =========================================  ============
 
 A discard advances the read pointer by two and presents the second word, so
@@ -363,11 +364,35 @@ limited whitening coefficient of 4.5.
 For each lane whose window has ended, in lane order, ``top_seq`` reads the
 32 words of the complete bank, reads the SUMS registers over the lane's
 link, runs ``top_est`` and ``top_cordic``, and records the result in the
-lane's ESTIMATE register. If the estimate is accepted and AUTO is 1, it then
-sends, as one burst that no host packet interrupts, a write of the I FIR
-shadows, a write of the Q FIR shadows, a write of the whitening shadows and
-a commit. AUTO is sampled once at the start of each lane's update. The
-update of all eight lanes must end within 8,192 cycles of the window end.
+lane's ESTIMATE register. A lane is automatic when AUTO is 1 and the lane's
+LANE_MANUAL bit is 0 (section 6.2). If the lane is automatic and the
+estimate is accepted, the sequencer then sends, as one burst that no host
+packet interrupts, a write of the I FIR shadows, a write of the Q FIR
+shadows, a write of the whitening shadows and a commit. A lane that is not
+automatic is measured and estimated in the same way, and its ESTIMATE,
+REJECTS and STATUS fields are written as for an automatic lane, but it is
+sent no burst and no commit.
+
+The burst starts in the cycle in which the estimate is recorded, and whether
+the lane is automatic is decided from the value of CONTROL in that cycle.
+The start of the lane's update is not used for this decision, because the
+host may change CONTROL and then write the lane while the estimate is being
+formed. A burst holds the lane's link against every host request decoded
+after the cycle in which it starts (section 5.3), and host requests are
+decoded one at a time in arrival order, each after every earlier CONTROL
+write has taken effect (section 6.2). The host and the sequencer therefore
+act on the same value of CONTROL. A host that makes a lane manual and then
+writes and commits the lane is served either after a burst that started
+earlier or with no burst to follow, and its set is never replaced by the
+sequencer. A burst that has started always completes, although its first
+packet can wait for a host packet that is already on the lane's link.
+
+An update ends with the last response of its burst, which is the response
+to the commit. For a lane that is sent no burst, because its estimate was
+rejected or the lane is not automatic, the update ends when the estimate is
+recorded in ESTIMATE, at the point where the burst of an automatic lane
+would start. The update of all eight lanes must end within 8,192 cycles of
+the window end, whichever lanes are automatic.
 
 5 Management link
 =================
@@ -412,18 +437,23 @@ refused and failed, status 2 is given.
 5.3 Host access and ownership
 -----------------------------
 
-While AUTO is 1 the sequencer owns every lane's shadow registers and commit.
-A host write that touches a lane address 0x00 to 0x13, or a host commit to a
-lane, is answered with status 1 (refused) and has no effect. Host reads, and
-host writes to the WINDOW register, are always served. With AUTO at 0 the
-host owns the shadows and the commit, and the sequencer only measures.
+The sequencer owns the shadow registers and the commit of every automatic
+lane (section 4.7). A host write that touches address 0x00 to 0x13 of an
+automatic lane, or a host commit to an automatic lane, is answered with
+status 1 (refused) and has no effect. ``top_mgmt`` decides this from the
+value of CONTROL when it decodes the request. Host reads, and host writes
+to the WINDOW register, are always served. The host owns the shadows and
+the commit of every lane that is not automatic, and the sequencer only
+measures that lane.
 
 ``top_mgmt`` takes a whole host packet before it forwards it, and forwards
 a request to a lane only when it has room for the whole response, so no
 lane link ever waits on the host. Host packets and sequencer packets meet on
 a lane link only at packet boundaries, and a sequencer burst is never
-split. One request is outstanding on each lane link at a time. Host
-requests are served one at a time in arrival order, so their responses
+split. A sequencer packet that waits for a lane link is served before any
+host packet to that lane that has not yet been forwarded, and the same
+holds on a tie. One request is outstanding on each lane link at a time.
+Host requests are served one at a time in arrival order, so their responses
 leave in the order of the requests.
 
 6 Registers
@@ -467,21 +497,46 @@ The top registers (target 8) are listed below.
 =========  ===============  ====  ======================================  ===========
 Address    Name             Mode  Contents                                Reset
 =========  ===============  ====  ======================================  ===========
-0x00       CONTROL          RW    [0] AUTO                                1
+0x00       CONTROL          RW    [0] AUTO, [15:8] LANE_MANUAL (bit       1
+                                  8+N for lane N)
 0x01       FLAT_FLOOR       RW    [31:0]                                  1
 0x02       EIG_FLOOR        RW    [31:0]                                  1
 0x03       TARGET           RW    [9:0] g, output RMS in output LSBs      128
 0x04       STATUS           W1C   [7:0] rejected, [15:8] clamped, per     0
                                   lane, sticky
 0x05       UPDATE_CYCLES    RO    [15:0] cycles from the first window     0
-                                  end of a round to the last response
-                                  of its last lane's update, saturating
+                                  end of a round to the end of its last
+                                  lane's update (4.7), saturating
 0x08+N     REJECTS          RO    [15:0] rejected estimates of lane N,    0
                                   saturating
 0x10+N     ESTIMATE         RO    [15:0] s, [16] done, [17] rejected,     0
                                   [18] clamped, [21:19] reason
 0x20       BLOCK_INFO       RO    [3:0] FIR_TAPS, [7:4] lanes - 1         FIR_TAPS, 7
 =========  ===============  ====  ======================================  ===========
+
+Bits of a top register outside its named fields read as 0, and writes to
+them are ignored.
+
+A lane is automatic when AUTO is 1 and its LANE_MANUAL bit is 0. While AUTO
+is 0 no lane is automatic, and the LANE_MANUAL bits are kept and read back
+but have no effect until AUTO is set. A write of 1 to CONTROL sets AUTO and
+clears every LANE_MANUAL bit, which makes every lane automatic, and CONTROL
+reads 1 after reset. A host that writes only 0 and 1 to CONTROL therefore
+has every lane automatic whenever AUTO is 1. LANE_MANUAL is present from
+release 1.1.
+
+A write to CONTROL changes AUTO and LANE_MANUAL together, on one clk_core
+edge, so no refusal and no sequencer decision sees one field new and the
+other old. Every host request that follows the write in arrival order is
+decoded with the new value, including a request that had already been taken
+from the management link when the write was decoded, and a read of CONTROL
+returns it. The sequencer decides whether a lane gets a burst in the cycle
+in which the lane's estimate is recorded (section 4.7), and that decision
+uses the new value in every cycle after the first cycle in which the write's
+response header is presented on ``mgmt_out_data`` (``mgmt_out_valid`` high),
+and the old value in every cycle up to the one in which the write's last
+data word is taken from the management link. A decision between these two
+points can use either value.
 
 7 Resets
 ========
@@ -536,25 +591,46 @@ port at each lane's clk_adc and clk_half roots.
 ===========================
 
 The cases where two requests can meet on one register, bank or address are
-listed below with their outcome.
+listed below with their outcome. A lane is automatic as section 6.2
+defines. A host request comes after a CONTROL write when it follows the
+write in arrival order at the management link.
 
-=============================================  ==========================================
-Case                                           Outcome
-=============================================  ==========================================
-Host write to a lane shadow while AUTO is 1    refused, status 1, no effect
-Host commit to a lane while AUTO is 1          refused, status 1, no effect
-Host packet to a lane during a sequencer       waits until the burst and its responses
-burst                                          end
-Host and sequencer reads of one lane           served one packet at a time in arrival
-                                               order at the lane link
-AUTO cleared during an update                  the lane being updated finishes, later
-                                               lanes are only measured
-Commit while a commit is pending               the second waits (``cfg_ready`` low)
-Shadow write while a commit is pending         waits, so it never reaches the active set
-SRAM read and write of one address on one      the read data is never used, the
-edge                                           registered last word replaces it
-Window code change in mid-window               applies from the next window
-Host read of SUMS across a window end          the words of one read can come from two
-                                               windows, check the window number
-Slip votes of a pair after one ADC reset       word numbers no longer match (3.2)
-=============================================  ==========================================
+==================================================  ==============================================
+Case                                                Outcome
+==================================================  ==============================================
+Host write to a shadow of an automatic lane         refused, status 1, no effect
+Host commit to an automatic lane                    refused, status 1, no effect
+Host packet to a lane during a sequencer burst      waits until the burst and its responses end
+Host and sequencer reads of one lane                served one packet at a time in arrival order
+                                                    at the lane link
+AUTO cleared during an update                       a lane whose burst has not started is only
+                                                    measured, because the decision is taken where
+                                                    the burst would start (4.7), and a started
+                                                    burst completes
+CONTROL written while a lane is estimated           the lane gets a burst exactly when it is
+                                                    automatic by the value in effect when its
+                                                    estimate is recorded (6.2)
+CONTROL written during a lane's burst               the write is served at once, the burst
+                                                    completes with its commit, and the new value
+                                                    applies from the lane's next update
+Write or commit to lane N after making N manual     served once any burst to N that started
+                                                    earlier has ended, so the host's set is the
+                                                    last one written
+Write or commit to lane N after making N automatic  refused, status 1, no effect
+Packet to lane N buffered behind a CONTROL write    decoded with the new value, as in the two rows
+                                                    above
+AUTO and a LANE_MANUAL bit changed in one write     both change on one edge, and no refusal or
+                                                    decision sees one field new and the other old
+LANE_MANUAL bits set while AUTO is 0                kept and read back, no effect until AUTO is 1,
+                                                    after which the lanes named stay manual
+Write of 1 to CONTROL with LANE_MANUAL bits set     every lane automatic, CONTROL reads 1
+Write to bits 31:16 or 7:1 of CONTROL               ignored, these bits read 0
+Commit while a commit is pending                    the second waits (``cfg_ready`` low)
+Shadow write while a commit is pending              waits, so it never reaches the active set
+SRAM read and write of one address on one edge      the read data is never used, the registered
+                                                    last word replaces it
+Window code change in mid-window                    applies from the next window
+Host read of SUMS across a window end               the words of one read can come from two
+                                                    windows, check the window number
+Slip votes of a pair after one ADC reset            word numbers no longer match (3.2)
+==================================================  ==============================================

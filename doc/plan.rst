@@ -420,3 +420,59 @@ The RTL is frozen at commit fb2fafa, the last commit that changed
 no fault in it. The lane's rtl check cannot yet match 344 registers to the
 RTL, which stays open in the pending list. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, named in its commit.
+
+12 Release 1.1 ECO
+==================
+
+Release 1.1 adds LANE_MANUAL to CONTROL (interface specification, sections
+4.7, 5.3, 6.2 and 8) as an ECO on the routed top of release 1.0.1. The
+released RTL, testbench and flow stay as they are, so that ``make`` still
+rebuilds the released databases. The RTL, model and testbench changes are
+the patches ``eco/eco1_rtl.patch``, ``eco/eco1_model.patch`` and
+``eco/eco1_tb.patch``, which make applies to a copy of the committed tree.
+
+12.1 Stage
+----------
+
+The ECO stage (``flow/eco1.mk``) synthesizes the patched top with the
+released synthesis script and compares the new netlist with the released
+one register by register. Every register and macro is cut, and Yosys proves
+for each register whether its next-state function changed. An undecided
+proof stops the stage. The fan-in cones of the changed and added registers
+are copied from the new netlist into the released routed database, and a
+cone stops at a net that equals, by a proof, a net that the database still
+holds under its released name. Released cells left without a load are
+removed. The added flops are scan flops stitched into the top chain that
+passes nearest, on the clock net of the nearest top flop. New cells are
+placed at the balance point of the pins they connect, legalized with every
+unchanged cell locked, repaired for setup with only new and resized cells
+free to move, and routed incrementally. A second round repairs setup on
+the extracted parasitics of the first. The routed repair of the released
+flow, the finish stage and the GDS stage then follow as for the release.
+
+12.2 Targets
+------------
+
+The patch changes 140 registers and adds 9 (``auto_update``,
+``u_seq.auto_lane``, ``u_mgmt.host_forward``, ``u_mgmt.host_status[0]``
+and ``u_mgmt.out_buffer[0..16][15:8]``, which carry CONTROL's read-back,
+and ``control_written`` and ``lane_manual[7:0]``). On the release 1.0
+database the cones came to 301 cells once equal nets were reused (record
+r18). The targets of the ECO, set as goals of its sign-off configuration,
+are shown below.
+
+================================  ==========  ============================================
+Figure                            Goal        Reason
+================================  ==========  ============================================
+Cells added                       at most     301 cone cells, 9 flops and a tenth for
+                                  350         repair buffers
+Cells removed                     at most     the released cones that the new cones
+                                  300         replace (236 on release 1.0)
+Cells resized                     at most     a sixth of the patch, for setup repair
+                                  60
+Unchanged cells moved             0           only new and resized cells are placed
+Setup at SS, extracted            0 ps or     the release's closure margin is kept
+                                  more
+Hold at SS, TT and FF, extracted  0 ps or     as the release; the routed repair's hold
+                                  more        finder runs as for the release
+================================  ==========  ============================================

@@ -55,6 +55,27 @@ names. What changed after release 1.0, and where it stands:
   the open item of release 1.0.1. The lane's release run S15 on R33's
   lane ended SIGNOFF PASS (28 passed, nothing open) at 3ef4f1f.
 
+### Release 1.1, in progress
+
+The interface specification now defines CONTROL.LANE_MANUAL[15:8] (sections
+4.7, 5.3, 6.2 and 8, with the new meeting cases), and the design review
+holds R18 to R22. The RTL, model and testbench changes are the patches in
+`eco/`, which `make eco1-tree` applies to a copy of the committed tree; the
+released RTL, testbench and flow are unchanged. On the patched copy the
+testbench passed all twelve runs, the two new ones (`control`,
+`lane_manual`) included, and those two failed on the released RTL
+(`make eco1-sim-top`; record r18). The ECO stage (`make eco1`,
+`flow/eco1.mk`, `scripts/eco_cones.py`, `flow/eco1/`) proves which
+registers change (140 changed, 9 added), copies their cones into the
+routed top, stopping at proven-equal released nets, places, repairs and
+routes. Its second attempt on release 1.0's routed top added 316 cells,
+removed 236, resized 47 and ended at +9.0 ps of setup at SS with no
+router violation (record r18, plan section 12). Not done: the ECO on
+release 1.0.1's top (which does not exist yet), the routed repair, finish
+and GDS of the ECO, its scan shift, flat timing, its own sign-off
+configuration and runs, and release 1.1. The ECO is not part of `make
+signoff` yet.
+
 ## Release 1.0
 
 Release 1.0 is **signed off** at both levels. The release runs of the
@@ -144,6 +165,7 @@ mutants 6, 10, 27, 94, 108 and 113 survive (records r15 and r17).
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | scan swap and stitching, floorplan and final-database checks, clock report, scan shift, flat timing, ADC window, four-state reset runner |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | release 1.1 patches of the RTL, the model and the testbench |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
