@@ -373,40 +373,6 @@ check_placement -verbose
 global_connect
 require_supplies
 
-# A cell that lands beside an unchanged one can take the access points of
-# that cell's pins, and the router then stops with DRT-1231 on a net it was
-# not asked to route (u_est.ymax[4]/SE in the build at 3c9c6b5). The signal
-# nets of every cell within a micron and a row of a changed cell are routed
-# again too. Clock nets keep their wires.
-set margin [ord::microns_to_dbu 1.0]
-set row_margin [ord::microns_to_dbu 0.27]
-set boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $row_margin}] \
-                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $row_margin}]]
-    }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-        lassign $area x1 y1 x2 y2
-        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} { continue }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-                dict set touched [$net getName] 1
-            }
-        }
-        incr neighbours
-        break
-    }
-}
-puts "$stage: [llength $boxes] changed cells, $neighbours cells beside them"
-
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
