@@ -160,14 +160,31 @@ detailed route stopped::
     [ERROR DRT-1231] Pin u_est.ymax\[4\]$_DFFE_PP_/SE does not have access point
     Error: eco_repair.tcl, 386 DRT-1231
 
-The flop's scan-enable net was one of those split, so its wire had been
-destroyed, and a split buffer had been placed beside it. The repair now
-also routes again the signal nets of every cell within a micron and a row
-of a changed cell (1c80efb: 74 changed cells, 1,040 beside them, 1,814
-nets instead of 117), but a fourth invocation at 1c80efb stopped on the
-same pin, so the wires that take the pin's access points are not those
-of its neighbours. The cause is not yet found, and R33 has no routed top
-past the swap stage. Release 1.0.1 was not signed off in this record.
+A first guess, that a split buffer beside the flop had taken its access
+points, led to commit 1c80efb, which routed again the signal nets of
+every cell within a micron and a row of a changed cell (1,814 nets
+instead of 117). A fourth invocation at 1c80efb stopped on the same pin.
+The failing round was then reproduced on a scratch copy of its database,
+up to ``global_route -end_incremental`` and a plain ``detailed_route``,
+which stopped at the same point with the same violation counts. The flop
+(SDFHx1, MX, at 179.334, 93.420 um) is unchanged, no new or resized cell
+lies within 40 um of it, and its SE net (net7053, 68 loads from the BUFx24
+wire7054) was not among the touched nets. The main route had left that
+net's M2 wire cut without extension at x = 179.550 um, 5 nm inside the
+pin's M2 bar::
+
+    NEW M2 ( 178425 93645 ) ( 179550 * 0 )
+
+The gcells are 0.570 um wide and the router's first iteration works in
+boxes seven gcells wide, so x = 179.550 um is a box edge. The box on the
+left takes the pin from the wire's end but holds none of its access
+points (all at x 179.559 um or more), and stops. The repair's route is the
+first route of the whole database since the main route, so it is the
+first to meet this. Over the die, four nets end so on a gcell line inside
+one of their pins (net7053, _02710_, _03863_, net9298). The neighbour
+rip-up was taken out again, and the fix, routing those nets again in the
+repair, is not yet in the flow. R33 has no routed top past the swap stage,
+and release 1.0.1 was not signed off in this record.
 
 5 Sign-off runs
 ===============
@@ -196,7 +213,10 @@ run was made on R33.
 
 - Release 1.0.1 is not signed off, and there is no tag ``v1.0.1``. The
   top of R33 stops in the routed repair with DRT-1231, and neither
-  ``make signoff`` past that point nor the top's release run was made.
+  ``make signoff`` past that point nor the top's release run was made. The
+  next step is to route again, in the repair, every net whose wire ends
+  without extension on a gcell line inside one of its own pins, and to
+  build and sign off the top.
 - The top's views with pin limits were written only in scratch sessions on
   R28 (section 1), and the top was not signed off with them.
 - The build of R33 ran in four invocations at four commits, not as one

@@ -51,8 +51,10 @@ names. What changed after release 1.0, and where it stands:
   routed swap ECO aims at 8 ps at the top. R33, at commits f58cc22 to
   1c80efb, built the lane (equal to R23) and the top up to the routed
   repair, whose detailed route stops with DRT-1231 on
-  `u_est.ymax[4]/SE` after it splits that flop's scan-enable net. That is
-  the open item of release 1.0.1. The lane's release run S15 on R33's
+  `u_est.ymax[4]/SE`: the main route left that pin's net cut without
+  extension on a gcell line inside the pin, which the repair's route is
+  the first to meet. Routing such nets again in the repair is the open
+  item of release 1.0.1. The lane's release run S15 on R33's
   lane ended SIGNOFF PASS (28 passed, nothing open) at 3ef4f1f.
 
 ### Release 1.1, in progress
