@@ -182,8 +182,12 @@ points (all at x 179.559 um or more), and stops. The repair's route is the
 first route of the whole database since the main route, so it is the
 first to meet this. Over the die, four nets end so on a gcell line inside
 one of their pins (net7053, _02710_, _03863_, net9298). The neighbour
-rip-up was taken out again, and the fix, routing those nets again in the
-repair, is not yet in the flow. R33 has no routed top past the swap stage,
+rip-up was taken out again. On the scratch copy, routing net7053 again
+removed the DRT-1231, but the router then stopped in iteration 5 (163
+violations left) with ``[ERROR DRT-0206] checkConnectivity error`` on
+``port_buffer_eq1_data_19/Y`` (net ``eq1_data[19]``, ``1 pin not
+visited``), a net that the repair had not touched. That was not examined,
+and the fix is not yet in the flow. R33 has no routed top past the swap stage,
 and release 1.0.1 was not signed off in this record.
 
 5 Sign-off runs
