@@ -141,7 +141,10 @@ and skew limits across the hierarchy, routing of both levels with no
 violation, the routed repair of the top in rounds under make, sign-off of
 both levels, flat timing (R15 to R17 of the design review), hand-off views
 with a stand-alone SDC check, the hold-buffer table, the integration notes
-and release 1.0. [signoff/pending](signoff/pending) is empty.
+and release 1.0. Release 1.0 closed with an empty pending list.
+[signoff/pending](signoff/pending) now lists the two open items of the work
+after it: the top's routed repair stopping with DRT-1231 (R33), and the
+release 1.1 ECO, which has not run on a release 1.0.1 top.
 
 Open and known weaknesses of release 1.0, none of them a sign-off item:
 four register outputs of `u_mgmt.rsp_data_q` drive 304 to 311 ps of slew
