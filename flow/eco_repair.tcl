@@ -14,7 +14,11 @@ source flow/common.tcl
 # again and every other wire stays. The make rule runs rounds of extract,
 # find and repair until a round finds nothing (flow/route.mk).
 #
-# ECO_PART: extract, clock (TT), hold (FF: hold and slew), slew (SS), apply.
+# ECO_PART: extract, clock (TT), hold (FF: hold and slew), slew (SS), apply
+# (edits, legalization, incremental global route, written as the round's
+# pre-route database), route (detailed route of that database; make runs it
+# again with more nets routed again when the router stops, see
+# flow/eco_repair_route.sh).
 set part   $::env(ECO_PART)
 set stage  5_3_eco_repair
 set lists  $level_dir/$stage
@@ -108,6 +112,73 @@ if {$part eq "extract"} {
     read_db $::env(IN_DB)
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
+    exit
+}
+
+# ============================================================================
+# Route: detailed route of the round's pre-route database
+# ============================================================================
+# The router can stop on a routed database, on nets that the repair did not
+# touch: DRT-1231 (a pin without access point) and DRT-0206 (a pin that the
+# net's wires do not reach). flow/eco_repair_route.sh then lists those nets in
+# $lists.reroute, and this part destroys their wires as well before it
+# routes. A line "*" destroys every signal wire and keeps the guides.
+if {$part eq "route"} {
+    read_level_libs SS
+    read_db $::env(IN_DB)
+    read_level_sdc
+    set_level_layers
+    set_flow_rc
+    set block [ord::get_db_block]
+    set entries {}
+    if {[file exists $lists.reroute]} {
+        set entries [read_list $lists.reroute]
+    }
+    set destroyed {}
+    if {"*" in $entries} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend destroyed [$net getName]
+            }
+        }
+        puts "$stage: every signal wire destroyed, [llength $destroyed] nets routed from their guides"
+    } else {
+        foreach entry $entries {
+            lassign [split $entry "\t"] kind name
+            if {$kind eq "pin"} {
+                # The router escapes brackets in names; the database may not
+                set cut [string last / $name]
+                set inst_name [string range $name 0 [expr {$cut - 1}]]
+                set inst [$block findInst [string map {\\ ""} $inst_name]]
+                if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
+                if {$inst eq "NULL"} { error "$stage: no instance for router pin $name" }
+                set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$stage: no net on router pin $name" }
+                set net [$iterm getNet]
+            } elseif {$kind eq "net"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+                if {$net eq "NULL"} { set net [$block findNet $name] }
+                if {$net eq "NULL"} { error "$stage: no net $name" }
+            } else {
+                error "$stage: unparsed line in $lists.reroute: $entry"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend destroyed [$net getName]
+            puts "$stage: [$net getName] routed again after the router stopped on $kind $name"
+        }
+    }
+    detailed_route -droute_end_iter 16 -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "$stage: detailed routing left $violations violations"
+    }
+    write_db $::env(OUT_DB)
+    set counts [read_list $lists.apply_counts]
+    write_stage_summary $stage [concat [join $counts] \
+        [list nets_rerouted_after_stop [llength [lsort -unique $destroyed]] router_violations $violations]]
     exit
 }
 
@@ -373,6 +444,73 @@ check_placement -verbose
 global_connect
 require_supplies
 
+# DRT-1231 on u_est.ymax[4]/SE (R33) came from no changed cell: the main
+# route had left net7053 with an M2 wire cut without extension at
+# x = 179.55 um, a gcell line that bounds the router's workers in its first
+# iteration, and 5 nm inside the pin. The worker on the left takes the pin
+# from that end, holds none of its access points, and stops. Later
+# iterations shift the workers by gcells, so every gcell line counts: a net
+# cut so inside one of its own pins is routed again too (4 nets in R33).
+proc worker_line_nets {block} {
+    set grid [$block getGCellGrid]
+    set lines_x {}
+    set lines_y {}
+    foreach x [$grid getGridX] { dict set lines_x $x 1 }
+    foreach y [$grid getGridY] { dict set lines_y $y 1 }
+    set found {}
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+        # Segment ends without extension that lie on a gcell line
+        set ends {}
+        set itr [odb::dbWirePathItr]
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            set x0 [[$path cget -point] getX]
+            set y0 [[$path cget -point] getY]
+            while {[$itr getNextShape $shape]} {
+                set x1 [[$shape cget -point] getX]
+                set y1 [[$shape cget -point] getY]
+                set s [$shape cget -shape]
+                if {![$s isVia] && $y0 == $y1} {
+                    foreach x [list $x0 $x1] {
+                        if {[dict exists $lines_x $x] && ($x == [$s xMin] || $x == [$s xMax])} {
+                            lappend ends $x $y1
+                        }
+                    }
+                } elseif {![$s isVia] && $x0 == $x1} {
+                    foreach y [list $y0 $y1] {
+                        if {[dict exists $lines_y $y] && ($y == [$s yMin] || $y == [$s yMax])} {
+                            lappend ends $x1 $y
+                        }
+                    }
+                }
+                set x0 $x1
+                set y0 $y1
+            }
+        }
+        if {$ends eq ""} { continue }
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            foreach {x y} $ends {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    dict set found [$net getName] [format "%s/%s at (%.3f %.3f)" \
+                        [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                }
+            }
+        }
+    }
+    return $found
+}
+set line_nets 0
+dict for {net_name where} [worker_line_nets $block] {
+    puts "$stage: $net_name is cut on a gcell line at $where, routed again"
+    dict set touched $net_name 1
+    incr line_nets
+}
+
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
@@ -383,12 +521,7 @@ foreach net_name [dict keys $touched] {
 puts "$stage: $added cells added, [dict size $touched] nets routed again"
 
 global_route -end_incremental
-detailed_route -droute_end_iter 16 -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-    error "$stage: detailed routing left $violations violations"
-}
-
 write_db $::env(OUT_DB)
-write_stage_summary $stage [list clock_buffers $index hold_buffers $hold_count \
-    slew_resized $resized slew_split_buffers $split_buffers slew_repeaters $repeaters cells_added $added nets_rerouted [dict size $touched] router_violations $violations]
+write_list $lists.apply_counts [list "clock_buffers $index" "hold_buffers $hold_count" \
+    "slew_resized $resized" "slew_split_buffers $split_buffers" "slew_repeaters $repeaters" \
+    "cells_added $added" "nets_rerouted [dict size $touched]" "nets_cut_on_gcell_lines $line_nets"]

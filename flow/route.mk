@@ -47,10 +47,12 @@ define eco_repair_pass
 	    if [ "$$found" -eq 0 ]; then break; fi; \
 	    if [ "$$round" -gt $(ECO_REPAIR_ROUNDS) ]; then \
 	        echo "items left after $(ECO_REPAIR_ROUNDS) rounds of repair" | tee -a $(2)/5_3_eco_repair.rounds; break; fi; \
-	    LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb OUT_DB=$(2)/5_3_eco_repair.odb ECO_PART=apply \
+	    LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb OUT_DB=$(2)/5_3_eco_repair_pre.odb ECO_PART=apply \
 	    openroad -no_splash -exit -threads 8 flow/eco_repair.tcl > $(2)/5_3_eco_repair_apply_$$round.log 2>&1 \
 	        || { tail -20 $(2)/5_3_eco_repair_apply_$$round.log; exit 1; }; \
 	    grep "^5_3_eco_repair: " $(2)/5_3_eco_repair_apply_$$round.log | tee -a $(2)/5_3_eco_repair.rounds; \
+	    sh flow/eco_repair_route.sh $(1) $(2) $$round 8 | tee -a $(2)/5_3_eco_repair.rounds || exit 1; \
+	    rm -f $(2)/5_3_eco_repair_pre.odb; \
 	done
 	mv $(2)/5_3_eco_repair.odb $(2)/5_3_eco.odb
 endef
@@ -87,7 +89,7 @@ $(2)/5_2_route.odb: $(2)/stamps/droute
 	openroad -no_splash -exit -threads $(5) flow/droute_fix.tcl 2>&1 | tee $(2)/5_2_route_fix.log
 
 $(2)/stamps/eco: $(2)/5_2_route.odb FORCE
-	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS)))
+	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl flow/eco_repair_route.sh) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS)))
 
 $(2)/5_3_eco.odb: $(2)/stamps/eco
 	$$(call eco_pass,$(1),$(2))
