@@ -15,8 +15,8 @@ include flow/flow.mk
 -include flow/flat.mk
 -include flow/views.mk
 -include flow/adc.mk
--include flow/eco1.mk
 -include flow/eco1_sim.mk
+-include flow/eco1.mk
 
 SIGNOFF_DIR := build/signoff
 

@@ -18,9 +18,10 @@ ECO1_TREE_RTL  := $(patsubst rtl/%,$(ECO1_TREE)/rtl/%,$(filter rtl/%,$(TOP_RTL))
                   $(filter-out rtl/%,$(TOP_RTL))
 ECO1_LANE_LIB  := $(ECO1_LANE_VIEWS)/rxfe_lane_SS.lib
 
-.PHONY: eco1 eco1-synth eco1-cones eco1-cones-faults eco1-timing-before eco1-plan
+.PHONY: eco1 eco1-synth eco1-cones eco1-cones-faults eco1-timing-before eco1-plan eco1-gds
 
 eco1:       $(ECO1_DIR)/5_3_eco1_repair.odb
+eco1-gds:   $(ECO1_DIR)/6_final.gds
 eco1-synth: $(ECO1_DIR)/1_synth.v
 eco1-cones: $(ECO1_DIR)/eco1_cones.json
 
@@ -130,6 +131,29 @@ $(ECO1_DIR)/5_3_eco1_repair.odb: $(ECO1_DIR)/stamps/eco1_repair
 	$(OPENROAD) flow/eco1/repair.tcl 2>&1 | tee $(ECO1_DIR)/5_3_eco1_repair.log
 	$(call eco1_timing,$@,5_3_eco1_repair)
 
+# ============================================================================
+# Routed repair, finish and GDS
+# ============================================================================
+# The same rounds of slew, clock-pin and hold repair as the released top,
+# then fill, extraction, netlist and GDS. The lanes stay the release's.
+$(ECO1_DIR)/stamps/eco1_finish: $(ECO1_DIR)/5_3_eco1_repair.odb FORCE
+	$(call content_stamp,$< flow/eco_repair.tcl flow/eco_repair_route.sh $(ECO1_LANE_LIB) $(TOP_SDC) $(COMMON_TCL),rounds $(ECO_REPAIR_ROUNDS))
+
+$(ECO1_DIR)/5_3_eco.odb: $(ECO1_DIR)/stamps/eco1_finish
+	cp $(ECO1_DIR)/5_3_eco1_repair.odb $@
+	$(call eco_repair_pass,top,$(ECO1_DIR))
+
+$(ECO1_DIR)/stamps/finish: $(ECO1_DIR)/5_3_eco.odb FORCE
+	$(call content_stamp,$< flow/finish.tcl $(TOP_SDC) $(COMMON_TCL),)
+
+$(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/stamps/finish
+	LEVEL=top LEVEL_DIR=$(ECO1_DIR) LANE_VIEWS=$(ECO1_LANE_VIEWS) ROUTED_DB=$(ECO1_DIR)/5_3_eco.odb \
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO1_DIR)/6_final.log
+
+$(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v $(ECO1_DIR)/6_final.spef: $(ECO1_DIR)/6_final.odb
+
+$(eval $(call gds_stage,$(ECO1_DIR),rxfe_top,$(LANE_VIEWS)/rxfe_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef,$(LANE_DIR)/6_final.gds,fakeregfile.*))
+
 # Placement, repair and global route only, to judge a patch before a
 # detailed route is spent on it. Writes no database.
 eco1-plan: $(ECO1_DIR)/stamps/eco1
@@ -140,3 +164,41 @@ eco1-plan: $(ECO1_DIR)/stamps/eco1
 
 eco1-timing-before: $(ECO1_DIR)/eco1_start.odb
 	$(call eco1_timing,$<,eco1_start)
+
+# ============================================================================
+# Sign-off and project checks of the ECO
+# ============================================================================
+# The sign-off command runs from the patched copy of the tree, whose RTL,
+# model and bench are the ECO's. Its build folder links the released lane
+# and top and the ECO's own folder.
+ECO1_SIGNOFF_DIR := build/signoff/rxfe_top_eco1
+
+.PHONY: eco1-links eco1-signoff eco1-checks eco1-scan-shift eco1-flat-timing eco1-reset-x eco1-final-check
+
+eco1-links: $(ECO1_SIM_TREE)/patched
+	mkdir -p $(ECO1_SIM_TREE)/build
+	ln -sfn $(abspath $(LANE_DIR)) $(ECO1_SIM_TREE)/build/rxfe_lane
+	ln -sfn $(abspath $(TOP_DIR)) $(ECO1_SIM_TREE)/build/rxfe_top
+	ln -sfn $(abspath $(ECO1_DIR)) $(ECO1_SIM_TREE)/build/rxfe_top_eco1
+
+eco1-signoff: $(ECO1_DIR)/6_final.gds eco1-links
+	cd $(ECO1_SIM_TREE) && signoff run signoff/rxfe_top_eco1.toml -j 8 --out $(ECO1_SIGNOFF_DIR)
+
+eco1-checks: eco1-scan-shift eco1-flat-timing eco1-reset-x eco1-final-check
+
+# The ECO's chain report holds the new length of the chain that took the
+# added flops.
+eco1-scan-shift:
+	scripts/scan_shift.sh top --netlist $(ECO1_DIR)/6_final.v --report $(ECO1_DIR)/5_3_eco1_scan_chains.rpt \
+	    --lane-netlist $(LANE_NETLIST) --sim $(SCAN_SIM) --out $(SCAN_DIR)/top_eco1
+
+eco1-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat_eco1 \
+	    FLAT_TOP_NETLIST=$(ECO1_DIR)/6_final.v FLAT_TOP_SPEF=$(ECO1_DIR)/6_final.spef
+
+eco1-reset-x: $(ECO1_SIM_TREE)/patched
+	cd $(ECO1_SIM_TREE) && scripts/reset_x.sh
+
+eco1-final-check:
+	$(MAKE) --no-print-directory top-final-check TOP_FINAL_ODB=$(ECO1_DIR)/6_final.odb \
+	    CHECKS_DIR=build/checks/eco1

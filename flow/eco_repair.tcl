@@ -122,7 +122,9 @@ if {$part eq "extract"} {
 # touch: DRT-1231 (a pin without access point) and DRT-0206 (a pin that the
 # net's wires do not reach). flow/eco_repair_route.sh then lists those nets in
 # $lists.reroute, and this part destroys their wires as well before it
-# routes. A line "*" destroys every signal wire and keeps the guides.
+# routes. A line "*" destroys every signal wire and keeps the guides. A route
+# that leaves violations writes its database, from which the next attempt
+# routes the nets that the violations name again.
 if {$part eq "route"} {
     read_level_libs SS
     read_db $::env(IN_DB)
@@ -163,6 +165,7 @@ if {$part eq "route"} {
             } else {
                 error "$stage: unparsed line in $lists.reroute: $entry"
             }
+            if {[$net isSpecial]} { continue }
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
@@ -170,10 +173,11 @@ if {$part eq "route"} {
             puts "$stage: [$net getName] routed again after the router stopped on $kind $name"
         }
     }
-    detailed_route -droute_end_iter 16 -verbose 1
+    detailed_route -output_drc $lists.drc.rpt -droute_end_iter 16 -verbose 1
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
-        error "$stage: detailed routing left $violations violations"
+        write_db $level_dir/${stage}_left.odb
+        error "$stage: detailed routing left $violations violations, see $lists.drc.rpt"
     }
     write_db $::env(OUT_DB)
     set counts [read_list $lists.apply_counts]
