@@ -173,7 +173,7 @@ eco1-timing-before: $(ECO1_DIR)/eco1_start.odb
 # and top and the ECO's own folder.
 ECO1_SIGNOFF_DIR := build/signoff/rxfe_top_eco1
 
-.PHONY: eco1-links eco1-signoff eco1-checks eco1-scan-shift eco1-flat-timing eco1-reset-x eco1-final-check
+.PHONY: eco1-frozen eco1-links eco1-signoff eco1-checks eco1-scan-shift eco1-flat-timing eco1-reset-x eco1-final-check
 
 eco1-links: $(ECO1_SIM_TREE)/patched
 	mkdir -p $(ECO1_SIM_TREE)/build
@@ -183,6 +183,12 @@ eco1-links: $(ECO1_SIM_TREE)/patched
 
 eco1-signoff: $(ECO1_DIR)/6_final.gds eco1-links
 	cd $(ECO1_SIM_TREE) && signoff run signoff/rxfe_top_eco1.toml -j 8 --out $(ECO1_SIGNOFF_DIR)
+
+# The frozen table that the configuration includes is written from the
+# ECO's start and final databases, and committed with each release.
+eco1-frozen: $(ECO1_DIR)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/eco_frozen.py --start $(ECO1_DIR)/eco1_start.odb --final $< \
+	    --start-name build/rxfe_top/6_final.odb --out signoff/rxfe_top_eco1.frozen.toml
 
 eco1-checks: eco1-scan-shift eco1-flat-timing eco1-reset-x eco1-final-check
 

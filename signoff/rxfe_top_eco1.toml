@@ -4,7 +4,10 @@
 # ============================================================================
 # Run from the patched copy of the tree (make eco1-signoff), whose build
 # folder links the released lane and top and the ECO's own folder.
-include = "signoff/rxfe_top.limits.toml"
+# The frozen table, written by make eco1-frozen from the ECO's databases,
+# names the cells that the ECO removes or places again and the flops that
+# the clock tree gains.
+include = ["signoff/rxfe_top.limits.toml", "signoff/rxfe_top_eco1.frozen.toml"]
 name = "rxfe_top_eco1"
 design = "design.json"
 patience = 4
@@ -13,15 +16,6 @@ patience = 4
 synth = "build/rxfe_top_eco1/1_synth.v"
 odb   = "build/rxfe_top_eco1/6_final.odb"
 gds   = "build/rxfe_top_eco1/6_final.gds"
-
-# Only the ECO's cells may differ from the released routed top. The list
-# below names the cells that the ECO removes and the flops that the clock
-# tree gains, with a reason for each group.
-[frozen]
-start  = "build/rxfe_top/6_final.odb"
-keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = []
-reason = "FILLED IN FROM THE FIRST RUN"
 
 # ECO size, derived in the plan's section on the release 1.1 ECO
 [[goal]]
