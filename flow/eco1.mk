@@ -10,8 +10,8 @@ ECO1_START_DB       ?= $(TOP_DIR)/6_final.odb
 ECO1_LANE_VIEWS     ?= $(or $(LANE_VIEWS),$(LANE_DIR)/views)
 ECO1_ROUTE_THREADS  ?= 8
 ECO1_SETUP_MARGIN   ?= 10
-ECO1_TCL            := flow/eco1/apply.tcl flow/eco1/chains.tcl flow/eco1/timing.tcl $(COMMON_TCL)
-ECO1_REPAIR_TCL     := flow/eco1/repair.tcl flow/eco1/timing.tcl $(COMMON_TCL)
+ECO1_TCL            := flow/eco1/apply.tcl flow/eco1/chains.tcl flow/eco1/timing.tcl flow/route_cuts.tcl $(COMMON_TCL)
+ECO1_REPAIR_TCL     := flow/eco1/repair.tcl flow/eco1/timing.tcl flow/route_cuts.tcl $(COMMON_TCL)
 
 ECO1_TREE      := $(ECO1_DIR)/tree
 ECO1_TREE_RTL  := $(patsubst rtl/%,$(ECO1_TREE)/rtl/%,$(filter rtl/%,$(TOP_RTL))) \

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/eco1/chains.tcl
+source flow/route_cuts.tcl
 package require json
 
 read_level_libs SS
@@ -645,6 +646,14 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
     incr rerouted
+}
+dict for {net_name where} [worker_line_nets $block] {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+        puts "$stage: $net_name is cut on a gcell line at $where, routed again"
+    }
 }
 puts "$stage: $added cells added, $removed removed, $resized resized, $rerouted nets routed again"
 
