@@ -122,7 +122,9 @@ views: views-files views-check
 # failure still fails the target. The lane's sign-off runs beside the top's
 # build, which only reads the lane, and the project checks beside the top's
 # sign-off. The two sign-off runs stay one after the other, since both add
-# their figures to runs/signoff.csv.
+# their figures to runs/signoff.csv. The release 1.1 ECO is then built on
+# the released top (beside the top's sign-off), and its own sign-off runs
+# from the patched copy of the tree beside its project checks.
 .PHONY: signoff signoff-lane signoff-top project-checks
 
 SIGNOFF_LANE = signoff run signoff/rxfe_lane.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_lane
@@ -148,7 +150,15 @@ signoff:
 	test $$top -eq 0
 	$(MAKE) views
 	$(SIGNOFF_TOP) > $(SIGNOFF_DIR)/rxfe_top.log 2>&1 & top=$$!; \
-	$(MAKE) -k project-checks; checks=$$?; \
+	$(MAKE) -k project-checks; echo $$? > $(SIGNOFF_DIR)/project-checks.status; \
+	$(MAKE) eco1-gds; eco=$$?; \
 	wait $$top; tail -n 3 $(SIGNOFF_DIR)/rxfe_top.log; \
+	test $$eco -eq 0
+	$(MAKE) eco1-frozen-check eco1-links eco1-views
+	$(SIGNOFF_ECO1) > $(abspath $(SIGNOFF_DIR))/rxfe_top_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) -k eco1-checks; checks=$$?; \
+	wait $$eco; tail -n 3 $(SIGNOFF_DIR)/rxfe_top_eco1.log; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_lane.log && \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top.log && test $$checks -eq 0
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top.log && \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top_eco1.log && \
+	test "$$(cat $(SIGNOFF_DIR)/project-checks.status)" -eq 0 && test $$checks -eq 0

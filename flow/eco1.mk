@@ -173,7 +173,7 @@ eco1-timing-before: $(ECO1_DIR)/eco1_start.odb
 # and top and the ECO's own folder.
 ECO1_SIGNOFF_DIR := build/signoff/rxfe_top_eco1
 
-.PHONY: eco1-frozen eco1-links eco1-signoff eco1-checks eco1-scan-shift eco1-flat-timing eco1-reset-x eco1-final-check
+.PHONY: eco1-frozen eco1-frozen-check eco1-views eco1-links eco1-signoff eco1-checks eco1-scan-shift eco1-flat-timing eco1-reset-x eco1-final-check
 
 eco1-links: $(ECO1_SIM_TREE)/patched
 	mkdir -p $(ECO1_SIM_TREE)/build
@@ -181,8 +181,20 @@ eco1-links: $(ECO1_SIM_TREE)/patched
 	ln -sfn $(abspath $(TOP_DIR)) $(ECO1_SIM_TREE)/build/rxfe_top
 	ln -sfn $(abspath $(ECO1_DIR)) $(ECO1_SIM_TREE)/build/rxfe_top_eco1
 
+SIGNOFF_ECO1 = cd $(ECO1_SIM_TREE) && signoff run signoff/rxfe_top_eco1.toml -j 8 --out $(ECO1_SIGNOFF_DIR)
+
 eco1-signoff: $(ECO1_DIR)/6_final.gds eco1-links
-	cd $(ECO1_SIM_TREE) && signoff run signoff/rxfe_top_eco1.toml -j 8 --out $(ECO1_SIGNOFF_DIR)
+	$(SIGNOFF_ECO1)
+
+# The committed frozen table must be the one that this build writes.
+eco1-frozen-check: $(ECO1_DIR)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/eco_frozen.py --start $(ECO1_DIR)/eco1_start.odb --final $< \
+	    --start-name build/rxfe_top/6_final.odb --out $(ECO1_DIR)/frozen.toml
+	diff signoff/rxfe_top_eco1.frozen.toml $(ECO1_DIR)/frozen.toml
+
+# The ECO's hand-off views, beside the release's
+eco1-views: $(ECO1_DIR)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS_DIR=build/views/eco1 TOP_DIR=$(ECO1_DIR)
 
 # The frozen table that the configuration includes is written from the
 # ECO's start and final databases, and committed with each release.

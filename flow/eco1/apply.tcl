@@ -88,6 +88,8 @@ proc net_state {net} {
     return [lsort $pins]
 }
 
+# Fill goes first, so that it counts neither as removed nor as kept
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -118,7 +120,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 puts "$stage: 16 scan chains traced as reported"
 
-remove_fillers
 global_route -start_incremental
 
 # ============================================================================
