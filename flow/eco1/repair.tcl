@@ -16,10 +16,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set stage 5_3_eco1_repair
 
-# Placement estimates read the copied cones 60 to 70 ps faster than
-# extraction did, so this round repairs on the extracted parasitics of the
-# routed patch. Nets that the repair changes are estimated again.
-read_spef $::env(IN_SPEF)
 
 proc net_state {net} {
     set pins {}
@@ -47,10 +43,18 @@ foreach net [$block getNets] {
         dict set nets_before [$net getName] [net_state $net]
     }
 }
-report_slack "extracted"
-
 remove_fillers
 global_route -start_incremental
+
+# Placement estimates read the copied cones 60 to 70 ps faster than
+# extraction did, so this round repairs on the extracted parasitics of the
+# routed patch. Nets that the repair changes are estimated again from
+# placement: on release 1.0.1's top the global routes of the patch's nets
+# reached only some of their pins (RSZ-0074 on _00113_), so they are not
+# used for the estimate.
+estimate_parasitics -placement
+read_spef $::env(IN_SPEF)
+report_slack "extracted"
 
 # ============================================================================
 # Repair
