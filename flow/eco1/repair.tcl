@@ -48,11 +48,7 @@ global_route -start_incremental
 
 # Placement estimates read the copied cones 60 to 70 ps faster than
 # extraction did, so this round repairs on the extracted parasitics of the
-# routed patch. Nets that the repair changes are estimated again from
-# placement: on release 1.0.1's top the global routes of the patch's nets
-# reached only some of their pins (RSZ-0074 on _00113_), so they are not
-# used for the estimate.
-estimate_parasitics -placement
+# routed patch. Nets that the repair changes are estimated again.
 read_spef $::env(IN_SPEF)
 report_slack "extracted"
 
@@ -60,9 +56,12 @@ report_slack "extracted"
 # Repair
 # ============================================================================
 # With the start's margin as the target only the patch's paths fall
-# below it, so released paths stay as they are.
+# below it, so released paths stay as they are. The round only sizes
+# cells: on release 1.0.1's top, buffering stopped with RSZ-0074 on
+# _00113_, whose global routes loaded from the routed database reached 1
+# of its 12 pins.
 repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 report_slack "repaired"
 
 set locked {}
