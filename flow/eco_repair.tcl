@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/route_cuts.tcl
 
 # Sign-off found three small classes on the routed top (S07 and S08): register
 # clock pins over 60 ps of slew at TT far from their leaf buffer, long
@@ -212,11 +213,16 @@ if {$part in {clock hold slew}} {
         # Hold endpoints within 3 ps at FF in func, since shift lost a
         # further 2.4 to 2.7 ps on the same paths in S07 and S08, and this
         # extraction read 1.1 ps kinder than sign-off's. A delay buffer
-        # adds about 9 ps there.
-        foreach end [find_timing_paths -path_delay min -slack_max 3.0 -group_path_count 200 \
+        # adds about 9 ps there. Paths launched in a lane keep 9 ps: flat
+        # timing read them 5.3 ps worse than the lane views do (R35,
+        # eq3_data[3] +3.6 ps here and -1.8 ps flat at FF).
+        foreach end [find_timing_paths -path_delay min -slack_max 9.0 -group_path_count 400 \
                          -endpoint_path_count 1] {
             set pin [$end pin]
             if {[get_property $pin direction] ne "input"} { continue }
+            set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $end startpoint]]]
+            set margin [expr {[[$start getMaster] isBlock] ? 9.0 : 3.0}]
+            if {[sta::time_sta_ui [$end slack]] >= $margin} { continue }
             lappend found [get_full_name $pin]
             puts [format "%s: hold %s %.1f ps" $stage [get_full_name $pin] \
                 [sta::time_sta_ui [$end slack]]]
@@ -448,66 +454,6 @@ check_placement -verbose
 global_connect
 require_supplies
 
-# DRT-1231 on u_est.ymax[4]/SE (R33) came from no changed cell: the main
-# route had left net7053 with an M2 wire cut without extension at
-# x = 179.55 um, a gcell line that bounds the router's workers in its first
-# iteration, and 5 nm inside the pin. The worker on the left takes the pin
-# from that end, holds none of its access points, and stops. Later
-# iterations shift the workers by gcells, so every gcell line counts: a net
-# cut so inside one of its own pins is routed again too (4 nets in R33).
-proc worker_line_nets {block} {
-    set grid [$block getGCellGrid]
-    set lines_x {}
-    set lines_y {}
-    foreach x [$grid getGridX] { dict set lines_x $x 1 }
-    foreach y [$grid getGridY] { dict set lines_y $y 1 }
-    set found {}
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-        # Segment ends without extension that lie on a gcell line
-        set ends {}
-        set itr [odb::dbWirePathItr]
-        $itr begin [$net getWire]
-        while {[$itr getNextPath $path]} {
-            set x0 [[$path cget -point] getX]
-            set y0 [[$path cget -point] getY]
-            while {[$itr getNextShape $shape]} {
-                set x1 [[$shape cget -point] getX]
-                set y1 [[$shape cget -point] getY]
-                set s [$shape cget -shape]
-                if {![$s isVia] && $y0 == $y1} {
-                    foreach x [list $x0 $x1] {
-                        if {[dict exists $lines_x $x] && ($x == [$s xMin] || $x == [$s xMax])} {
-                            lappend ends $x $y1
-                        }
-                    }
-                } elseif {![$s isVia] && $x0 == $x1} {
-                    foreach y [list $y0 $y1] {
-                        if {[dict exists $lines_y $y] && ($y == [$s yMin] || $y == [$s yMax])} {
-                            lappend ends $x1 $y
-                        }
-                    }
-                }
-                set x0 $x1
-                set y0 $y1
-            }
-        }
-        if {$ends eq ""} { continue }
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            foreach {x y} $ends {
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    dict set found [$net getName] [format "%s/%s at (%.3f %.3f)" \
-                        [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-                        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-                }
-            }
-        }
-    }
-    return $found
-}
 set line_nets 0
 dict for {net_name where} [worker_line_nets $block] {
     puts "$stage: $net_name is cut on a gcell line at $where, routed again"

@@ -89,7 +89,7 @@ $(2)/5_2_route.odb: $(2)/stamps/droute
 	openroad -no_splash -exit -threads $(5) flow/droute_fix.tcl 2>&1 | tee $(2)/5_2_route_fix.log
 
 $(2)/stamps/eco: $(2)/5_2_route.odb FORCE
-	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl flow/eco_repair_route.sh) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS)))
+	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl flow/eco_repair_route.sh flow/route_cuts.tcl) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS)))
 
 $(2)/5_3_eco.odb: $(2)/stamps/eco
 	$$(call eco_pass,$(1),$(2))
