@@ -11,9 +11,9 @@ accumulates each lane's lag statistics in 16 SRAMs, estimates skew and
 covariance once per window and writes new coefficients to every lane
 within 8,192 cycles.
 
-![Routed top, run R28](runs/rxfe_top_route.png)
+![Routed top, run R35](runs/rxfe_top_route.png)
 
-The picture shows the routed top of run R28: eight lane macros in two rows,
+The picture shows the routed top of run R35 (release 1.0.1, not signed off): eight lane macros in two rows,
 the spine between them with the SRAM pairs beside each lane's inner edge,
 the PLL keep-out at the middle of the west edge, and the rows of ADC port
 buffers in the north and south insets. The routed lane of run R23 is in
@@ -22,61 +22,39 @@ buffers in the north and south insets. The routed lane of run R23 is in
 ## Work after release 1.0
 
 Release 1.0.1 (pin limits in the views, the surviving mutants, and a
-rebuild from an empty build folder) is **not yet signed off**, and release
-1.1 (per-lane manual control, as an ECO on the routed top) is in progress.
-Every figure in the table below is still release 1.0's, from the runs it
-names. What changed after release 1.0, and where it stands:
+rebuild from an empty build folder) is **not signed off**, and release 1.1
+(per-lane manual control, as an ECO on the routed top) is in progress.
+Every figure in the targets table below is still release 1.0's, from the
+runs it names. Where the work stands (record
+[runs/r19_release_101.rst](runs/r19_release_101.rst)):
 
-- Every Liberty view that the flow writes now carries a `max_transition`
-  on each input pin and a `max_capacitance` on each output pin, for its
-  corner, found by `flow/views/pin_limits.tcl` (integration notes, section
-  9). On the lane of R23: 319 ps at data and control inputs, 275 ps at
-  `clk_core` (SS), and 54.6, 84.8 and 93.1 fF at the outputs (SS, TT, FF).
-  The top's electrical sign-off on R28 with these lane views passed
-  (`--only electrical`). The top's sign-off with them on a release 1.0.1
-  top was not made.
-- The routed repair gives a scan flop that drives over 300 ps a stronger
-  SDFH size instead of leaving it; on a copy of R28 it made the four
-  `u_mgmt.rsp_data_q` flops SDFHx2 and routed clean.
-- Top mutant 30 and lane mutants 21, 97 and 107 are now caught by
-  testbench checks (record r17, section 3): top 27 of 30, lane 29 of 30
-  with the lane bench, 29 of 30 and 18 of 20 in control logic by the top
-  bench alone (S15). Lane mutant 107 is seen only by the lane bench.
-- `make signoff` runs the lane's sign-off beside the top's build and the
-  project checks beside the top's sign-off.
-- Built from an empty folder (R30 to R33, record r17), the top first
-  overflowed global routing in the spine band between two stacked SRAMs.
-  The floorplan now keeps those eight bands free of cells, and the top's
-  global routes hold back a fifth of M2 to M5 instead of a quarter; the
-  routed swap ECO aims at 8 ps at the top. R33, at commits f58cc22 to
-  1c80efb, built the lane (equal to R23) and the top up to the routed
-  repair, whose detailed route stops with DRT-1231 on
-  `u_est.ymax[4]/SE`: the main route left that pin's net cut without
-  extension on a gcell line inside the pin, which the repair's route is
-  the first to meet. Routing such nets again in the repair is the open
-  item of release 1.0.1. The lane's release run S15 on R33's
-  lane ended SIGNOFF PASS (28 passed, nothing open) at 3ef4f1f.
-
-### Release 1.1, in progress
-
-The interface specification now defines CONTROL.LANE_MANUAL[15:8] (sections
-4.7, 5.3, 6.2 and 8, with the new meeting cases), and the design review
-holds R18 to R22. The RTL, model and testbench changes are the patches in
-`eco/`, which `make eco1-tree` applies to a copy of the committed tree; the
-released RTL, testbench and flow are unchanged. On the patched copy the
-testbench passed all twelve runs, the two new ones (`control`,
-`lane_manual`) included, and those two failed on the released RTL
-(`make eco1-sim-top`; record r18). The ECO stage (`make eco1`,
-`flow/eco1.mk`, `scripts/eco_cones.py`, `flow/eco1/`) proves which
-registers change (140 changed, 9 added), copies their cones into the
-routed top, stopping at proven-equal released nets, places, repairs and
-routes. Its second attempt on release 1.0's routed top added 316 cells,
-removed 236, resized 47 and ended at +9.0 ps of setup at SS with no
-router violation (record r18, plan section 12). Not done: the ECO on
-release 1.0.1's top (which does not exist yet), the routed repair, finish
-and GDS of the ECO, its scan shift, flat timing, its own sign-off
-configuration and runs, and release 1.1. The ECO is not part of `make
-signoff` yet.
+- `make signoff` from an empty build folder at aec30e7 (run R35, 4 h 33 min)
+  built both levels once: the lane equals R23, and the top's routed repair
+  now routes again the nets that the main route left cut on a gcell line
+  inside a pin (the cause of R33's DRT-1231) and routed clean. Sign-off:
+  lane S16 SIGNOFF PASS (27 passed), lane release run S17 SIGNOFF PASS (28
+  passed, nothing open), top S18 SIGNOFF PASS (29 passed, setup +0.07 ps
+  at SS, hold +3.2 ps, electrical passed with the lane views' pin limits).
+  The top's release run S19 failed only its record check, since it ran
+  beside S18 before S18 had recorded the new figures.
+- The project checks of R35 passed except flat timing: hold at FF misses
+  by up to 1.8 ps on seven `eq3_data` registers fed by lane 3, which the
+  top with the lane views reads at +3.6 ps. The routed repair now keeps
+  9 ps of hold on paths launched in a lane (4aec40d); that top has not yet
+  been built, so release 1.0.1 is not tagged.
+- Every Liberty view carries a `max_transition` on each input pin and a
+  `max_capacitance` on each output pin (`flow/views/pin_limits.tcl`,
+  integration notes, section 9). The routed repair gives a scan flop that
+  drives over 300 ps a stronger SDFH size. Top mutant 30 and lane mutants
+  21, 97 and 107 are caught by testbench checks (record r17).
+- Release 1.1: the specification (CONTROL.LANE_MANUAL[15:8]), the patches
+  in `eco/` and the ECO stage are as before (record r18). On R35's top the
+  ECO added 318 cells, removed 239 and ended at +10.3 ps of setup at SS
+  and +2.5 ps of hold at FF after the routed repair, with no router
+  violation. `make eco1-gds`, `eco1-frozen`, `eco1-signoff`, `eco1-checks`
+  and `eco1-views` now build, check and sign off the ECO, and `make
+  signoff` includes them. The ECO's sign-off has not completed, and the
+  ECO must run again on the top with the hold fix.
 
 ## Release 1.0
 
@@ -143,8 +121,7 @@ both levels, flat timing (R15 to R17 of the design review), hand-off views
 with a stand-alone SDC check, the hold-buffer table, the integration notes
 and release 1.0. Release 1.0 closed with an empty pending list.
 [signoff/pending](signoff/pending) now lists the two open items of the work
-after it: the top's routed repair stopping with DRT-1231 (R33), and the
-release 1.1 ECO, which has not run on a release 1.0.1 top.
+after it: flat hold at FF on R35 (release 1.0.1), and the release 1.1 ECO.
 
 Open and known weaknesses of release 1.0, none of them a sign-off item:
 four register outputs of `u_mgmt.rsp_data_q` drive 304 to 311 ps of slew
