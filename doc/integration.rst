@@ -508,3 +508,15 @@ rest on it are estimates:
 2. The 1,650 hold buffers in front of the SRAMs, sized against that view.
 3. The block's power and the top's IR drop, which take 1.2 mW for each
    SRAM.
+
+12 Release 1.1
+==============
+
+Release 1.1 changes registers only. CONTROL gains LANE_MANUAL[15:8], one
+bit for each lane, reset to 0 (interface specification, sections 4.7 and
+5.3). A host that writes CONTROL = 1, as for release 1.0, leaves every lane
+automatic. The change is an ECO on the routed top of release 1.0.1: the
+lanes, SRAMs, outline, pins, port budgets, supplies and scan ports stay as
+released, and chain 3 of the top's scan chains grows from 318 to 327 flops
+(the ECO's own chain report). Release 1.1 is not yet signed off, and no
+figure of this document is taken from it.
