@@ -38,7 +38,7 @@ diff -ruN a/tb/rxfe_tb.v b/tb/rxfe_tb.v
 +  reg  [1:0]   queue_expect [0:QUEUE-1];
 +  reg  [31:0]  queue_data   [0:QUEUE-1];
 +  integer      queue_answer [0:QUEUE-1];
-+  integer      queue_count;
++  integer      queue_count = 0;
 +  integer      control_taken;
 +  integer      control_answered;
 +
