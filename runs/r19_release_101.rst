@@ -24,8 +24,9 @@ next attempt routes the nets that the violations name again from it; the
 fourth attempt destroys every signal wire and keeps the guides (aec30e7).
 The parsing of the two stops was tried on the logs of R33's scratch
 reproduction (``pin u_est.ymax\[4\]$_DFFE_PP_/SE`` and ``net eq1_data[19]``).
-Neither the retry after a stop nor the route from a database with
-violations has run on this design, since the first attempt routed clean.
+In R34 and R35 the first attempt routed clean; the retry after a stop ran
+in R36 (section 3). The route from a database with violations has not run
+on this design.
 
 R34 continued R33's folder with these commits: the swap stage ran again
 (the same 51 cells), and the first round of the repair found the same 21
@@ -130,9 +131,23 @@ signed off and not tagged.
 
 The repair's hold finder now keeps 9 ps at FF on paths that start at a
 lane pin and 3 ps elsewhere (4aec40d); on R35's top that selects 22
-endpoints, all ``eq3_data`` but one ``u_mgmt.rsp_data_q`` input. A rebuild
-of the top's routed repair from R34's route with this commit was started
-at 14:05 and had not ended when this record was written.
+endpoints, all ``eq3_data`` but one ``u_mgmt.rsp_data_q`` input. R36
+rebuilt the top's swap stage and routed repair from R34's route with this
+commit. Its first round found 46 items, added 94 cells (33 hold buffers)
+and routed 171 nets again. The route's first attempt stopped at the end
+of the router's iteration 5 on the net of record r17's scratch copy::
+
+    INSTTERM: (INST/CELL/TERM/NET) port_buffer_eq1_data_19 BUFx4f_ASAP7_75t_R Y eq1_data[19]
+    [ERROR DRT-0206] checkConnectivity error.
+    5_3_eco_repair: round 1 attempt 1: the router stopped on net eq1_data[19]
+    5_3_eco_repair: eq1_data[19] routed again after the router stopped on net eq1_data[19]
+    5_3_eco_repair: round 1 routed at attempt 2
+
+So the retry of ``flow/eco_repair_route.sh`` has now run once on this
+design, and routed clean. The second round found seven more lane-fed
+``eq3_data`` endpoints between 7.2 and 8.9 ps and one scan input at
+2.9 ps, and its route was still running when this record was written; R36
+has no finish stage, flat timing or sign-off yet.
 
 4 The release 1.1 ECO on release 1.0.1's top
 ============================================
@@ -168,9 +183,21 @@ routed repair of the released flow found one hold endpoint at FF
 clean. ``scripts/eco_frozen.py`` wrote the frozen table from the ECO's
 start and final databases: 239 removed cells, 10 resized cells placed
 again, 9 added registers, no unchanged cell moved. The ECO's sign-off
-(``signoff/rxfe_top_eco1.toml``, from the patched copy of the tree) was
-started at 14:12 and had not ended when this record was written. The
-resized cells of both rounds (up to 66) may exceed the plan's goal of 60.
+(``signoff/rxfe_top_eco1.toml``, from the patched copy of the tree, run
+S20 at 40bfe40) passed frozen (249 placement changes and 9 clock-tree
+changes allowed by the table, and nothing else changed), equiv against the
+patched synthesis, rtl against the patched RTL, slack (42 of 42),
+electrical, lvs, drc, grid, ir, power, clocks, crossings, coverage and the
+patched bench (24 of 24). It failed gatesim: the new ``control`` and
+``lane_manual`` runs from random initial states (seeds 2 and 3) printed
+over 50 MB, because the bench patch left ``queue_count`` uncleared until
+the first queue was read. The patch now clears it (22ea421, the RTL bench
+passed 24 of 24 with it); gatesim was not run again. Its mutants and goals
+(the resized cells of both rounds, up to 66, against the plan's 60) had
+not reported when this record was written. The ECO's scan shift on its
+own chain report passed (chain 3, 1,629 cells from ``scan_in[3]``), as did
+the four-state reset simulation of the patched RTL and the final-database
+checks of the ECO'd top; its flat timing was not run.
 
 5 Not done
 ==========
@@ -182,8 +209,7 @@ resized cells of both rounds (up to 66) may exceed the plan's goal of 60.
 - The integration notes still carry release 1.0's figures; the top's
   hand-off views of R35 (with pin limits) were written and checked by
   ``make signoff`` but their figures were not copied into them.
-- Release 1.1: the ECO's sign-off, its project checks (``make
-  eco1-checks``), its views and the release are not done. The ECO ran on
-  a top that will change with the hold fix, so it must run again.
-- The retry of the repair's route after a router stop has not run on this
-  design.
+- Release 1.1: the ECO's gatesim after the bench fix, its flat timing,
+  its views and the release are not done. The ECO ran on a top that
+  changes with the hold fix, so it must run again on that top, with a
+  frozen table written again.

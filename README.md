@@ -47,14 +47,21 @@ runs it names. Where the work stands (record
   integration notes, section 9). The routed repair gives a scan flop that
   drives over 300 ps a stronger SDFH size. Top mutant 30 and lane mutants
   21, 97 and 107 are caught by testbench checks (record r17).
+- The routed repair now keeps 9 ps of hold on paths launched in a lane
+  (4aec40d). Its rebuild R36 met DRT-0206 on `eq1_data[19]` in its first
+  route, and the route's retry with that net's wire destroyed routed
+  clean; a second repair round was still running at the end of the
+  session, so the fix has no flat timing or sign-off yet.
 - Release 1.1: the specification (CONTROL.LANE_MANUAL[15:8]), the patches
   in `eco/` and the ECO stage are as before (record r18). On R35's top the
   ECO added 318 cells, removed 239 and ended at +10.3 ps of setup at SS
-  and +2.5 ps of hold at FF after the routed repair, with no router
-  violation. `make eco1-gds`, `eco1-frozen`, `eco1-signoff`, `eco1-checks`
-  and `eco1-views` now build, check and sign off the ECO, and `make
-  signoff` includes them. The ECO's sign-off has not completed, and the
-  ECO must run again on the top with the hold fix.
+  with no router violation. Its sign-off S20 passed frozen, equiv, rtl,
+  slack, electrical, lvs and drc, and failed gatesim on an uncleared count
+  in the bench patch (fixed in 22ea421, not run again); its scan shift,
+  four-state reset and final-database checks passed. `make eco1-gds`,
+  `eco1-frozen`, `eco1-signoff`, `eco1-checks` and `eco1-views` build,
+  check and sign off the ECO, and `make signoff` includes them. The ECO
+  must run again on the top with the hold fix.
 
 ## Release 1.0
 
