@@ -192,9 +192,16 @@ patched bench (24 of 24). It failed gatesim: the new ``control`` and
 ``lane_manual`` runs from random initial states (seeds 2 and 3) printed
 over 50 MB, because the bench patch left ``queue_count`` uncleared until
 the first queue was read. The patch now clears it (22ea421, the RTL bench
-passed 24 of 24 with it); gatesim was not run again. Its mutants and goals
-(the resized cells of both rounds, up to 66, against the plan's 60) had
-not reported when this record was written. The ECO's scan shift on its
+passed 24 of 24 with it); gatesim was not run again. S20 ended SIGNOFF
+FAIL with 27 checks passed (setup +10.3 ps, hold +3.2 ps, mutants passed).
+Besides gatesim, three checks failed: goals, since the frozen figure
+``cells_moved`` (10) counts the resized cells that the ECO placed again,
+against the plan's goal of 0 for unchanged cells, while cells added,
+removed and resized met theirs; levels, because no sign-off run of the
+lane lies in the patched copy's build folder; and record, because
+``signoff.csv`` has no row for ``rxfe_top_eco1`` yet (a first run with
+``--record`` writes it). Its power figure (138.17 mW against the
+release's 256.65 mW) was not examined. The ECO's scan shift on its
 own chain report passed (chain 3, 1,629 cells from ``scan_in[3]``), as did
 the four-state reset simulation of the patched RTL and the final-database
 checks of the ECO'd top; its flat timing was not run.

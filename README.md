@@ -56,8 +56,10 @@ runs it names. Where the work stands (record
   in `eco/` and the ECO stage are as before (record r18). On R35's top the
   ECO added 318 cells, removed 239 and ended at +10.3 ps of setup at SS
   with no router violation. Its sign-off S20 passed frozen, equiv, rtl,
-  slack, electrical, lvs and drc, and failed gatesim on an uncleared count
-  in the bench patch (fixed in 22ea421, not run again); its scan shift,
+  slack (+10.3 ps), electrical, lvs, drc and mutants, and failed gatesim
+  on an uncleared count in the bench patch (fixed in 22ea421, not run
+  again), goals (10 resized cells placed again count as moved, against a
+  goal of 0), levels and record (setup of the patched copy); its scan shift,
   four-state reset and final-database checks passed. `make eco1-gds`,
   `eco1-frozen`, `eco1-signoff`, `eco1-checks` and `eco1-views` build,
   check and sign off the ECO, and `make signoff` includes them. The ECO
