@@ -122,10 +122,10 @@ views: views-files views-check
 # failure still fails the target. The lane's sign-off runs beside the top's
 # build, which only reads the lane, and the project checks beside the top's
 # sign-off. The two sign-off runs stay one after the other, since both add
-# their figures to runs/signoff.csv. The release 1.1 ECO is then built on
-# the released top (beside the top's sign-off), and its own sign-off runs
-# from the patched copy of the tree beside its project checks.
-.PHONY: signoff signoff-lane signoff-top project-checks
+# their figures to runs/signoff.csv. This is release 1.0.1's sign-off; the
+# release 1.1 ECO is built and signed off by signoff-eco1 on the released
+# top, and joins this target once release 1.0.1 is tagged.
+.PHONY: signoff signoff-lane signoff-top project-checks signoff-eco1
 
 SIGNOFF_LANE = signoff run signoff/rxfe_lane.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_lane
 SIGNOFF_TOP  = signoff run signoff/rxfe_top.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_top
@@ -151,14 +151,18 @@ signoff:
 	$(MAKE) views
 	$(SIGNOFF_TOP) > $(SIGNOFF_DIR)/rxfe_top.log 2>&1 & top=$$!; \
 	$(MAKE) -k project-checks; echo $$? > $(SIGNOFF_DIR)/project-checks.status; \
-	$(MAKE) eco1-gds; eco=$$?; \
 	wait $$top; tail -n 3 $(SIGNOFF_DIR)/rxfe_top.log; \
-	test $$eco -eq 0
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_lane.log && \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top.log && \
+	test "$$(cat $(SIGNOFF_DIR)/project-checks.status)" -eq 0
+
+# The release 1.1 ECO on the released top: its build, frozen-table check,
+# views, its own sign-off from the patched copy and its project checks.
+signoff-eco1:
+	mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) eco1-gds
 	$(MAKE) eco1-frozen-check eco1-links eco1-views
 	$(SIGNOFF_ECO1) > $(abspath $(SIGNOFF_DIR))/rxfe_top_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) -k eco1-checks; checks=$$?; \
 	wait $$eco; tail -n 3 $(SIGNOFF_DIR)/rxfe_top_eco1.log; \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_lane.log && \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top.log && \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top_eco1.log && \
-	test "$$(cat $(SIGNOFF_DIR)/project-checks.status)" -eq 0 && test $$checks -eq 0
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top_eco1.log && test $$checks -eq 0

@@ -62,8 +62,10 @@ runs it names. Where the work stands (record
   goal of 0), levels and record (setup of the patched copy); its scan shift,
   four-state reset and final-database checks passed. `make eco1-gds`,
   `eco1-frozen`, `eco1-signoff`, `eco1-checks` and `eco1-views` build,
-  check and sign off the ECO, and `make signoff` includes them. The ECO
-  must run again on the top with the hold fix.
+  check and sign off the ECO, and `make signoff-eco1` runs them all on the
+  released top. `make signoff` is release 1.0.1's sign-off without the
+  ECO; the ECO joins it once release 1.0.1 is tagged. The ECO must run
+  again on the top with the hold fix.
 
 ## Release 1.0
 
