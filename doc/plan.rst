@@ -445,8 +445,13 @@ holds under its released name. Released cells left without a load are
 removed. The added flops are scan flops stitched into the top chain that
 passes nearest, on the clock net of the nearest top flop. New cells are
 placed at the balance point of the pins they connect, legalized with every
-unchanged cell locked, repaired for setup with only new and resized cells
-free to move, and routed incrementally. A second round repairs setup on
+unchanged cell locked, repaired for setup with only new cells free to
+move, and routed incrementally. A resized cell keeps its origin: a new
+size that does not fit there, clear of the cells that stay, is taken back
+and the cell held, and the repair runs again on the others
+(``flow/eco1/legalize.tcl``). The sign-off command's ``cells_moved``
+counts every start cell whose place changed, resized ones too, so the goal
+of 0 holds only if no start cell moves at all. A second round repairs setup on
 the extracted parasitics of the first. The routed repair of the released
 flow, the finish stage and the GDS stage then follow as for the release.
 
@@ -470,7 +475,8 @@ Cells removed                     at most     the released cones that the new co
                                   300         replace (236 on release 1.0)
 Cells resized                     at most     a sixth of the patch, for setup repair
                                   60
-Unchanged cells moved             0           only new and resized cells are placed
+Start cells moved                 0           only new cells are placed; resized cells
+                                              keep their origin
 Setup at SS, extracted            0 ps or     the release's closure margin is kept
                                   more
 Hold at SS, TT and FF, extracted  0 ps or     as the release; the routed repair's hold

@@ -6,6 +6,7 @@
 source flow/common.tcl
 source flow/eco1/chains.tcl
 source flow/route_cuts.tcl
+source flow/eco1/legalize.tcl
 package require json
 
 read_level_libs SS
@@ -554,24 +555,11 @@ if {[llength $new_flops]} {
 # ============================================================================
 # Legalization
 # ============================================================================
-# Only new and resized cells move: the others are LOCKED around each
-# detailed_placement and PLACED again after it.
+# Only new cells move: start cells keep their place, resized ones too
+# (flow/eco1/legalize.tcl).
 proc legalize {} {
-    global block before
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    global block before stage
+    return [eco1_legalize $block $before $stage]
 }
 
 proc report_slack {label} {
@@ -593,10 +581,18 @@ report_slack "placed, before repair"
 # patch does not need.
 set_dont_use $dont_use_cells
 repair_design
-repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-legalize
-report_slack "repaired"
+# A resize that does not fit in place is taken back and its cell held, so
+# the repair runs again on the others, three times at most.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    set reverted [legalize]
+    report_slack "repaired, pass $pass"
+    if {$reverted == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
 global_connect
 require_supplies
 

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/route_cuts.tcl
+source flow/eco1/legalize.tcl
 
 read_level_libs SS
 read_db $::env(IN_DB)
@@ -60,24 +61,17 @@ report_slack "extracted"
 # cells: on release 1.0.1's top, buffering stopped with RSZ-0074 on
 # _00113_, whose global routes loaded from the routed database reached 1
 # of its 12 pins.
-repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
-report_slack "repaired"
-
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# A resize that does not fit in place is taken back and its cell held
+# (flow/eco1/legalize.tcl), and the repair runs again, three times at most.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+    set reverted [eco1_legalize $block $before $stage]
+    report_slack "repaired, pass $pass"
+    if {$reverted == 0} {
+        break
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 global_connect
 require_supplies
 
