@@ -16,7 +16,8 @@ the clock tree on, one corner a session. DRC is the detailed router's
 count. The whole sign-off runs S01 to S08 are in records r07, r08 and r10
 to r13, S09 to S12 (the runs of ``make signoff`` and the release runs of
 release 1.0) in record r16, S13 and S15 (the lane's runs for release
-1.0.1) in record r17, S16 to S19 (release 1.0.1) and S20 (the release 1.1 ECO) in record r19, and
+1.0.1) in record r17, S16 to S19 (release 1.0.1) and S20 (the release 1.1 ECO) in record r19,
+S21 and later in record r20, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -58,7 +59,7 @@ R32    rxfe_top   f58cc22 gl. route    +4.4         0        0.225     n/a  4,86
 R33    both       (k)     swap ECO     +4.4         0        0.225     n/a  4,934      r17
 R34    rxfe_top   (l)     GDS          +0.1         0        0.225     0    4,946      r19
 R35    both       aec30e7 GDS          +0.1         0        0.225     0    4,946      r19
-R36    rxfe_top   4aec40d rout. repair n/a          n/a      0.225     0    n/a        r19
+R36    rxfe_top   (m)     GDS          +0.1         0        0.225     0    4,948      r19, r20
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -96,9 +97,12 @@ instead of 16 (the route ended at 0 violations after the router's
 iteration it numbers 8th, so the limit did not act). R35 is ``make
 signoff`` from an empty folder at aec30e7, the build of release 1.0.1; its
 lane equals R23 and its top equals R34 (record r19). Their WNS is the
-finish stage's at SS on the flow's extraction. R36 is R34's route with the
-lane-path hold margin of 4aec40d, stopped in its second repair round by
-the end of the session (record r19).
+finish stage's at SS on the flow's extraction. (m) R36 is R34's route with
+the lane-path hold margin of 4aec40d: its swap stage and first repair
+round ran by make, its later rounds by hand in its folder with make's
+commands, after the session that started it had ended, and its finish and
+GDS stages by make at 5a0fbb0, whose changes touch only the ECO (records
+r19 and r20).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

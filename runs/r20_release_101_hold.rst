@@ -1,0 +1,85 @@
+.. ============================================================================
+.. r20_release_101_hold.rst
+.. The lane-path hold fix built, release 1.0.1 again, and the ECO on its top
+.. ============================================================================
+
+=====================================================
+Lane-Path Hold Fix, Release 1.0.1 and the ECO Again
+=====================================================
+
+1 The hold fix built (R36)
+==========================
+
+Record r19 left R36 (R34's route, with the swap stage and routed repair
+rebuilt at 4aec40d) in the route of its second repair round. Its rounds
+were continued by hand in its folder with the commands of
+``flow/route.mk`` (round 2's apply again, then ``flow/eco_repair_route.sh``
+at 8 threads and the finders at 4, as make runs them), and the finish and
+GDS stages then ran by ``make top-gds``:
+
+=====  ============================================  =====  ============  ==========
+Round  Items found                                   Cells  Route         Wall time
+=====  ============================================  =====  ============  ==========
+1      46 (hold at FF, slew at SS and FF)            94     attempt 2     1 h 34 min
+2      7 ``eq3_data`` at 7.2 to 8.9 ps, one scan     7      attempt 1     about 50 min
+       input at 2.9 ps
+3      ``eq3_data[25]`` at 6.7 ps                    1      attempt 1     48 min
+4      none
+=====  ============================================  =====  ============  ==========
+
+Each route runs the router's first two iterations over the whole die
+(6 minutes each at 8 threads) and its pin access (4.5 minutes), so a
+round costs about 45 minutes however few cells it adds. The finish stage
+gave setup +0.1 ps at SS on the flow's extraction.
+
+Flat timing (``make flat-timing``, the R23 lane with R36's top) passed
+every session::
+
+    mode   corner  constants  setup_wns_ps  hold_wns_ps  setup_tns_ps  violators  endpoints  untimed  seconds  result
+    func   SS          ports           0.1         24.9           0.0        0/0     53,301        0      326    PASS
+    func   TT          ports         104.1         14.1           0.0        0/0     53,301        0      330    PASS
+    func   FF          ports         155.7          3.2           0.0        0/0     53,301        0      324    PASS
+    shift  SS           pins         844.0         24.9           0.0        0/0     53,397        0      248    PASS
+    shift  TT           pins         859.4         14.1           0.0        0/0     53,397        0      248    PASS
+    shift  FF           pins         865.2          3.2           0.0        0/0     53,397        0      248    PASS
+
+The seven ``eq3_data`` registers that missed by up to 1.8 ps on R35 now
+pass, and flat hold at FF is +3.2 ps. Insertion from the top's ports at
+SS: clk_core 461 to 535 ps (skew 74.0), clk_half 591 to 610, clk_adc 149
+to 161. ``make adc-window top-clock-final hold-table final-checks`` on R36
+passed: ADC mismatch 5.4 / 6.1 ps at SS and 1.1 to 1.2 / 2.5 ps at FF;
+clk_core top sinks 461.2 to 535.2 ps (mean 486.7); hold buffers lane
+1.50%, top 4.30% (2,920 buffers), all levels 1.91%; SLVT top 6.8%. R36's
+top has the pins and die of release 1.0's top (the DEF's PINS sections
+are equal).
+
+2 Release 1.0.1 from an empty folder (R37)
+==========================================
+
+``make signoff`` no longer builds the release 1.1 ECO (2f12b59): release
+1.0.1 is signed off without it, and the ECO has ``make signoff-eco1``.
+R37 is ``make signoff`` in a fresh clone at 2f12b59 with build/ linked to
+an empty folder, started at 16:25. Its lane equals R23 (lane sign-off run
+S21 SIGNOFF PASS, 27 passed). A lane release run that carried
+``--record`` was refused by the sign-off command (``CI and releases
+compare figures with the record; write it in a run of your own``), so
+the lane's release run S22 runs without it.
+
+3 The ECO on R36's top
+======================
+
+The ECO ran again on R36's top, in R36's folder at 5a0fbb0, whose
+legalization keeps every start cell in place (``flow/eco1/legalize.tcl``):
+a resized cell keeps its origin where its new outline fits, and a resize
+that does not fit is taken back and its cell held, after which the
+repair runs again. Tried first on the final database of S20's ECO with
+its resized cells put back at their start places, it took back 9 of 58
+resizes and moved no start cell. In the ECO's first round on R36's top
+it took back 5 of 20 (setup -31.6 ps after that pass) and the second
+pass closed at +10.1 ps with 24 resized cells, all in place.
+
+4 Not done
+==========
+
+- R37, its sign-off runs and release runs are running as this record is
+  written.

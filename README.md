@@ -48,10 +48,13 @@ runs it names. Where the work stands (record
   drives over 300 ps a stronger SDFH size. Top mutant 30 and lane mutants
   21, 97 and 107 are caught by testbench checks (record r17).
 - The routed repair now keeps 9 ps of hold on paths launched in a lane
-  (4aec40d). Its rebuild R36 met DRT-0206 on `eq1_data[19]` in its first
+  (4aec40d). Its build R36 met DRT-0206 on `eq1_data[19]` in its first
   route, and the route's retry with that net's wire destroyed routed
-  clean; a second repair round was still running at the end of the
-  session, so the fix has no flat timing or sign-off yet.
+  clean; after four rounds (94, 7 and 1 cells, then none found) flat
+  timing passed on R36: hold at FF +3.2 ps, setup at SS +0.1 ps, every
+  endpoint timed (record [runs/r20_release_101_hold.rst](runs/r20_release_101_hold.rst)).
+  `make signoff` from an empty folder at 2f12b59 (R37) is the release
+  build of 1.0.1; it had not ended when this was written.
 - Release 1.1: the specification (CONTROL.LANE_MANUAL[15:8]), the patches
   in `eco/` and the ECO stage are as before (record r18). On R35's top the
   ECO added 318 cells, removed 239 and ended at +10.3 ps of setup at SS
