@@ -18,14 +18,22 @@ spine logic between them and 16 SRAMs (``fakeregfile_32x46``). Its ports,
 registers and packets are defined in the interface specification. This
 sheet gives what a chip needs to place, supply, clock, time and test it.
 
-The figures come from the routed lane of run R23 and the routed top of
-run R28, the databases of release 1.0 (sign-off runs S11 and S12 with
-``--release``, S09 and S10 of ``make signoff``), or from earlier runs where
-a table names them. R28 is R24 with the routed repair: its floorplan, pins,
-clock tree and routing are R24's, with 73 cells added on the routed
-database (one clock-pin buffer, two hold buffers, buffers that split the
-scan-enable nets and repeaters on long wires into lanes), so figures of
-R24 that those cells do not touch stand for R28 too.
+A figure that names run R36 comes from the routed top of release 1.0.1,
+R36, which is the build of the lane-path hold fix and holds the lane of run
+R23. Every other figure comes from release 1.0, whose databases are the
+routed lane of R23 and the routed top of R28 (sign-off runs S11 and S12
+with ``--release``, S09 and S10 of ``make signoff``), or from R24 or
+earlier runs where a table names them. R28 is R24 with the routed repair.
+Its floorplan, pins, clock tree and routing are R24's, with 73 cells added
+on the routed database (one clock-pin buffer, two hold buffers, buffers
+that split the scan-enable nets and repeaters on long wires into lanes),
+so figures of R24 that those cells do not touch stand for R28 too.
+
+R36 was placed, given its clock trees and routed anew. Its die, outline,
+pins, PLL keep-out, port-buffer rows and supply straps are those of R24
+(the pins, rows, keep-out and supply nets of its final DEF equal R28's),
+and its clock trees have R24's roots, lane trunks and buffer levels.
+Figures of R24 on these stand for R36 too.
 
 2 Operation
 ===========
@@ -134,28 +142,31 @@ the block on M8 and M9.
 ----------------
 
 Every signal port has a buffer of the top at its pin (``port_buffer_`` and
-the port's name), so no port meets logic directly. The buffers of R24 are
-listed below. The cells are RVT unless marked.
+the port's name), so no port meets logic directly. The buffers are listed
+below. A row names R24 where R36 has the same cell at the same place. The
+cells are RVT unless marked.
 
 ================================  ==================  ======================================  ======
 Ports                             Cell                Placement                               Run
 ================================  ==================  ======================================  ======
 ``adcN_data``, ``clk_adcN``,      BUFx4f              inset row at y 0.270 (south) or         R24
 ``rst_adcN_n``                                        210.060 (north), under its pin, FIRM
-``clk_core``, ``rst_core_n``,     BUFx4f              x 35.262, beside its pin                R24
-``scan_clk``, ``test_mode``
+``clk_core``                      BUFx4f (LVT)        x 35.262, beside its pin                R36
+``rst_core_n``, ``scan_clk``,     BUFx4f              x 35.262, beside its pin                R24
+``test_mode``
 ``scan_en``                       BUFx16f             x 35.262, beside its pin                R24
 ``scan_in``, ``scan_out``         BUFx4f              x 35.046, y 98.010 to 113.130           R24
-``eqN_data``, ``eqN_valid``,      BUFx4f              x 383.400 to 388.692, y 100.170 to      R24
-other ``mgmt_*``                                      118.530
-``mgmt_out_ready``                BUFx6f (SLVT)       x 388.260, y 115.830                    R24
+``eqN_data``, ``eqN_valid``,      BUFx4f              x 381.132 to 388.692, y 98.820 to       R36
+other ``mgmt_*``                                      119.880
+``mgmt_out_ready``                BUFx6f (SLVT)       x 385.614, y 115.020                    R36
 ================================  ==================  ======================================  ======
 
 The west and east buffers are PLACED, so repair may size and move them.
-Hold repair put BUFx2 hold buffers between the pin and its port buffer on
-36 inputs: three to five on every management input (``mgmt_in_data``,
-``mgmt_in_valid``) and one on ``scan_in[0]``, ``scan_in[1]`` and
-``scan_in[9]``. They count in the hold-buffer table (section 10).
+Hold repair put 121 BUFx2 hold buffers between the pin and its port buffer
+on 37 inputs of R36: three or four on every bit of ``mgmt_in_data``, two on
+``mgmt_in_valid`` and ``scan_in[1]``, and one on ``scan_in[0]``,
+``scan_in[8]`` and ``scan_in[9]``. They count in the hold-buffer table
+(section 10).
 
 The ADC buffers are matched. Each ADC bus passes 34 BUFx4f of one row, one
 for each data bit, ``clk_adcN`` and ``rst_adcN_n``. Each sits straight
@@ -166,17 +177,19 @@ its ADC window 10 ps wider each way than the top for that (section 5.1).
 ``make adc-window`` times every ADC data pin of every lane against its
 lane's clk_adc pin, both from the same port edge, and takes how much later
 the data arrives than the clock (setup side) and how much earlier (hold
-side). The worst figures of R28, equal to those of R24, are shown below.
+side). The worst figures of R36, equal to those of R28 in release 1.0, are
+shown below.
 
 ======  ====  ===============  ==============  ==============  ======
 Corner  Pins  Setup side (ps)  Hold side (ps)  Widening (ps)   Run
 ======  ====  ===============  ==============  ==============  ======
-SS      256   5.4              6.1             10.0            R28
-FF      256   1.1 to 1.2       2.5             10.0            R28
+SS      256   5.4              6.1             10.0            R36
+FF      256   1.1 to 1.2       2.5             10.0            R36
 ======  ====  ===============  ==============  ==============  ======
 
 Every lane passes at both corners. With the widening set to 0.1 ps the
-check fails at FF (``make adc-window-fault``), as it must.
+check fails at FF on R28 (``make adc-window-fault``), as it must. This
+planted fault was not run on R36.
 
 4 Clocks
 ========
@@ -207,18 +220,20 @@ timing view checks ``adc_data`` against its clk_adc pin.
 The insertion delay that the block adds on each clock port is shown below,
 from the port's edge to the clock pins of the registers, the port buffer
 included. The lanes' share is the arrival at the lane's clock pin in the
-top plus the lane's own mean insertion. The arrivals at the lane pins and
-the top's TT and FF means were measured on the R24 database with the R23
-lane views, one corner a session, and the SS range of the top sinks comes
-from the final clock report of R28; the TT and FF means of the top sinks
-in R28's sign-off (S12) equal R24's within 0.2 ps. The limits are 600 ps for clk_core,
-715 ps for clk_half and 350 ps for clk_adc.
+top plus the lane's own mean insertion. The SS range and mean of the top
+sinks come from the final clock report of R36. The other figures of the
+top were not measured on R36 and are release 1.0's. The arrivals at the
+lane pins and the top's TT and FF means were measured on the R24 database
+with the R23 lane views, one corner a session, and the TT and FF means of
+the top sinks in R28's sign-off (S12) equal R24's within 0.2 ps. The
+limits are 600 ps for clk_core, 715 ps for clk_half and 350 ps for
+clk_adc.
 
-===========  ======================  =====================  =====================  =====================  ==========
+===========  ======================  =====================  =====================  =====================  ============
 Port         Sinks                   SS (ps)                TT (ps)                FF (ps)                Run
-===========  ======================  =====================  =====================  =====================  ==========
-clk_core     5,110 top sinks         477.0 to 536.9,        mean 369.8             mean 298.8             R28
-                                     mean 496.3
+===========  ======================  =====================  =====================  =====================  ============
+clk_core     5,110 top sinks         461.2 to 535.2,        mean 369.8             mean 298.8             R36 (SS),
+                                     mean 486.7                                                           R28 (TT, FF)
 clk_core     lane clk_core pins      312.7 to 370.8         234.8 to 280.1         192.1 to 230.0         R24
 clk_core     1,929 clk_core sinks    lane pin + mean 189.4  lane pin + mean 138.8  lane pin + mean 112.3  R23, S06
              per lane
@@ -227,13 +242,31 @@ clk_core     382 clk_half sinks      lane pin + mean 292.2  lane pin + mean 205.
 clk_adcN     lane clk_adc pin        25.5 to 29.1           17.6 to 20.0           13.0 to 14.7           R24
 clk_adcN     306 sinks per lane      lane pin + mean 129.7  lane pin + mean 93.2   lane pin + mean 73.0   R23, S06
 scan_clk     top registers (shift)   mean 497.5             mean 370.3             mean 298.6             R28
-===========  ======================  =====================  =====================  =====================  ==========
+===========  ======================  =====================  =====================  =====================  ============
 
 At SS the lane's own insertion runs from 182.7 to 202.1 ps on clk_core,
 289.5 to 295.8 ps on clk_half and 126.6 to 135.8 ps on clk_adc (R23). The
-latest lane pin plus the lane's latest sink gives 572.9 ps on clk_core,
-666.6 ps on clk_half and 164.9 ps on clk_adc at SS. The ADC clocks have
-no tree in the top, so their share is the port buffer and its wires alone.
+ADC clocks have no tree in the top, so their share is the port buffer and
+its wires alone.
+
+Flat timing of R36 reads the R23 lane inside R36's top and times every
+register sink of both levels from the top's clock ports. The insertion it
+gives in functional mode is shown below, and every clock stays within its
+limit at every corner. At SS the clk_core skew is 74.0 ps, and the
+earliest and latest clk_core sinks are both in the top.
+
+===========  ======================  ================  ================  ================  ======
+Clock        Register sinks          SS (ps)           TT (ps)           FF (ps)           Run
+===========  ======================  ================  ================  ================  ======
+clk_core     20,542 of both levels   461.2 to 535.2    342.6 to 406.4    275.6 to 339.9    R36
+clk_half     3,056 in the lanes      590.9 to 610.2    438.7 to 455.2    353.1 to 368.6    R36
+clk_adc      2,448 in the lanes      148.8 to 160.9    105.8 to 112.7    81.6 to 87.9      R36
+===========  ======================  ================  ================  ================  ======
+
+The same flat timing passed setup and hold at every corner in both modes,
+with 53,301 endpoints in functional mode and 53,397 in shift, none of them
+untimed. Its worst setup slack (+0.1 ps at SS) and worst hold slack
+(+3.2 ps at FF) lie on SRAM write-data pins and are estimates (section 11).
 
 5 Port budgets
 ==============
@@ -256,7 +289,9 @@ second set as they stand. The second set adds the late (max) or early
 (min) clock arrival of the reference register of R24 to each input budget
 and subtracts it from each output budget. On R22 the same rule gives the
 figures of its stand-alone SDC at SS, and the stand-alone SDC of each
-corner (section 9) will hold these once it is written for R24.
+corner (section 9) will hold these once it is written for R24. The
+reference register's arrival was not measured on R36, so the figures at
+the port in this section and in section 5.2 are release 1.0's.
 
 ===========================  =====  ===================  ======================  ======================  ======================  ======
 Ports                        Dir    SDC max / min (ps)   SS at port (ps)         TT at port (ps)         FF at port (ps)         Run
@@ -337,7 +372,8 @@ Pin      Layer  Count  Width (um)   Position (um)                           Run
 
 The static IR drop inside the block may take 1.5% of each rail in the
 top's grid and another 1.5% in each lane's grid, counted from the M7 pins
-with ideal supplies there. The measured drops are shown below.
+with ideal supplies there. The drops measured by the sign-off runs of
+release 1.0 are shown below.
 
 =========================  ===========  ===========  ======
 Grid                       VDD          VSS          Run
@@ -349,10 +385,11 @@ Lane, from its M6 pins     0.42% (2.96  0.44% (3.10  S11
 =========================  ===========  ===========  ======
 
 The SRAM model has no power data, so each SRAM is taken as 1.2 mW (19.2 mW
-for the 16). The lane alone draws 14.81 mW at TT on the bench's workload
-(S11), and the block 256.5 mW with its lanes and SRAMs (S12). Both the
-block's power and the top's drop rest on the assumed SRAM figure
-(section 11).
+for the 16). In release 1.0 the lane alone draws 14.81 mW at TT on the
+bench's workload (S11), and the block 256.5 mW with its lanes and SRAMs
+(S12). Both the block's power and the top's drop rest on the assumed SRAM
+figure (section 11). The top's drop and the block's power were not
+measured on R36.
 
 8 Scan
 ======
@@ -363,7 +400,7 @@ through a segment of top registers near that lane. Every flop is an SDFHx1, whos
 is inverted, so ``scan_out[k]`` gives the bit that entered ``scan_in[k]``
 as many scan_clk cycles earlier as the chain has flops, inverted when that
 number is odd. Lockup latches (DLLx1) add no cycle. The chains are listed
-below.
+below. The top's chain report of R36 gives the same top flops and latches.
 
 =============  ============  ==========  ===========  =============  =======  ======
 Chains         Lane chain    Lane flops  Top flops    Flops in all   Latches  Run
@@ -426,7 +463,8 @@ routed lane, which the top is built and signed off with, carry the same
 limits, so the top's sign-off judges slew at every lane input and load at
 every lane output. The limits are shown below. The lane's come from the
 views of R23 (equal to R33's lane), the top's from a scratch session at SS
-on the routed top of R28, since no top of release 1.0.1 reached its views.
+on the routed top of R28 in release 1.0, since the views of R36 have not
+been written.
 
 ==============================  ============================  ==========  ==========  ==========
 Pins                            Cell at the pin               SS          TT          FF
@@ -463,7 +501,7 @@ every port. ``make views-faults`` removes a clock and renames a port to
 show that the check fails. On R21 and R22 every one of the 12 files passed,
 with at most 0.001 ps between the two. On R23 the six files of the lane
 passed again within 0.001 ps, and so did the six files of the top on R24
-and on R28 (``make signoff``).
+and on R28 of release 1.0 (``make signoff``).
 
 10 Hold buffers
 ===============
@@ -481,19 +519,21 @@ lane   SRAM         0        0.0         0.00                  R23
 lane   cross-clock  137      10.0        0.27                  R23
 lane   other        236      17.2        0.47                  R23
 lane   total        757      55.2        1.50       8          R23
-top    scan         1,425    103.9       2.10                  R28
-top    SRAM         1,650    120.3       2.43                  R28
-top    cross-clock  0        0.0         0.00                  R28
-top    other        247      18.0        0.36                  R28
-top    total        3,322    242.2       4.88       10         R28
+top    scan         1,221    89.0        1.80                  R36
+top    SRAM         1,465    106.8       2.16                  R36
+top    cross-clock  0        0.0         0.00                  R36
+top    other        234      17.1        0.34                  R36
+top    total        2,920    212.9       4.30       10         R36
 =====  ===========  =======  ==========  =========  =========  ======
 
 A cross-clock buffer sits on a path whose launching and capturing
 registers are in different clock domains. Over all levels, eight lanes and
-the top, the 9,378 buffers take 683.7 um2 or 1.99% of 34,292.5 um2 of
-cells (R23 and R28). The count takes the buffers of ``repair_timing
+the top, the 8,976 buffers take 654.4 um2 or 1.91% of 34,282.9 um2 of
+cells (R23 and R36). The count takes the buffers of ``repair_timing
 -hold`` (``hold<N>``) and the delay buffers of the routed repair
-(``hold_eco_<N>``, two in R28); up to commit 2f05047 the table missed the
+(``hold_eco_<N>``). R36 has 2,879 of the first kind and 41 of the second.
+The top of release 1.0 (R28) had 3,322 buffers (3,320 and two), which took
+242.2 um2 or 4.88% of its cells. Up to commit 2f05047 the table missed the
 second kind, and ``make signoff`` of release 1.0 printed 3,320.
 
 11 Estimates
@@ -505,7 +545,8 @@ rest on it are estimates:
 1. Every path through an SRAM pin, timed with the typical view and a 10%
    early and late derate at every corner, and every arc of the top's
    timing view that such a path forms.
-2. The 1,650 hold buffers in front of the SRAMs, sized against that view.
+2. The 1,465 hold buffers in front of the SRAMs in R36, sized against that
+   view.
 3. The block's power and the top's IR drop, which take 1.2 mW for each
    SRAM.
 
