@@ -162,7 +162,9 @@ signoff-eco1:
 	mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) eco1-gds
 	$(MAKE) eco1-frozen-check eco1-links eco1-views
-	$(SIGNOFF_ECO1) > $(abspath $(SIGNOFF_DIR))/rxfe_top_eco1.log 2>&1 & eco=$$!; \
+	{ ( $(SIGNOFF_ECO1_LANE) ) > $(abspath $(SIGNOFF_DIR))/rxfe_lane_eco1.log 2>&1; \
+	  ( $(SIGNOFF_ECO1) ) > $(abspath $(SIGNOFF_DIR))/rxfe_top_eco1.log 2>&1; } & eco=$$!; \
 	$(MAKE) -k eco1-checks; checks=$$?; \
-	wait $$eco; tail -n 3 $(SIGNOFF_DIR)/rxfe_top_eco1.log; \
+	wait $$eco; tail -n 3 $(SIGNOFF_DIR)/rxfe_lane_eco1.log $(SIGNOFF_DIR)/rxfe_top_eco1.log; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_lane_eco1.log && \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top_eco1.log && test $$checks -eq 0

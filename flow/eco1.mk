@@ -170,10 +170,11 @@ eco1-timing-before: $(ECO1_DIR)/eco1_start.odb
 # ============================================================================
 # The sign-off command runs from the patched copy of the tree, whose RTL,
 # model and bench are the ECO's. Its build folder links the released lane
-# and top and the ECO's own folder, and its sign-off folder the lane's own
-# sign-off run, which the check levels reads for the lane's GDS (the patch
-# leaves the lane's RTL as it is). Its runs/signoff.csv is the working
-# copy's, so that the ECO's recorded figures land with the others.
+# and top and the ECO's own folder. Its runs/signoff.csv is the working
+# copy's, so that the ECO's recorded figures land with the others. The
+# lane is tested where it stands, by the top's bench, so the check levels
+# wants a lane run on the patched RTL: the lane's sign-off runs again
+# inside the copy, on the released lane, before the ECO's.
 ECO1_SIGNOFF_DIR := build/signoff/rxfe_top_eco1
 
 .PHONY: eco1-frozen eco1-frozen-check eco1-views eco1-links eco1-signoff eco1-checks eco1-scan-shift eco1-flat-timing eco1-reset-x eco1-final-check
@@ -183,14 +184,14 @@ eco1-links: $(ECO1_SIM_TREE)/patched
 	ln -sfn $(abspath $(LANE_DIR)) $(ECO1_SIM_TREE)/build/rxfe_lane
 	ln -sfn $(abspath $(TOP_DIR)) $(ECO1_SIM_TREE)/build/rxfe_top
 	ln -sfn $(abspath $(ECO1_DIR)) $(ECO1_SIM_TREE)/build/rxfe_top_eco1
-	mkdir -p $(ECO1_SIM_TREE)/build/signoff
-	test -f $(SIGNOFF_DIR)/rxfe_lane/report.json
-	ln -sfn $(abspath $(SIGNOFF_DIR))/rxfe_lane $(ECO1_SIM_TREE)/build/signoff/rxfe_lane
 	ln -sfn $(abspath runs/signoff.csv) $(ECO1_SIM_TREE)/runs/signoff.csv
+
+SIGNOFF_ECO1_LANE = cd $(ECO1_SIM_TREE) && signoff run signoff/rxfe_lane.toml -j 8 --record --out build/signoff/rxfe_lane
 
 SIGNOFF_ECO1 = cd $(ECO1_SIM_TREE) && signoff run signoff/rxfe_top_eco1.toml -j 8 --record --out $(ECO1_SIGNOFF_DIR)
 
 eco1-signoff: $(ECO1_DIR)/6_final.gds eco1-links
+	$(SIGNOFF_ECO1_LANE)
 	$(SIGNOFF_ECO1)
 
 # The committed frozen table must be the one that this build writes.
