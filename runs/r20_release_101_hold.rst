@@ -68,15 +68,81 @@ the lane's release run S22 runs without it.
 3 The ECO on R36's top
 ======================
 
-The ECO ran again on R36's top, in R36's folder at 5a0fbb0, whose
-legalization keeps every start cell in place (``flow/eco1/legalize.tcl``):
-a resized cell keeps its origin where its new outline fits, and a resize
-that does not fit is taken back and its cell held, after which the
-repair runs again. Tried first on the final database of S20's ECO with
-its resized cells put back at their start places, it took back 9 of 58
-resizes and moved no start cell. In the ECO's first round on R36's top
-it took back 5 of 20 (setup -31.6 ps after that pass) and the second
-pass closed at +10.1 ps with 24 resized cells, all in place.
+The ECO ran again on R36's top (attempt 4 after the two of record r18 and
+the one of record r19), in R36's folder at 5a0fbb0 (``make eco1-gds``,
+18:24 to 18:51). Its legalization now keeps every start cell in place
+(``flow/eco1/legalize.tcl``): a resized cell keeps its origin where its
+new outline fits, and a resize that does not fit is taken back and its
+cell held, after which the repair runs again. Tried first on the final
+database of S20's ECO with its resized cells put back at their start
+places, it took back 9 of 58 resizes and moved no start cell.
+
+=================================  ============  ============  ============
+Figure                             Start (R36)   Round 1       Round 2 and
+                                                               routed repair
+=================================  ============  ============  ============
+Setup at SS, extracted             +0.1 ps       -51.6 ps      +5.7 ps
+Hold at SS, extracted              +27.8 ps      +26.7 ps      +26.7 ps
+Hold at FF, extracted              n/a           +3.2 ps       +3.2 ps
+Cone cells copied                                301
+Cells added                                      317           0
+Released cells removed                           239           0
+Resizes taken back                               5 of 20       2 of 35
+Cells resized, kept in place                     24            34
+Nets routed again                                751           111
+Router violations                                0             0
+=================================  ============  ============  ============
+
+In round 1 the first repair pass ended at -31.6 ps once five resizes were
+taken back (``place6538``, ``_49102_``, ``place4525``, ``_54291_`` and
+``port_buffer_mgmt_out_ready``), and the second pass closed at +10.1 ps on
+placement estimates. Round 2 repaired on extracted parasitics, took back
+two resizes (``_30170_``, ``place6588``) and closed at +10.3 ps, which
+extraction of the routed result read as +5.7 ps. The routed repair of the
+released flow then found nothing. The nine flops went into chain 3 (327
+flops). ``make eco1-frozen`` wrote the frozen table again (239 removed
+cells, 9 added registers, no moved cell), committed in 715320a, and
+``make eco1-frozen-check`` passed.
+
+The ECO's project checks (``make eco1-checks``) passed: scan shift on the
+ECO's chain report (chain 3 at 1,629 cells, every chain measured at its
+length), four-state reset of the patched RTL, final-database checks (hold
+buffers 4.29%, SLVT 6.9%) and flat timing of the ECO'd top with the R23
+lane::
+
+    func   SS          ports           4.2         24.6           0.0        0/0     53,319        0      326    PASS
+    func   FF          ports         156.8          3.2           0.0        0/0     53,319        0      318    PASS
+    shift  FF           pins         865.2          3.2           0.0        0/0     53,415        0      272    PASS
+
+The ECO's views (``make eco1-views``) were written and their stand-alone
+SDC check passed. Its sign-off run S24 (from the patched copy, with
+``--record``, 19:39 to 20:36) passed 29 checks and failed one::
+
+    PASS  frozen       7 of 7 items passed, 198 s
+    PASS  slack        42 of 42 items passed, 1676 s
+    PASS  gatesim      24 of 24 items passed, 1854 s
+    PASS  mutants      2 of 2 items passed, 3426 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+
+Goals: 317 cells added (at most 350), 239 removed (300), 55 resized (60),
+0 moved (0). Setup +5.7 ps at SS, hold +3.2 ps, power 256.73 mW
+(estimate), IR drop 1.39%, mutants 28 of 30 and 16 of 20 in control. The
+power figure of S20 (138 mW) had left out the lanes, because no lane run
+stood in the patched copy; with one there, the lanes count with their
+own run's power. The gatesim runs that printed over 50 MB in S20 pass
+with the bench fix of 22ea421.
+
+Levels failed because a lane run's inputs include the top's RTL, since the
+lane is tested where it stands by the top's bench::
+
+    fail rxfe_lane: build/signoff/rxfe_lane/report.json says PASS, but
+         changed since: rtl/top_seq.v, rtl/top_mgmt.v, rtl/rxfe_top.v
+
+So the lane's sign-off now runs inside the patched copy, on the released
+lane, before the ECO's (8080c7d). S23, the lane run in R36's folder that
+S24 read, is therefore of no use to the ECO; S25 is the lane's run inside
+the patched copy.
 
 4 Not done
 ==========

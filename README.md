@@ -22,53 +22,48 @@ buffers in the north and south insets. The routed lane of run R23 is in
 ## Work after release 1.0
 
 Release 1.0.1 (pin limits in the views, the surviving mutants, and a
-rebuild from an empty build folder) is **not signed off**, and release 1.1
-(per-lane manual control, as an ECO on the routed top) is in progress.
-Every figure in the targets table below is still release 1.0's, from the
-runs it names. Where the work stands (record
-[runs/r19_release_101.rst](runs/r19_release_101.rst)):
+rebuild from an empty build folder) is **not signed off** yet, and release
+1.1 (per-lane manual control, as an ECO on the routed top) is **not signed
+off** either. Every figure in the targets table below is still release
+1.0's, from the runs it names. Where the work stands (records
+[runs/r19_release_101.rst](runs/r19_release_101.rst) and
+[runs/r20_release_101_hold.rst](runs/r20_release_101_hold.rst)):
 
-- `make signoff` from an empty build folder at aec30e7 (run R35, 4 h 33 min)
-  built both levels once: the lane equals R23, and the top's routed repair
-  now routes again the nets that the main route left cut on a gcell line
-  inside a pin (the cause of R33's DRT-1231) and routed clean. Sign-off:
-  lane S16 SIGNOFF PASS (27 passed), lane release run S17 SIGNOFF PASS (28
-  passed, nothing open), top S18 SIGNOFF PASS (29 passed, setup +0.07 ps
-  at SS, hold +3.2 ps, electrical passed with the lane views' pin limits).
-  The top's release run S19 failed only its record check, since it ran
-  beside S18 before S18 had recorded the new figures.
-- The project checks of R35 passed except flat timing: hold at FF misses
-  by up to 1.8 ps on seven `eq3_data` registers fed by lane 3, which the
-  top with the lane views reads at +3.6 ps. The routed repair now keeps
-  9 ps of hold on paths launched in a lane (4aec40d); that top has not yet
-  been built, so release 1.0.1 is not tagged.
 - Every Liberty view carries a `max_transition` on each input pin and a
   `max_capacitance` on each output pin (`flow/views/pin_limits.tcl`,
   integration notes, section 9). The routed repair gives a scan flop that
   drives over 300 ps a stronger SDFH size. Top mutant 30 and lane mutants
   21, 97 and 107 are caught by testbench checks (record r17).
-- The routed repair now keeps 9 ps of hold on paths launched in a lane
-  (4aec40d). Its build R36 met DRT-0206 on `eq1_data[19]` in its first
-  route, and the route's retry with that net's wire destroyed routed
-  clean; after four rounds (94, 7 and 1 cells, then none found) flat
-  timing passed on R36: hold at FF +3.2 ps, setup at SS +0.1 ps, every
-  endpoint timed (record [runs/r20_release_101_hold.rst](runs/r20_release_101_hold.rst)).
-  `make signoff` from an empty folder at 2f12b59 (R37) is the release
-  build of 1.0.1; it had not ended when this was written.
-- Release 1.1: the specification (CONTROL.LANE_MANUAL[15:8]), the patches
-  in `eco/` and the ECO stage are as before (record r18). On R35's top the
-  ECO added 318 cells, removed 239 and ended at +10.3 ps of setup at SS
-  with no router violation. Its sign-off S20 passed frozen, equiv, rtl,
-  slack (+10.3 ps), electrical, lvs, drc and mutants, and failed gatesim
-  on an uncleared count in the bench patch (fixed in 22ea421, not run
-  again), goals (10 resized cells placed again count as moved, against a
-  goal of 0), levels and record (setup of the patched copy); its scan shift,
-  four-state reset and final-database checks passed. `make eco1-gds`,
-  `eco1-frozen`, `eco1-signoff`, `eco1-checks` and `eco1-views` build,
-  check and sign off the ECO, and `make signoff-eco1` runs them all on the
-  released top. `make signoff` is release 1.0.1's sign-off without the
-  ECO; the ECO joins it once release 1.0.1 is tagged. The ECO must run
-  again on the top with the hold fix.
+- `make signoff` from an empty build folder at aec30e7 (R35) passed the
+  sign-off command at both levels (S16 to S18) but missed flat hold at FF
+  by 1.8 ps on seven `eq3_data` registers fed by lane 3, which the top
+  with the lane views read at +3.6 ps. The routed repair now keeps 9 ps of
+  hold at FF on paths launched in a lane (4aec40d). Its build R36 (R34's
+  route, repair rounds of 94, 7 and 1 cells) passed flat timing: hold
+  +3.2 ps at FF, setup +0.1 ps at SS, every endpoint timed. Its ADC window,
+  clock report, hold-buffer table (top 4.30%) and final-database checks
+  passed too.
+- `make signoff` is release 1.0.1's sign-off and no longer builds the ECO
+  (2f12b59); `make signoff-eco1` builds and signs off the ECO on the
+  released top, and joins `make signoff` once release 1.0.1 is tagged.
+  R37 is `make signoff` from an empty build folder in a fresh clone at
+  2f12b59, started at 16:25. Its lane sign-off S21 and the lane's release
+  run S22 passed (SIGNOFF PASS, 27 and 28 checks, nothing open); its top
+  follows R36 stage by stage (the same repair rounds) and had not reached
+  its sign-off when this was written.
+- Release 1.1: the ECO ran again on R36's top (attempt 4). Resized cells
+  now keep their place (`flow/eco1/legalize.tcl`), so no start cell moves.
+  It added 317 cells, removed 239 and resized 55, ended at +5.7 ps of
+  setup at SS and +3.2 ps of hold, and passed its scan shift, four-state
+  reset, final-database checks and flat timing (+4.2 ps setup, +3.2 ps
+  hold). Its sign-off S24 passed 29 checks (frozen, goals, equiv, rtl,
+  slack, gatesim 24 of 24, mutants 28 of 30, drc, lvs, power 256.73 mW,
+  estimate) and failed levels, because the lane's run must judge the
+  patched RTL, which its bench reads. The lane now signs off inside the
+  patched copy before the ECO (8080c7d, run S25).
+- The ECO's patched copy compares the locked limits only when a link to
+  the lock's folder stands beside it, made by hand like the link of
+  build/ (run-time only).
 
 ## Release 1.0
 
@@ -135,7 +130,8 @@ both levels, flat timing (R15 to R17 of the design review), hand-off views
 with a stand-alone SDC check, the hold-buffer table, the integration notes
 and release 1.0. Release 1.0 closed with an empty pending list.
 [signoff/pending](signoff/pending) now lists the two open items of the work
-after it: flat hold at FF on R35 (release 1.0.1), and the release 1.1 ECO.
+after it: release 1.0.1 (flat hold at FF on R35, fixed in R36, and its
+release build) and the release 1.1 ECO.
 
 Open and known weaknesses of release 1.0, none of them a sign-off item:
 four register outputs of `u_mgmt.rsp_data_q` drive 304 to 311 ps of slew
@@ -146,7 +142,11 @@ rests on the typical-only SRAM view is an estimate (integration notes,
 section 11). The pin limits, the flop repair and the mutant tests after
 release 1.0 address the first, third and the survivors of record r15, but
 are not yet in a signed-off release. Lane mutants 6 and 110 and top
-mutants 6, 10, 27, 94, 108 and 113 survive (records r15 and r17).
+mutants 6, 10, 27, 94, 108 and 113 survive (records r15 and r17). The top
+of release 1.0.1 meets setup at SS by +0.1 ps (R36) on an SRAM
+write-data path, which rests on the typical-only view, and its routed
+repair takes four rounds of about 45 minutes each, most of it in the
+router's passes over the whole die.
 
 ## Layout of the repository
 
