@@ -11,9 +11,10 @@ accumulates each lane's lag statistics in 16 SRAMs, estimates skew and
 covariance once per window and writes new coefficients to every lane
 within 8,192 cycles.
 
-![Routed top, run R35](runs/rxfe_top_route.png)
+![Routed top, run R36](runs/rxfe_top_route.png)
 
-The picture shows the routed top of run R35 (release 1.0.1, not signed off): eight lane macros in two rows,
+The picture shows the routed top of run R36 (the hold fix of release 1.0.1,
+not signed off): eight lane macros in two rows,
 the spine between them with the SRAM pairs beside each lane's inner edge,
 the PLL keep-out at the middle of the west edge, and the rows of ADC port
 buffers in the north and south insets. The routed lane of run R23 is in
