@@ -59,11 +59,37 @@ are equal).
 ``make signoff`` no longer builds the release 1.1 ECO (2f12b59): release
 1.0.1 is signed off without it, and the ECO has ``make signoff-eco1``.
 R37 is ``make signoff`` in a fresh clone at 2f12b59 with build/ linked to
-an empty folder, started at 16:25. Its lane equals R23 (lane sign-off run
-S21 SIGNOFF PASS, 27 passed). A lane release run that carried
-``--record`` was refused by the sign-off command (``CI and releases
-compare figures with the record; write it in a run of your own``), so
-the lane's release run S22 runs without it.
+an empty folder, one invocation started at 16:25. Each stage ran once:
+
+=====================================  ==========  ==========
+Stage                                  End         Wall time
+=====================================  ==========  ==========
+Lane synthesis to GDS and views        16:56       31 min
+Top synthesis                          16:58       2 min
+Top floorplan, placement, scan         17:10       12 min
+Top clock tree and hold passes         17:17       6 min
+Top global route and hold passes       17:39       23 min
+Top detailed route                     18:17       38 min
+Top swap ECO                           18:19       2 min
+Top routed repair, four rounds         20:59       2 h 39 min
+Top finish and GDS                     21:04       5 min
+Hand-off views of both levels          21:26       22 min
+=====================================  ==========  ==========
+
+The routed repair took the path of R36 exactly: round 1 stopped once with
+DRT-0206 on ``eq1_data[19]`` and routed at its second attempt, rounds 2
+and 3 added 7 and 1 hold buffers, and round 4 found nothing. R37's final
+DEF and netlist equal R36's byte for byte (md5 ``d53b9eba...`` and
+``65db3316...``), so R36's flat timing and checks stand for R37, and the
+ECO of section 3 stands on release 1.0.1's top.
+
+The lane's sign-off run S21 passed (SIGNOFF PASS, 27 checks). A lane
+release run that carried ``--record`` was refused by the sign-off command
+(``CI and releases compare figures with the record; write it in a run of
+your own``), and the lane's release run S22, without it, passed with
+nothing open (SIGNOFF PASS, 28 checks, 17:48 to 18:26). The top's
+sign-off run S28 and its release run S29 started together at 21:26 with
+the project checks.
 
 3 The ECO on R36's top
 ======================
