@@ -60,6 +60,7 @@ R33    both       (k)     swap ECO     +4.4         0        0.225     n/a  4,93
 R34    rxfe_top   (l)     GDS          +0.1         0        0.225     0    4,946      r19
 R35    both       aec30e7 GDS          +0.1         0        0.225     0    4,946      r19
 R36    rxfe_top   (m)     GDS          +0.1         0        0.225     0    4,948      r19, r20
+R37    both       2f12b59 GDS          +0.1         0        0.225     0    4,948      r20
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -102,7 +103,9 @@ the lane-path hold margin of 4aec40d: its swap stage and first repair
 round ran by make, its later rounds by hand in its folder with make's
 commands, after the session that started it had ended, and its finish and
 GDS stages by make at 5a0fbb0, whose changes touch only the ECO (records
-r19 and r20).
+r19 and r20). R37 is ``make signoff`` from an empty folder at 2f12b59,
+the build of release 1.0.1; its lane equals R23 and its top equals R36
+(record r20).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from
