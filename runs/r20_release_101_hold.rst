@@ -167,8 +167,20 @@ lane is tested where it stands by the top's bench::
 
 So the lane's sign-off now runs inside the patched copy, on the released
 lane, before the ECO's (8080c7d). S23, the lane run in R36's folder that
-S24 read, is therefore of no use to the ECO; S25 is the lane's run inside
-the patched copy.
+S24 read, is therefore of no use to the ECO. S25, the lane's run inside
+the patched copy (20:37 to 21:13, with ``--record``), passed (SIGNOFF
+PASS, 27 checks), and so did the lane's release run there, S27 (21:13 to
+21:57, SIGNOFF PASS, 28 checks, nothing open).
+
+The ECO's release run S26 started with S27 at 21:13 and was killed by the
+kernel at 21:40, out of memory, while S28, S29, S27 and R37's flat timing
+ran beside it::
+
+    Out of memory: Killed process 5853 (python3) total-vm:13443532kB, anon-rss:7891568kB
+
+Every check that it had finished by then passed (bench 24 of 24, macros,
+coverage and those before them). It started again at 22:03 with a raised
+OOM score, so that the kernel would end it before R37's runs.
 
 4 Not done
 ==========

@@ -61,7 +61,10 @@ off** either. Every figure in the targets table below is still release
   slack, gatesim 24 of 24, mutants 28 of 30, drc, lvs, power 256.73 mW,
   estimate) and failed levels, because the lane's run must judge the
   patched RTL, which its bench reads. The lane now signs off inside the
-  patched copy before the ECO (8080c7d, run S25).
+  patched copy before the ECO (8080c7d): run S25 and the lane's release
+  run there, S27, passed (SIGNOFF PASS, 27 and 28 checks, nothing open).
+  The ECO's release run S26 was killed by the kernel, out of memory beside
+  four other runs, and started again at 22:03.
 - The ECO's patched copy compares the locked limits only when a link to
   the lock's folder stands beside it, made by hand like the link of
   build/ (run-time only).
