@@ -29,3 +29,18 @@ rxfe_top,setup_slack_ns,6.7e-05
 rxfe_top,synth_cells,31318
 rxfe_top,timed_endpoints,23817
 rxfe_top,wire_length_um,410967
+rxfe_top_eco1,bench_samples_per_cycle,2
+rxfe_top_eco1,bench_update_cycles,2606
+rxfe_top_eco1,cell_area_um2,4957.36
+rxfe_top_eco1,core_area_um2,83395.5
+rxfe_top_eco1,die_area_um2,84519.7
+rxfe_top_eco1,excepted_endpoints,40
+rxfe_top_eco1,exceptions,8
+rxfe_top_eco1,hold_slack_ns,0.003186
+rxfe_top_eco1,max_delays_ns,0.888889
+rxfe_top_eco1,period_ns,0.888889
+rxfe_top_eco1,power_mw,256.726
+rxfe_top_eco1,setup_slack_ns,0.005684
+rxfe_top_eco1,synth_cells,31633
+rxfe_top_eco1,timed_endpoints,23853
+rxfe_top_eco1,wire_length_um,418588
