@@ -88,8 +88,23 @@ release run that carried ``--record`` was refused by the sign-off command
 (``CI and releases compare figures with the record; write it in a run of
 your own``), and the lane's release run S22, without it, passed with
 nothing open (SIGNOFF PASS, 28 checks, 17:48 to 18:26). The top's
-sign-off run S28 and its release run S29 started together at 21:26 with
-the project checks.
+sign-off run S28 (with ``--record``) and its release run S29 started
+together at 21:26 with the project checks, so S29's record check compared
+with R35's committed figures (wire length 412,409 um against 410,967)::
+
+    PASS  drc          3 of 3 items passed, 5456 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+S28 ended SIGNOFF PASS with 29 checks (record not applicable, since it
+wrote the figures). Both give setup +0.07 ps at SS (an SRAM write-data
+path, an estimate), hold +3.2 ps at FF, die 84,520 um2, 256.69 mW
+(estimate), IR drop 1.39%, clock-pin slew 42.8 ps at TT, worst slew
+297.6 ps at SS, mutants 27 of 30 and 17 of 20. The project checks passed,
+flat timing as on R36 (hold +3.2 ps at FF, setup +0.1 ps at SS). ``make
+signoff`` ended with exit 0 at 22:58, after 6 h 33 min. Release 1.0.1 is
+signed off and tagged ``v1.0.1``.
 
 3 The ECO on R36's top
 ======================
@@ -185,5 +200,11 @@ OOM score, so that the kernel would end it before R37's runs.
 4 Not done
 ==========
 
-- R37, its sign-off runs and release runs are running as this record is
-  written.
+- The ECO's release run S26 (started again at 22:03) had not ended when
+  this record was written, and release 1.1 is not tagged. ``make
+  signoff`` builds the ECO again from the commit after the tag
+  ``v1.0.1``; no ``make signoff`` has run with it.
+- The ECO's patched copy compares the locked limits only where a link to
+  the lock's folder stands beside it, made by hand.
+- A route retry from a database with violations has still not run on this
+  design.

@@ -16,7 +16,7 @@ rxfe_lane,timed_endpoints,10702
 rxfe_lane,wire_length_um,96164.6
 rxfe_top,bench_samples_per_cycle,2
 rxfe_top,bench_update_cycles,2606
-rxfe_top,cell_area_um2,4945.73
+rxfe_top,cell_area_um2,4948.13
 rxfe_top,core_area_um2,83395.5
 rxfe_top,die_area_um2,84519.7
 rxfe_top,excepted_endpoints,40
@@ -24,11 +24,11 @@ rxfe_top,exceptions,8
 rxfe_top,hold_slack_ns,0.003227
 rxfe_top,max_delays_ns,0.888889
 rxfe_top,period_ns,0.888889
-rxfe_top,power_mw,256.653
+rxfe_top,power_mw,256.691
 rxfe_top,setup_slack_ns,6.7e-05
 rxfe_top,synth_cells,31318
 rxfe_top,timed_endpoints,23817
-rxfe_top,wire_length_um,410967
+rxfe_top,wire_length_um,412409
 rxfe_top_eco1,bench_samples_per_cycle,2
 rxfe_top_eco1,bench_update_cycles,2606
 rxfe_top_eco1,cell_area_um2,4957.36

@@ -20,58 +20,86 @@ the PLL keep-out at the middle of the west edge, and the rows of ADC port
 buffers in the north and south insets. The routed lane of run R23 is in
 [runs/rxfe_lane_route.png](runs/rxfe_lane_route.png).
 
-## Work after release 1.0
+## Release 1.0.1
 
-Release 1.0.1 (pin limits in the views, the surviving mutants, and a
-rebuild from an empty build folder) is **not signed off** yet, and release
-1.1 (per-lane manual control, as an ECO on the routed top) is **not signed
-off** either. Every figure in the targets table below is still release
-1.0's, from the runs it names. Where the work stands (records
+Release 1.0.1 is **signed off** at both levels, from an empty build
+folder. Run R37 was one `make signoff` in a fresh clone at commit 2f12b59
+with build/ linked to an empty folder (16:25 to 22:58, lane 31 min, top to
+GDS 4 h 7 min); it ended with exit 0 and every project check passing
+(four-state reset, scan shift, flat timing, final-database checks, clock
+reports, ADC window, hold-buffer table, views and their planted faults).
+The sign-off command gave SIGNOFF PASS on the lane (S21, 27 passed) and
+the top (S28, 29 passed), and the release runs `signoff run --release`
+gave SIGNOFF PASS with nothing open on the lane (S22, 28 passed) and the
+top (S29, 30 passed). Record:
+[runs/r20_release_101_hold.rst](runs/r20_release_101_hold.rst), after
 [runs/r19_release_101.rst](runs/r19_release_101.rst) and
-[runs/r20_release_101_hold.rst](runs/r20_release_101_hold.rst)):
+[runs/r17_pin_limits_release.rst](runs/r17_pin_limits_release.rst).
 
-- Every Liberty view carries a `max_transition` on each input pin and a
-  `max_capacitance` on each output pin (`flow/views/pin_limits.tcl`,
-  integration notes, section 9). The routed repair gives a scan flop that
-  drives over 300 ps a stronger SDFH size. Top mutant 30 and lane mutants
-  21, 97 and 107 are caught by testbench checks (record r17).
-- `make signoff` from an empty build folder at aec30e7 (R35) passed the
-  sign-off command at both levels (S16 to S18) but missed flat hold at FF
-  by 1.8 ps on seven `eq3_data` registers fed by lane 3, which the top
-  with the lane views read at +3.6 ps. The routed repair now keeps 9 ps of
-  hold at FF on paths launched in a lane (4aec40d). Its build R36 (R34's
-  route, repair rounds of 94, 7 and 1 cells) passed flat timing: hold
-  +3.2 ps at FF, setup +0.1 ps at SS, every endpoint timed. Its ADC window,
-  clock report, hold-buffer table (top 4.30%) and final-database checks
-  passed too.
-- `make signoff` is release 1.0.1's sign-off and no longer builds the ECO
-  (2f12b59); `make signoff-eco1` builds and signs off the ECO on the
-  released top, and joins `make signoff` once release 1.0.1 is tagged.
-  R37 is `make signoff` from an empty build folder in a fresh clone at
-  2f12b59, started at 16:25. Its lane sign-off S21 and the lane's release
-  run S22 passed (SIGNOFF PASS, 27 and 28 checks, nothing open); its top
-  follows R36 stage by stage (the same repair rounds) and had not reached
-  its sign-off when this was written.
-- Release 1.1: the ECO ran again on R36's top (attempt 4). Resized cells
-  now keep their place (`flow/eco1/legalize.tcl`), so no start cell moves.
-  It added 317 cells, removed 239 and resized 55, ended at +5.7 ps of
-  setup at SS and +3.2 ps of hold, and passed its scan shift, four-state
-  reset, final-database checks and flat timing (+4.2 ps setup, +3.2 ps
-  hold). Its sign-off S24 passed 29 checks (frozen, goals, equiv, rtl,
-  slack, gatesim 24 of 24, mutants 28 of 30, drc, lvs, power 256.73 mW,
-  estimate) and failed levels, because the lane's run must judge the
-  patched RTL, which its bench reads. The lane now signs off inside the
-  patched copy before the ECO (8080c7d): run S25 and the lane's release
-  run there, S27, passed (SIGNOFF PASS, 27 and 28 checks, nothing open).
-  The ECO's release run S26 was killed by the kernel, out of memory beside
-  four other runs, and started again at 22:03.
-- The ECO's patched copy compares the locked limits only when a link to
-  the lock's folder stands beside it, made by hand like the link of
-  build/ (run-time only).
+Against release 1.0, every Liberty view carries a `max_transition` on each
+input pin and a `max_capacitance` on each output pin
+(`flow/views/pin_limits.tcl`, integration notes, section 9), the routed
+repair gives a scan flop that drives over 300 ps a stronger SDFH size,
+routes again the nets that the main route left cut on a gcell line, and
+keeps 9 ps of hold at FF on paths launched in a lane (flat timing read the
+lane views 5.3 ps optimistic there on R35), and top mutant 30 and lane
+mutants 21, 97 and 107 are caught by testbench checks. R37's top equals
+R36's byte for byte. `make signoff` is release 1.0.1's sign-off and does
+not build the ECO of release 1.1, which `make signoff-eco1` builds and
+signs off. From 2f12b59 to the tag `v1.0.1` only the ECO's scripts and
+configuration, records, documents, the routed picture and
+`runs/signoff.csv` change.
+
+Lane figures come from R37 and S22, top figures from R37 and S29, flat
+figures from the flat timing of R37's `make signoff`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Re-estimation of all lanes (`update_cycles`) | 8,192 cycles | 2,606 cycles | bench `workload`, S29 |
+| Output rate (`samples_per_cycle`) | 2.0 per lane per cycle | 2.0 | bench `workload`, S29 |
+| Latency, ADC port to equalizer port | 16 cycles | 13.0 cycles (11,558 ps) | bench `adc_ppm`, S29 |
+| Die area | lane 6,900 um2, top 90,000 um2 | lane 6,533 um2; top 84,520 um2 | S22, S29 |
+| Lane cells at synthesis (estimate) | 26,000 | 27,506 | R37 |
+| Top cells at synthesis (estimate) | 17,000 | 31,318 | R37 |
+| Power, bench workload | none | lane 14.81 mW; top 256.69 mW with its lanes and SRAMs (estimate, SRAM power assumed) | S22, S29 |
+| Setup at SS with OCV, both modes | no negative slack | lane +18.6 ps; top +0.07 ps (SRAM write data, estimate); flat +0.1 ps | S22, S29, flat |
+| Hold at SS, TT and FF, both modes | no negative slack | lane +5.7 ps; top +3.2 ps (FF); flat +3.2 ps (FF) | S22, S29, flat |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | met at both levels; top worst slew 297.6 ps at SS (limit 320); every port buffered; lane pins judged with the views' limits | S22, S29 |
+| Every endpoint timed in flat timing | none untimed | 53,301 (func) and 53,397 (shift), as the levels give | flat |
+| ADC data-to-clock mismatch at the lane pins | within the lane's 10 ps widening | 6.1 ps (SS), 2.5 ps (FF) | R37 |
+| Lane utilization, final | 58% within 2 points | 59.0% | R37 |
+| SLVT share of cells | at most 32% | lane 14.0%, top 6.8% | R37 |
+| Hold buffers | 8% per lane, 10% at top | lane 1.50%; top 4.30% (2,920 buffers) | R37 |
+| Skew | 80 ps per clock per level, 100 ps across levels | top clk_core 74.0 ps; 74.0 ps across levels (flat, SS) | R37, flat |
+| Insertion delay, from the top's ports | clk_core 600, clk_half 715, clk_adc 350 ps | 461 to 535, 591 to 610, 149 to 161 ps at SS | flat |
+| Clock-pin slew at TT | 60 ps | lane 23.2 ps; top 42.8 ps | S22, S29 |
+| Static IR drop | 1.5% per level | lane 0.44%; top 1.39% VDD (estimate, SRAM power assumed) | S22, S29 |
+| Line and branch coverage | 90% | top 99.77%, 99.57%; lane 99.35%, 99.45% by the top bench | S29, S22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 29 of 30, 18 of 20; top 27 of 30, 17 of 20 | S22, S29 |
+
+## Release 1.1 (in progress)
+
+Release 1.1 (per-lane manual control, CONTROL.LANE_MANUAL[15:8], as an
+ECO on the routed top of release 1.0.1) is **not signed off**. The ECO ran
+on R36's top, which equals release 1.0.1's (attempt 4, record r20). Resized
+cells keep their place (`flow/eco1/legalize.tcl`), so no start cell moves.
+It added 317 cells, removed 239 and resized 55, ended at +5.7 ps of setup
+at SS and +3.2 ps of hold, and passed its scan shift, four-state reset,
+final-database checks and flat timing (+4.2 ps setup, +3.2 ps hold). Its
+sign-off S24 passed 29 checks (frozen, goals, equiv, rtl, slack, gatesim
+24 of 24, mutants 28 of 30, drc, lvs, power 256.73 mW, estimate) and
+failed levels, because the lane's run must judge the patched RTL, which
+its bench reads. The lane now signs off inside the patched copy before the
+ECO (8080c7d): run S25 and the lane's release run there, S27, passed
+(SIGNOFF PASS, 27 and 28 checks, nothing open). The ECO's release run S26
+was killed by the kernel, out of memory beside four other runs, and was
+started again at 22:03. The ECO's patched copy compares the locked limits
+only where a link to the lock's folder stands beside it, made by hand like
+the link of build/.
 
 ## Release 1.0
 
-Release 1.0 is **signed off** at both levels. The release runs of the
+Release 1.0 (tag `v1.0`) is **signed off** at both levels. The release runs of the
 sign-off command, `signoff run --release`, ended SIGNOFF PASS with nothing
 open on the lane (run S11, 28 checks passed) and on the top (run S12, 30
 checks passed), and the sign-off runs of `make signoff` ended SIGNOFF PASS
