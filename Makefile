@@ -122,9 +122,8 @@ views: views-files views-check
 # failure still fails the target. The lane's sign-off runs beside the top's
 # build, which only reads the lane, and the project checks beside the top's
 # sign-off. The two sign-off runs stay one after the other, since both add
-# their figures to runs/signoff.csv. This is release 1.0.1's sign-off; the
-# release 1.1 ECO is built and signed off by signoff-eco1 on the released
-# top, and joins this target once release 1.0.1 is tagged.
+# their figures to runs/signoff.csv. The release 1.1 ECO is then built on
+# the released top and signed off by signoff-eco1.
 .PHONY: signoff signoff-lane signoff-top project-checks signoff-eco1
 
 SIGNOFF_LANE = signoff run signoff/rxfe_lane.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_lane
@@ -155,6 +154,7 @@ signoff:
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_lane.log && \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top.log && \
 	test "$$(cat $(SIGNOFF_DIR)/project-checks.status)" -eq 0
+	$(MAKE) signoff-eco1
 
 # The release 1.1 ECO on the released top: its build, frozen-table check,
 # views, its own sign-off from the patched copy and its project checks.

@@ -44,9 +44,10 @@ routes again the nets that the main route left cut on a gcell line, and
 keeps 9 ps of hold at FF on paths launched in a lane (flat timing read the
 lane views 5.3 ps optimistic there on R35), and top mutant 30 and lane
 mutants 21, 97 and 107 are caught by testbench checks. R37's top equals
-R36's byte for byte. `make signoff` is release 1.0.1's sign-off and does
-not build the ECO of release 1.1, which `make signoff-eco1` builds and
-signs off. From 2f12b59 to the tag `v1.0.1` only the ECO's scripts and
+R36's byte for byte. At the tag, `make signoff` is release 1.0.1's
+sign-off and does not build the ECO of release 1.1; from the next commit
+on it runs `make signoff-eco1` after it, and no `make signoff` has run
+in that form yet. From 2f12b59 to the tag `v1.0.1` only the ECO's scripts and
 configuration, records, documents, the routed picture and
 `runs/signoff.csv` change.
 
@@ -224,9 +225,15 @@ timing across the levels (every endpoint of both modes, insertion from the
 top's clock ports), the clock reports, the final-database checks
 (hold-buffer area, SLVT share, lane utilization, clock-pin slew), the
 hold-buffer table, the ADC data-to-clock mismatch at the lane pins, and the
-stand-alone SDC check of the views. A release then runs `signoff run
-signoff/rxfe_lane.toml --release` and the same for `rxfe_top`, each with
-its own `--out`, as release 1.0 did (record r16).
+stand-alone SDC check of the views. It then runs `make signoff-eco1`: the
+release 1.1 ECO on the released top (`make eco1-gds`), its frozen-table
+check, its views, the lane's sign-off and the ECO's own inside the
+patched copy of the tree (build/rxfe_top_eco1/sim/tree), and the ECO's
+scan shift, four-state reset, final-database checks and flat timing. A
+release then runs `signoff run signoff/rxfe_lane.toml --release` and the
+same for `rxfe_top` (and, for release 1.1, for the lane and
+`rxfe_top_eco1.toml` inside the patched copy), each with its own `--out`.
+The sign-off command refuses `--record` on a release run.
 
 `make views` writes the hand-off views of both levels into
 `build/views/rxfe_lane/` and `build/views/rxfe_top/`: GDS, abstract LEF,
