@@ -29,7 +29,9 @@ on the routed database (one clock-pin buffer, two hold buffers, buffers
 that split the scan-enable nets and repeaters on long wires into lanes),
 so figures of R24 that those cells do not touch stand for R28 too.
 
-R36 was placed, given its clock trees and routed anew. Its die, outline,
+R37, the build of release 1.0.1 from an empty folder, gave a top equal
+to R36's byte for byte (final DEF and netlist), so R36's figures are
+release 1.0.1's. R36 was placed, given its clock trees and routed anew. Its die, outline,
 pins, PLL keep-out, port-buffer rows and supply straps are those of R24
 (the pins, rows, keep-out and supply nets of its final DEF equal R28's),
 and its clock trees have R24's roots, lane trunks and buffer levels.
@@ -372,24 +374,24 @@ Pin      Layer  Count  Width (um)   Position (um)                           Run
 
 The static IR drop inside the block may take 1.5% of each rail in the
 top's grid and another 1.5% in each lane's grid, counted from the M7 pins
-with ideal supplies there. The drops measured by the sign-off runs of
-release 1.0 are shown below.
+with ideal supplies there. The drops measured by the release runs are
+shown below.
 
 =========================  ===========  ===========  ======
 Grid                       VDD          VSS          Run
 =========================  ===========  ===========  ======
-Top, from its M7 pins      1.18% (8.27  1.08% (7.57  S12
+Top, from its M7 pins      1.39% (9.74  1.08% (7.57  S29
                            mV)          mV)
 Lane, from its M6 pins     0.42% (2.96  0.44% (3.10  S11
                            mV)          mV)
 =========================  ===========  ===========  ======
 
 The SRAM model has no power data, so each SRAM is taken as 1.2 mW (19.2 mW
-for the 16). In release 1.0 the lane alone draws 14.81 mW at TT on the
-bench's workload (S11), and the block 256.5 mW with its lanes and SRAMs
-(S12). Both the block's power and the top's drop rest on the assumed SRAM
-figure (section 11). The top's drop and the block's power were not
-measured on R36.
+for the 16). The lane alone draws 14.81 mW at TT on the bench's workload
+(S11, and S22 of release 1.0.1), and the block 256.69 mW with its lanes
+and SRAMs (S29, release 1.0.1's release run on R37, whose top equals
+R36's). Both the block's power and the top's drop rest on the assumed SRAM
+figure (section 11).
 
 8 Scan
 ======
