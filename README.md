@@ -162,21 +162,21 @@ violation, the routed repair of the top in rounds under make, sign-off of
 both levels, flat timing (R15 to R17 of the design review), hand-off views
 with a stand-alone SDC check, the hold-buffer table, the integration notes
 and release 1.0. Release 1.0 closed with an empty pending list.
-[signoff/pending](signoff/pending) now lists the two open items of the work
-after it: release 1.0.1 (flat hold at FF on R35, fixed in R36, and its
-release build) and the release 1.1 ECO.
+Release 1.0.1 closed with the pending list holding only the release 1.1
+ECO ([signoff/pending](signoff/pending)), which is work after it.
 
-Open and known weaknesses of release 1.0, none of them a sign-off item:
+Open and known weaknesses, none of them a sign-off item. Of release 1.0:
 four register outputs of `u_mgmt.rsp_data_q` drive 304 to 311 ps of slew
 at SS (limit 320); the top's worst hold margin is +1.1 ps (shift, FF,
 `scan_in[1]` into lane 0); the lane view of release 1.0 has no slew limit
 on its pins; flat timing's level sessions run at SS only; every figure that
 rests on the typical-only SRAM view is an estimate (integration notes,
 section 11). The pin limits, the flop repair and the mutant tests after
-release 1.0 address the first, third and the survivors of record r15, but
-are not yet in a signed-off release. Lane mutants 6 and 110 and top
-mutants 6, 10, 27, 94, 108 and 113 survive (records r15 and r17). The top
-of release 1.0.1 meets setup at SS by +0.1 ps (R36) on an SRAM
+release 1.0 address the first, third and the survivors of record r15,
+and are in release 1.0.1. Lane mutants 6 and 110 and top mutants 6, 10,
+27, 94, 108 and 113 survive (records r15 and r17); they have reasoned
+explanations but no equivalence runs. The top of release 1.0.1 meets
+setup at SS by +0.07 ps (S29) on an SRAM
 write-data path, which rests on the typical-only view, and its routed
 repair takes four rounds of about 45 minutes each, most of it in the
 router's passes over the whole die.
