@@ -161,7 +161,7 @@ and skew limits across the hierarchy, routing of both levels with no
 violation, the routed repair of the top in rounds under make, sign-off of
 both levels, flat timing (R15 to R17 of the design review), hand-off views
 with a stand-alone SDC check, the hold-buffer table, the integration notes
-and release 1.0. Release 1.0 closed with an empty pending list.
+and releases 1.0 and 1.0.1. Release 1.0 closed with an empty pending list.
 Release 1.0.1 closed with the pending list holding only the release 1.1
 ECO ([signoff/pending](signoff/pending)), which is work after it.
 
