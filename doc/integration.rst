@@ -561,5 +561,9 @@ bit for each lane, reset to 0 (interface specification, sections 4.7 and
 automatic. The change is an ECO on the routed top of release 1.0.1: the
 lanes, SRAMs, outline, pins, port budgets, supplies and scan ports stay as
 released, and chain 3 of the top's scan chains grows from 318 to 327 flops
-(the ECO's own chain report). Release 1.1 is not yet signed off, and no
-figure of this document is taken from it.
+(the ECO's own chain report). Release 1.1 is signed off (release run S26
+of the ECO's configuration). Its top has setup +5.7 ps at SS, hold +3.2 ps
+at FF and 256.73 mW (estimate), and its views stand beside the release's
+(``make eco1-views``, checked by the stand-alone SDC check). The other
+figures of this document are release 1.0.1's. The ECO's views were not
+measured for them.

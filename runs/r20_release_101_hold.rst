@@ -194,17 +194,32 @@ ran beside it::
     Out of memory: Killed process 5853 (python3) total-vm:13443532kB, anon-rss:7891568kB
 
 Every check that it had finished by then passed (bench 24 of 24, macros,
-coverage and those before them). It started again at 22:03 with a raised
-OOM score, so that the kernel would end it before R37's runs.
+coverage and those before them). It started again at 22:01 with a raised
+OOM score, so that the kernel would end it before R37's runs, and ended
+at 23:04 with nothing open::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxfe_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its levels check read S27. Setup +5.7 ps at SS, hold +3.2 ps, worst slew
+302.4 ps at SS, 256.73 mW, IR drop 1.39%, mutants 28 of 30 and 16 of 20.
+S24 to S27 ran from the patched copy that make built at 715320a, in R36's
+folder; S25 was started by hand with the command that 8080c7d gives
+``make eco1-signoff``. Release 1.1 is signed off and tagged ``v1.1``.
 
 4 Not done
 ==========
 
-- The ECO's release run S26 (started again at 22:03) had not ended when
-  this record was written, and release 1.1 is not tagged. ``make
-  signoff`` builds the ECO again from the commit after the tag
-  ``v1.0.1``; no ``make signoff`` has run with it.
+- No ``make signoff`` from an empty folder has run since the ECO joined it
+  (20168d4). Release 1.1's ECO stages ran one by one in R36's folder,
+  whose top equals R37's.
 - The ECO's patched copy compares the locked limits only where a link to
   the lock's folder stands beside it, made by hand.
 - A route retry from a database with violations has still not run on this
   design.
+- Four sign-off runs and the flat timing side by side took 39 of 47 GB,
+  and the kernel ended one of them. Two top-level runs at a time is the
+  most that this machine holds.

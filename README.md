@@ -45,9 +45,10 @@ keeps 9 ps of hold at FF on paths launched in a lane (flat timing read the
 lane views 5.3 ps optimistic there on R35), and top mutant 30 and lane
 mutants 21, 97 and 107 are caught by testbench checks. R37's top equals
 R36's byte for byte. At the tag, `make signoff` is release 1.0.1's
-sign-off and does not build the ECO of release 1.1; from the next commit
-on it runs `make signoff-eco1` after it, and no `make signoff` has run
-in that form yet. From 2f12b59 to the tag `v1.0.1` only the ECO's scripts and
+sign-off and does not build the ECO of release 1.1; from 20168d4 on it
+runs `make signoff-eco1` after it. No `make signoff` from an empty folder
+has run in that form, so release 1.1 rests on the ECO's stages run one by
+one in R36's folder (record r20). From 2f12b59 to the tag `v1.0.1` only the ECO's scripts and
 configuration, records, documents, the routed picture and
 `runs/signoff.csv` change.
 
@@ -78,25 +79,48 @@ figures from the flat timing of R37's `make signoff`.
 | Line and branch coverage | 90% | top 99.77%, 99.57%; lane 99.35%, 99.45% by the top bench | S29, S22 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 29 of 30, 18 of 20; top 27 of 30, 17 of 20 | S22, S29 |
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 (per-lane manual control, CONTROL.LANE_MANUAL[15:8], as an
-ECO on the routed top of release 1.0.1) is **not signed off**. The ECO ran
-on R36's top, which equals release 1.0.1's (attempt 4, record r20). Resized
-cells keep their place (`flow/eco1/legalize.tcl`), so no start cell moves.
-It added 317 cells, removed 239 and resized 55, ended at +5.7 ps of setup
-at SS and +3.2 ps of hold, and passed its scan shift, four-state reset,
-final-database checks and flat timing (+4.2 ps setup, +3.2 ps hold). Its
-sign-off S24 passed 29 checks (frozen, goals, equiv, rtl, slack, gatesim
-24 of 24, mutants 28 of 30, drc, lvs, power 256.73 mW, estimate) and
-failed levels, because the lane's run must judge the patched RTL, which
-its bench reads. The lane now signs off inside the patched copy before the
-ECO (8080c7d): run S25 and the lane's release run there, S27, passed
-(SIGNOFF PASS, 27 and 28 checks, nothing open). The ECO's release run S26
-was killed by the kernel, out of memory beside four other runs, and was
-started again at 22:03. The ECO's patched copy compares the locked limits
-only where a link to the lock's folder stands beside it, made by hand like
-the link of build/.
+Release 1.1 (per-lane manual control, CONTROL.LANE_MANUAL[15:8],
+interface specification, sections 4.7 and 5.3) is **signed off**, as an
+ECO on the routed top of release 1.0.1. The ECO ran on R36's top, which
+equals release 1.0.1's byte for byte (attempt 4 of the ECO, record
+[runs/r20_release_101_hold.rst](runs/r20_release_101_hold.rst)), by `make
+eco1-gds` at 5a0fbb0, with its frozen table written by `make eco1-frozen`
+(715320a). Resized cells keep their place (`flow/eco1/legalize.tcl`), so
+no start cell moves. The frozen RTL, bench and flow stay as released;
+the patches in `eco/` go on a copy of the tree, from which the sign-off
+command runs. The lane's release run inside that copy, S27, and the ECO's
+release run S26 (`signoff run signoff/rxfe_top_eco1.toml --release`, 22:01
+to 23:04) ended SIGNOFF PASS with nothing open (28 and 31 checks). The
+ECO's own project checks passed (scan shift on its chain report, chain 3
+at 1,629 cells; four-state reset of the patched RTL; final-database
+checks; flat timing with the R23 lane) and its views were written and
+checked (`make eco1-views`). Its first sign-off run S24 failed only
+levels, which wants the lane run on the patched RTL; the lane's runs
+inside the copy (S25 with `--record`, S27) serve it since 8080c7d.
+
+ECO figures come from S26, flat figures from the ECO's flat timing
+(`make eco1-flat-timing`); every other target of release 1.0.1 stands
+as measured on the lane (S27 equals S22).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added | at most 350 (plan, section 12.2) | 317 | S26 |
+| Cells removed | at most 300 | 239 | S26 |
+| Cells resized | at most 60 | 55 | S26 |
+| Start cells moved | 0 | 0 | S26 |
+| Frozen ports, placement, clock tree, pins, outline | only the listed changes | 239 removed cells and 9 clock-tree sinks, as listed | S26 |
+| Re-estimation of all lanes (`update_cycles`) | 8,192 cycles | 2,606 cycles | bench `workload`, S26 |
+| Latency, ADC port to equalizer port | 16 cycles | 13.0 cycles (11,558 ps) | bench `adc_ppm`, S26 |
+| Setup at SS with OCV, both modes | no negative slack | top +5.7 ps; flat +4.2 ps | S26, flat |
+| Hold at SS, TT and FF, both modes | no negative slack | top +3.2 ps (FF); flat +3.2 ps (FF) | S26, flat |
+| Slew and capacitance | Liberty and SDC limits | met; worst slew 302.4 ps at SS (limit 320) | S26 |
+| Power, bench workload | none | 256.73 mW with lanes and SRAMs (estimate) | S26 |
+| Static IR drop | 1.5% | 1.39% VDD (estimate) | S26 |
+| Hold buffers | 10% at top | 4.29% | ECO final-database check |
+| Line and branch coverage | 90% | 99.78%, 99.58% | S26 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | S26 |
 
 ## Release 1.0
 
@@ -163,7 +187,7 @@ both levels, flat timing (R15 to R17 of the design review), hand-off views
 with a stand-alone SDC check, the hold-buffer table, the integration notes
 and releases 1.0 and 1.0.1. Release 1.0 closed with an empty pending list.
 Release 1.0.1 closed with the pending list holding only the release 1.1
-ECO ([signoff/pending](signoff/pending)), which is work after it.
+ECO, and release 1.1 with it empty ([signoff/pending](signoff/pending)).
 
 Open and known weaknesses, none of them a sign-off item. Of release 1.0:
 four register outputs of `u_mgmt.rsp_data_q` drive 304 to 311 ps of slew
