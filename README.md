@@ -13,12 +13,16 @@ within 8,192 cycles.
 
 ![Routed top, run R36](runs/rxfe_top_route.png)
 
-The picture shows the routed top of run R36 (the hold fix of release 1.0.1,
-not signed off): eight lane macros in two rows,
+The picture shows the routed top of run R36, which equals release 1.0.1's
+(R37): eight lane macros in two rows,
 the spine between them with the SRAM pairs beside each lane's inner edge,
 the PLL keep-out at the middle of the west edge, and the rows of ADC port
 buffers in the north and south insets. The routed lane of run R23 is in
 [runs/rxfe_lane_route.png](runs/rxfe_lane_route.png).
+
+Three releases stand: 1.0 (tag `v1.0`), 1.0.1 (tag `v1.0.1`) and 1.1 (tag
+`v1.1`, an ECO on 1.0.1's routed top). Each section below names the runs
+and commits behind its figures.
 
 ## Release 1.0.1
 
