@@ -15,8 +15,6 @@ include flow/flow.mk
 -include flow/flat.mk
 -include flow/views.mk
 -include flow/adc.mk
--include flow/eco1_sim.mk
--include flow/eco1.mk
 
 SIGNOFF_DIR := build/signoff
 
@@ -122,9 +120,8 @@ views: views-files views-check
 # failure still fails the target. The lane's sign-off runs beside the top's
 # build, which only reads the lane, and the project checks beside the top's
 # sign-off. The two sign-off runs stay one after the other, since both add
-# their figures to runs/signoff.csv. The release 1.1 ECO is then built on
-# the released top and signed off by signoff-eco1.
-.PHONY: signoff signoff-lane signoff-top project-checks signoff-eco1
+# their figures to runs/signoff.csv.
+.PHONY: signoff signoff-lane signoff-top project-checks
 
 SIGNOFF_LANE = signoff run signoff/rxfe_lane.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_lane
 SIGNOFF_TOP  = signoff run signoff/rxfe_top.toml -j 8 --record --out $(SIGNOFF_DIR)/rxfe_top
@@ -154,17 +151,3 @@ signoff:
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_lane.log && \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top.log && \
 	test "$$(cat $(SIGNOFF_DIR)/project-checks.status)" -eq 0
-	$(MAKE) signoff-eco1
-
-# The release 1.1 ECO on the released top: its build, frozen-table check,
-# views, its own sign-off from the patched copy and its project checks.
-signoff-eco1:
-	mkdir -p $(SIGNOFF_DIR)
-	$(MAKE) eco1-gds
-	$(MAKE) eco1-frozen-check eco1-links eco1-views
-	{ ( $(SIGNOFF_ECO1_LANE) ) > $(abspath $(SIGNOFF_DIR))/rxfe_lane_eco1.log 2>&1; \
-	  ( $(SIGNOFF_ECO1) ) > $(abspath $(SIGNOFF_DIR))/rxfe_top_eco1.log 2>&1; } & eco=$$!; \
-	$(MAKE) -k eco1-checks; checks=$$?; \
-	wait $$eco; tail -n 3 $(SIGNOFF_DIR)/rxfe_lane_eco1.log $(SIGNOFF_DIR)/rxfe_top_eco1.log; \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_lane_eco1.log && \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/rxfe_top_eco1.log && test $$checks -eq 0

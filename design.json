@@ -148,7 +148,9 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+14",
       "+test=adc_ppm",
       "+test=skew",
-      "+test=test_mode +verilator+rand+reset+2 +verilator+seed+15"
+      "+test=test_mode +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=control",
+      "+test=lane_manual"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,9 +57,28 @@ def reset_fir(fir_taps):
 
 RESET_WHITEN = (256, 0, 0, 256)
 
+CONTROL_RESET = 0x00000001
+CONTROL_MASK = 0x0000FF01
+LANE_MANUAL_SHIFT = 8
+
 
 def skew_limit(fir_taps):
     return 32 * (fir_taps - 1)
+
+
+# ----------------------------------------------------------------------------
+# CONTROL register
+# ----------------------------------------------------------------------------
+
+def control_value(written):
+    """CONTROL as read back after a write of the given word."""
+    return written & CONTROL_MASK
+
+
+def lane_automatic(control, lane):
+    """True when AUTO is set and the lane's LANE_MANUAL bit is clear."""
+    manual = (control >> (LANE_MANUAL_SHIFT + lane)) & 1
+    return bool(control & 1) and not manual
 
 
 # ----------------------------------------------------------------------------
@@ -343,12 +362,17 @@ def estimate_whitening(sum_ii, sum_qq, sum_iq, code=0, target=128,
 # ----------------------------------------------------------------------------
 
 def update(curve, sum_ii, sum_qq, sum_iq, fir_taps, code=0, target=128,
-           flat_floor=1, eig_floor=1):
-    """Outcome of one lane update with the reset set active before it.
+           flat_floor=1, eig_floor=1, automatic=True, active=None):
+    """Outcome of one lane update with the set `active` active before it.
 
-    A rejected estimate records s = 0 and no clamp, and a clamp of either
-    the skew or a whitening coefficient sets the clamp bit.
+    active is (fir_i, fir_q, matrix), None for the reset set. A rejected
+    estimate records s = 0 and no clamp, and a clamp of either the skew or
+    a whitening coefficient sets the clamp bit. The estimate is the same
+    whether or not the lane is automatic; its set replaces the active one
+    only when it is accepted and the lane is automatic.
     """
+    if active is None:
+        active = (reset_fir(fir_taps), reset_fir(fir_taps), RESET_WHITEN)
     skew = estimate_skew(curve, fir_taps, flat_floor)
     white = estimate_whitening(sum_ii, sum_qq, sum_iq, code, target, eig_floor)
 
@@ -359,23 +383,27 @@ def update(curve, sum_ii, sum_qq, sum_iq, fir_taps, code=0, target=128,
     clamp = not rejected and (skew["clamp"] or white["clamp"])
 
     if rejected:
-        fir_i = fir_q = reset_fir(fir_taps)
-        matrix = RESET_WHITEN
+        proposed = None
         skew_value = 0
     else:
         table = coefficient_table(fir_taps)
         entry = (skew["s"] + 4) >> 3
-        fir_i = table[-entry]
-        fir_q = table[entry]
-        matrix = white["matrix"]
+        proposed = (table[-entry], table[entry], white["matrix"])
         skew_value = skew["s"]
+
+    burst = not rejected and automatic
+    fir_i, fir_q, matrix = proposed if burst else active
 
     estimate = ((skew_value & 0xFFFF) | (1 << 16) | (int(rejected) << 17)
                 | (int(clamp) << 18) | (reason << 19))
     return {"estimate": estimate, "s": skew_value, "reason": reason,
-            "rejected": rejected, "clamp": clamp, "fir_i": list(fir_i),
-            "fir_q": list(fir_q), "matrix": tuple(matrix), "k0": skew["k0"],
-            "c": skew["c"], "skew": skew, "white": white}
+            "rejected": rejected, "clamp": clamp, "automatic": automatic,
+            "burst": burst, "fir_i": list(fir_i), "fir_q": list(fir_q),
+            "matrix": tuple(matrix),
+            "proposed_fir_i": None if rejected else list(proposed[0]),
+            "proposed_fir_q": None if rejected else list(proposed[1]),
+            "proposed_matrix": None if rejected else tuple(proposed[2]),
+            "k0": skew["k0"], "c": skew["c"], "skew": skew, "white": white}
 
 
 def skew_word(skew):
@@ -407,11 +435,13 @@ def record_words(sums, outcome, next_skew):
 
 
 def lane_records(adc_period, offsets, fir_taps, target=128, flat_floor=1,
-                 eig_floor=1):
+                 eig_floor=1, automatic=True, active=None):
     """Records of one lane for each start offset j0, periodic stimulus.
 
     Window 1 is taken for its skew alone, because its lag products use raw
-    samples and do not depend on the coefficients committed during it.
+    samples and do not depend on the coefficients committed during it. The
+    caller gives automatic as lane_automatic(control, lane), since the lane
+    number is not known here.
     """
     adc_period = np.asarray(adc_period, dtype=np.int64)
     words = 65536
@@ -425,7 +455,7 @@ def lane_records(adc_period, offsets, fir_taps, target=128, flat_floor=1,
     for n in range(len(offsets)):
         sums = (int(sum_ii[n]), int(sum_qq[n]), int(sum_iq[n]))
         outcome = update(curves[n], *sums, fir_taps, 0, target, flat_floor,
-                         eig_floor)
+                         eig_floor, automatic, active)
         outcome["curve"] = [int(v) for v in curves[n]]
         outcome["sums"] = sums
         outcome["next_curve"] = [int(v) for v in next_curves[n]]
@@ -452,17 +482,26 @@ def main(argv=None):
     parser.add_argument("--offset", type=int, default=0,
                         help="start offset j0 of the first valid word")
     parser.add_argument("--taps", type=int, default=None)
+    parser.add_argument("--control", type=lambda text: int(text, 16),
+                        default=CONTROL_RESET,
+                        help="CONTROL value in hex, default 1")
     args = parser.parse_args(argv)
 
     fir_taps = args.taps or read_fir_taps()
+    control = control_value(args.control)
     stimulus = read_hex(args.stim).reshape(-1, WORDS_PER_PERIOD)
-    print(f"FIR_TAPS {fir_taps}, start offset {args.offset}")
+    print(f"FIR_TAPS {fir_taps}, start offset {args.offset}, "
+          f"CONTROL {control:#06x}")
     print("lane  k0  outcome       s     skew  fir_i / fir_q / whitening")
     for lane, period in enumerate(stimulus):
-        outcome = lane_records(period, [args.offset], fir_taps)[0]
+        automatic = lane_automatic(control, lane)
+        outcome = lane_records(period, [args.offset], fir_taps,
+                               automatic=automatic)[0]
         name = REASON_NAMES[outcome["reason"]]
         if outcome["clamp"]:
             name = "clamped"
+        if not automatic:
+            name = "manual"
         print(f"{lane:4d}  {outcome['k0']:2d}  {name:10s}  {outcome['s']:4d}  "
               f"{outcome['s'] / 64:+6.3f}  {outcome['fir_i']} "
               f"{outcome['fir_q']} {list(outcome['matrix'])}")

@@ -218,6 +218,57 @@ def check_skew_turning_carrier(fir_taps):
 
 
 # ----------------------------------------------------------------------------
+# CONTROL and manual lanes
+# ----------------------------------------------------------------------------
+
+def check_manual_lanes(fir_taps):
+    assert model.control_value(0xFFFFFFFF) == 0x0000FF01
+    assert model.control_value(1) == 1
+    assert model.control_value(0xFFFFFFFE) == 0x0000FF00
+
+    fields = [0x00, 0xFF] + [1 << lane for lane in range(8)]
+    for auto in (0, 1):
+        for manual in fields:
+            control = auto | (manual << model.LANE_MANUAL_SHIFT)
+            for lane in range(8):
+                expected = auto == 1 and not (manual >> lane) & 1
+                assert model.lane_automatic(control, lane) == expected, \
+                    (hex(control), lane)
+
+    # A set that differs from the reset set in every part
+    table = model.coefficient_table(fir_taps)
+    held = (table[1], table[-2], (250, 3, -5, 260))
+    reset = model.reset_fir(fir_taps)
+    windows = []
+    for seed, skew in ((3, 0.25), (30, -16.0)):
+        i_raw, q_raw = stimulus.qpsk(seed, skew, periods=8)
+        windows.append(model.window_statistics(i_raw, q_raw, reset, reset))
+
+    kept = ("estimate", "s", "reason", "rejected", "clamp")
+    outcomes = []
+    for statistics in windows:
+        on = model.update(*statistics, fir_taps, active=held)
+        off = model.update(*statistics, fir_taps, automatic=False,
+                           active=held)
+        assert all(on[key] == off[key] for key in kept), (on, off)
+        assert (off["fir_i"], off["fir_q"], off["matrix"]) == held
+        assert not off["burst"] and not off["automatic"]
+        outcomes.append(on)
+
+    accepted, rejected = outcomes
+    assert not accepted["rejected"] and accepted["burst"]
+    assert (accepted["fir_i"], accepted["fir_q"], accepted["matrix"]) == (
+        accepted["proposed_fir_i"], accepted["proposed_fir_q"],
+        accepted["proposed_matrix"])
+    assert (accepted["fir_i"], accepted["fir_q"]) != (held[0], held[1])
+    assert rejected["rejected"] and not rejected["burst"]
+    assert (rejected["fir_i"], rejected["fir_q"], rejected["matrix"]) == held
+    assert rejected["proposed_matrix"] is None
+    return (f"CONTROL masks, LANE_MANUAL over 20 values, manual lane keeps "
+            f"its set (reason {rejected['reason']} for the rejected window)")
+
+
+# ----------------------------------------------------------------------------
 # Runner
 # ----------------------------------------------------------------------------
 
@@ -233,6 +284,7 @@ TAP_CHECKS = [
     ("interpolation", check_interpolation),
     ("skew, fixed carrier", check_skew_fixed_carrier),
     ("skew, turning carrier", check_skew_turning_carrier),
+    ("manual lanes", check_manual_lanes),
 ]
 
 

@@ -525,6 +525,8 @@ module rxfe_top (
     wire        seq_rsp_last;
 
     wire        auto_update;
+    wire [7:0]  lane_manual;
+    wire        control_written;
     wire [31:0] flat_floor;
     wire [31:0] eig_floor;
     wire [9:0]  target;
@@ -612,6 +614,8 @@ module rxfe_top (
         .seq_rsp_data      (seq_rsp_data),
         .seq_rsp_last      (seq_rsp_last),
         .auto_update       (auto_update),
+        .lane_manual       (lane_manual),
+        .control_written   (control_written),
         .flat_floor        (flat_floor),
         .reg_addr          (reg_addr),
         .reg_rdata         (reg_rdata),
@@ -647,6 +651,8 @@ module rxfe_top (
         .seq_rsp_data      (seq_rsp_data),
         .seq_rsp_last      (seq_rsp_last),
         .auto_update       (auto_update),
+        .lane_manual       (lane_manual),
+        .control_written   (control_written),
         .flat_floor        (flat_floor),
         .eig_floor         (eig_floor),
         .target            (target),

@@ -49,6 +49,8 @@ module top_seq (
     input  wire [31:0]     seq_rsp_data,
     input  wire            seq_rsp_last,
     input  wire            auto_update,
+    input  wire [7:0]      lane_manual,
+    input  wire            control_written,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]     flat_floor,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -141,11 +143,27 @@ module top_seq (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            lane      <= 3'd0;
-            auto_lane <= 1'b0;
+            lane <= 3'd0;
         end else if (start_lane) begin
-            lane      <= next_lane;
-            auto_lane <= auto_update;
+            lane <= next_lane;
+        end
+    end
+
+    // auto_lane follows the current lane's automatic value. It takes a
+    // CONTROL write on the edge where top_mgmt loads it, from the same copy
+    // of the word, so start_burst decides with the value that the host
+    // decode sees in that cycle. After a lane change it is one edge late,
+    // which results_ready never sees.
+    wire [7:0] manual_written = status_clear_mask[15:8];
+
+    wire auto_lane_next = control_written ? (status_clear_mask[0] & !manual_written[lane])
+                                          : (auto_update & !lane_manual[lane]);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            auto_lane <= 1'b0;
+        end else begin
+            auto_lane <= auto_lane_next;
         end
     end
 

@@ -1,124 +1,0 @@
-# ============================================================================
-# rxfe_top_eco1.toml
-# Sign-off of the release 1.1 ECO on the routed top
-# ============================================================================
-# Run from the patched copy of the tree (make eco1-signoff), whose build
-# folder links the released lane and top and the ECO's own folder.
-# The frozen table, written by make eco1-frozen from the ECO's databases,
-# names the cells that the ECO removes or places again and the flops that
-# the clock tree gains.
-include = ["signoff/rxfe_top.limits.toml", "signoff/rxfe_top_eco1.frozen.toml"]
-name = "rxfe_top_eco1"
-design = "design.json"
-patience = 4
-
-[files]
-synth = "build/rxfe_top_eco1/1_synth.v"
-odb   = "build/rxfe_top_eco1/6_final.odb"
-gds   = "build/rxfe_top_eco1/6_final.gds"
-
-# ECO size, derived in the plan's section on the release 1.1 ECO
-[[goal]]
-figure = "cells_added"
-max    = 350
-
-[[goal]]
-figure = "cells_removed"
-max    = 300
-
-[[goal]]
-figure = "cells_resized"
-max    = 60
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/rxfe_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rxfe_top_shift.sdc"]
-
-[[macro]]
-name  = "fakeregfile_32x46"
-model = ["rtl/models/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "rxfe_lane"
-lef  = "build/rxfe_lane/views/rxfe_lane.lef"
-gds  = "build/rxfe_lane/6_final.gds"
-lib  = { slow = "build/rxfe_lane/views/rxfe_lane_SS.lib", typical = "build/rxfe_lane/views/rxfe_lane_TT.lib", fast = "build/rxfe_lane/views/rxfe_lane_FF.lib" }
-
-# In shift the ADC ports carry no data clock; the lane's timing view still
-# checks adc_data against its clk_adc pin, so the shift constraints give
-# each clk_adcN the scan period.
-[[timing.clock]]
-name      = ["clk_adc*"]
-modes     = ["shift"]
-period_ns = 10.0
-
-# A scan input in functional mode carries nothing, since scan_en holds
-# every flop on its functional input, but the timer still sees its path to
-# a lane up to 360 um away. It keeps 200 ps outside the block.
-[[timing.port]]
-name     = ["scan_in*"]
-modes    = ["func"]
-input_ns = [0.0, 0.200]
-
-# In functional mode a scan output follows the last flop of its chain's top
-# segment and nothing samples it. It keeps a nominal 200 ps outside the
-# block and its hold check.
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 0.200]
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after global placement, with lockup latches; each chain runs from its scan_in port through a lane into a segment of top flops, and the RTL ties the chain outputs low"
-
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock domain or enters a lane"
-
-# ============================================================================
-# Coverage exclusions
-# ============================================================================
-[[coverage.exclude]]
-module = "top_mgmt"
-text   = ["default: begin"]
-reason = "host_state leaves reset as HOST_IDLE and moves only between its seven named codes, so the eighth code never occurs"
-
-[[coverage.exclude]]
-module = "top_seq"
-text   = ["3'd5:    tap = (packet == PACKET_FIR_I)", "default: tap = (packet == PACKET_FIR_I)"]
-reason = "with FIR_TAPS = 3, word_index restarts at 0 with every packet and stops at 3 after a FIR packet and at 4 after the whitening packet, so 5 to 7 occur only before the first reset; this no longer holds for 7 taps"
-
-[[coverage.exclude]]
-module = "top_est"
-text   = ["count <= valid_q ? 5'd1 : 5'd0;"]
-reason = "top_seq raises est_word_valid two cycles after est_start at the earliest and starts a lane only after the previous estimate is done, so valid_q is never high with start_q"
-
-# ============================================================================
-# Clock-domain crossings
-# ============================================================================
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-to     = ["u_io.u_reset_sync.stage1", "u_io.u_reset_sync.stage2"]
-modes  = ["func"]
-reason = "the core reset asserts asynchronously into its reset synchronizer, which releases it on clk_core"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_adc*_n"]
-to     = ["u_lane*.adc_rst_n"]
-modes  = ["func"]
-reason = "each ADC reset runs straight to its lane's adc_rst_n pin, whose reset synchronizers take it inside the lane (the lane's own crossings check)"
