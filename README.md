@@ -21,8 +21,22 @@ buffers in the north and south insets. The routed lane of run R23 is in
 [runs/rxfe_lane_route.png](runs/rxfe_lane_route.png).
 
 Three releases stand: 1.0 (tag `v1.0`), 1.0.1 (tag `v1.0.1`) and 1.1 (tag
-`v1.1`, an ECO on 1.0.1's routed top). Each section below names the runs
-and commits behind its figures.
+`v1.1`, an ECO on 1.0.1's routed top). Each builds from its tag, and each
+section below names the runs and commits behind its figures. Main now
+builds release 1.2, power recovery at the top, which is in progress.
+
+## Release 1.2 (in progress)
+
+Release 1.2 starts from release 1.1's function. The ECO's RTL, model and
+testbench changes are folded into `rtl/`, `model/`, `tb/` and
+`design.json` (commit a57397c), and the testbench and vectors are those
+locked for release 1.2, which are release 1.1's. The ECO's stage,
+configuration, frozen table and patches left main with the fold; release
+1.1 builds from tag `v1.1`. The plan's section 13 gives the measurement,
+the measures and the targets, and `doc/gating.rst` lists the clock gates.
+
+Nothing of release 1.2 is signed off yet. Its open items are listed in
+[signoff/pending](signoff/pending).
 
 ## Release 1.0.1
 
@@ -49,10 +63,10 @@ keeps 9 ps of hold at FF on paths launched in a lane (flat timing read the
 lane views 5.3 ps optimistic there on R35), and top mutant 30 and lane
 mutants 21, 97 and 107 are caught by testbench checks. R37's top equals
 R36's byte for byte. At the tag, `make signoff` is release 1.0.1's
-sign-off and does not build the ECO of release 1.1; from 20168d4 on it
-runs `make signoff-eco1` after it. No `make signoff` from an empty folder
-has run in that form, so release 1.1 rests on the ECO's stages run one by
-one in R36's folder (record r20). From 2f12b59 to the tag `v1.0.1` only the ECO's scripts and
+sign-off and does not build the ECO of release 1.1. From 20168d4 to tag
+`v1.1` it ran `make signoff-eco1` after it. No `make signoff` from an empty
+folder ran in that form, so release 1.1 rests on the ECO's stages run one
+by one in R36's folder (record r20). From 2f12b59 to the tag `v1.0.1` only the ECO's scripts and
 configuration, records, documents, the routed picture and
 `runs/signoff.csv` change.
 
@@ -87,7 +101,8 @@ figures from the flat timing of R37's `make signoff`.
 
 Release 1.1 (per-lane manual control, CONTROL.LANE_MANUAL[15:8],
 interface specification, sections 4.7 and 5.3) is **signed off**, as an
-ECO on the routed top of release 1.0.1. The ECO ran on R36's top, which
+ECO on the routed top of release 1.0.1. The files and targets named in
+this section are those of tag `v1.1`. The ECO ran on R36's top, which
 equals release 1.0.1's byte for byte (attempt 4 of the ECO, record
 [runs/r20_release_101_hold.rst](runs/r20_release_101_hold.rst)), by `make
 eco1-gds` at 5a0fbb0, with its frozen table written by `make eco1-frozen`
@@ -222,7 +237,6 @@ router's passes over the whole die.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | scan swap and stitching, floorplan and final-database checks, clock report, scan shift, flat timing, ADC window, four-state reset runner |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | release 1.1 patches of the RTL, the model and the testbench |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -253,14 +267,11 @@ timing across the levels (every endpoint of both modes, insertion from the
 top's clock ports), the clock reports, the final-database checks
 (hold-buffer area, SLVT share, lane utilization, clock-pin slew), the
 hold-buffer table, the ADC data-to-clock mismatch at the lane pins, and the
-stand-alone SDC check of the views. It then runs `make signoff-eco1`: the
-release 1.1 ECO on the released top (`make eco1-gds`), its frozen-table
-check, its views, the lane's sign-off and the ECO's own inside the
-patched copy of the tree (build/rxfe_top_eco1/sim/tree), and the ECO's
-scan shift, four-state reset, final-database checks and flat timing. A
-release then runs `signoff run signoff/rxfe_lane.toml --release` and the
-same for `rxfe_top` (and, for release 1.1, for the lane and
-`rxfe_top_eco1.toml` inside the patched copy), each with its own `--out`.
+stand-alone SDC check of the views. A release then runs `signoff run
+signoff/rxfe_lane.toml --release` and the same for `rxfe_top`, each with
+its own `--out`. At tag `v1.1`, `make signoff` also builds and signs off
+the release 1.1 ECO (`make signoff-eco1`), and that release's runs are made
+inside the ECO's patched copy of the tree.
 The sign-off command refuses `--record` on a release run.
 
 `make views` writes the hand-off views of both levels into
