@@ -74,7 +74,9 @@ module rxfe_top (
     wire [7:0]      slip_vote;
     wire [7:0]      pair_vote;
 
+    /* verilator lint_off MULTIDRIVEN */
     wire [8*32-1:0] cfg_data;
+    /* verilator lint_on MULTIDRIVEN */
     wire [7:0]      cfg_valid;
     wire [7:0]      cfg_ready;
     wire [8*32-1:0] rsp_data;
@@ -98,6 +100,9 @@ module rxfe_top (
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign scan_out = 16'd0;
+
+    // Every clock gate opens in scan and in test mode
+    wire            test_enable = scan_en | test_mode;
 
     // ========================================================================
     // Clock root, resets and east-edge registers
@@ -367,6 +372,7 @@ module rxfe_top (
     top_acc u_acc0 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .stat_prod   (stat_prod[28:0]),
         .stat_lag    (stat_lag[4:0]),
         .stat_first  (stat_first[0]),
@@ -382,6 +388,7 @@ module rxfe_top (
     top_acc u_acc1 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .stat_prod   (stat_prod[57:29]),
         .stat_lag    (stat_lag[9:5]),
         .stat_first  (stat_first[1]),
@@ -397,6 +404,7 @@ module rxfe_top (
     top_acc u_acc2 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .stat_prod   (stat_prod[86:58]),
         .stat_lag    (stat_lag[14:10]),
         .stat_first  (stat_first[2]),
@@ -412,6 +420,7 @@ module rxfe_top (
     top_acc u_acc3 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .stat_prod   (stat_prod[115:87]),
         .stat_lag    (stat_lag[19:15]),
         .stat_first  (stat_first[3]),
@@ -427,6 +436,7 @@ module rxfe_top (
     top_acc u_acc4 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .stat_prod   (stat_prod[144:116]),
         .stat_lag    (stat_lag[24:20]),
         .stat_first  (stat_first[4]),
@@ -442,6 +452,7 @@ module rxfe_top (
     top_acc u_acc5 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .stat_prod   (stat_prod[173:145]),
         .stat_lag    (stat_lag[29:25]),
         .stat_first  (stat_first[5]),
@@ -457,6 +468,7 @@ module rxfe_top (
     top_acc u_acc6 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .stat_prod   (stat_prod[202:174]),
         .stat_lag    (stat_lag[34:30]),
         .stat_first  (stat_first[6]),
@@ -472,6 +484,7 @@ module rxfe_top (
     top_acc u_acc7 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .stat_prod   (stat_prod[231:203]),
         .stat_lag    (stat_lag[39:35]),
         .stat_first  (stat_first[7]),
@@ -536,45 +549,48 @@ module rxfe_top (
     wire [15:0] status_clear_mask;
 
     top_est u_est (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .start      (est_start),
-        .word_valid (est_word_valid),
-        .word       (est_word),
-        .flat_floor (flat_floor),
-        .min_ready  (est_min_ready),
-        .min_index  (est_min_index),
-        .done       (est_done),
-        .reject     (est_reject),
-        .reason     (est_reason),
-        .clamp      (est_clamp),
-        .skew       (est_skew),
-        .coef_i     (est_coef_i),
-        .coef_q     (est_coef_q)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .start       (est_start),
+        .word_valid  (est_word_valid),
+        .word        (est_word),
+        .flat_floor  (flat_floor),
+        .min_ready   (est_min_ready),
+        .min_index   (est_min_index),
+        .done        (est_done),
+        .reject      (est_reject),
+        .reason      (est_reason),
+        .clamp       (est_clamp),
+        .skew        (est_skew),
+        .coef_i      (est_coef_i),
+        .coef_q      (est_coef_q)
     );
 
     top_cordic u_cordic (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .start     (cordic_start),
-        .sum_ii    (cordic_sum_ii),
-        .sum_qq    (cordic_sum_qq),
-        .sum_iq    (cordic_sum_iq),
-        .code      (cordic_code),
-        .target    (target),
-        .eig_floor (eig_floor),
-        .done      (cordic_done),
-        .reject    (cordic_reject),
-        .clamp     (cordic_clamp),
-        .w11       (cordic_w11),
-        .w12       (cordic_w12),
-        .w21       (cordic_w21),
-        .w22       (cordic_w22)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .start       (cordic_start),
+        .sum_ii      (cordic_sum_ii),
+        .sum_qq      (cordic_sum_qq),
+        .sum_iq      (cordic_sum_iq),
+        .code        (cordic_code),
+        .target      (target),
+        .eig_floor   (eig_floor),
+        .done        (cordic_done),
+        .reject      (cordic_reject),
+        .clamp       (cordic_clamp),
+        .w11         (cordic_w11),
+        .w12         (cordic_w12),
+        .w21         (cordic_w21),
+        .w22         (cordic_w22)
     );
 
     top_seq u_seq (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (test_enable),
         .window_end        (window_end),
         .done_bank         (done_bank),
         .seq_ren           (seq_ren),
@@ -630,6 +646,7 @@ module rxfe_top (
     top_mgmt u_mgmt (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (test_enable),
         .mgmt_in_data      (mgmt_in_data),
         .mgmt_in_valid     (mgmt_in_valid),
         .mgmt_in_ready     (mgmt_in_ready),

@@ -6,6 +6,7 @@
 module top_acc (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire [28:0] stat_prod,
     input  wire [4:0]  stat_lag,
     input  wire        stat_first,
@@ -83,23 +84,25 @@ module top_acc (
     wire [39:0] write_sum;
 
     rxfe_ram_32x46 u_ram_a (
-        .clk   (clk),
-        .ren   (ren_a),
-        .raddr (raddr_a),
-        .rdata (rdata_a),
-        .wen   (write_valid && !write_bank),
-        .waddr (write_lag),
-        .wdata (write_sum)
+        .clk         (clk),
+        .ren         (ren_a),
+        .raddr       (raddr_a),
+        .rdata       (rdata_a),
+        .wen         (write_valid && !write_bank),
+        .waddr       (write_lag),
+        .wdata       (write_sum),
+        .test_enable (test_enable)
     );
 
     rxfe_ram_32x46 u_ram_b (
-        .clk   (clk),
-        .ren   (ren_b),
-        .raddr (raddr_b),
-        .rdata (rdata_b),
-        .wen   (write_valid && write_bank),
-        .waddr (write_lag),
-        .wdata (write_sum)
+        .clk         (clk),
+        .ren         (ren_b),
+        .raddr       (raddr_b),
+        .rdata       (rdata_b),
+        .wen         (write_valid && write_bank),
+        .waddr       (write_lag),
+        .wdata       (write_sum),
+        .test_enable (test_enable)
     );
 
     assign seq_rdata = done_bank ? rdata_b : rdata_a;

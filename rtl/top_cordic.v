@@ -6,6 +6,7 @@
 module top_cordic (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire        start,
     input  wire [39:0] sum_ii,
     input  wire [39:0] sum_qq,
@@ -172,10 +173,43 @@ module top_cordic (
     wire [11:0] limit_12     = over_12 ? {operand[41], {11{~operand[41]}}} : operand[19:8];
 
     // ------------------------------------------------------------------------
-    // Datapath
+    // Datapath clock gates
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    // The gates follow the state alone, so every register keeps its write
+    // conditions below and holds in test mode.
+    wire adder_clk;
+    wire divider_clk;
+    wire weight_clk;
+
+    rxfe_clock_gate u_gate_adder (
+        .clk         (clk),
+        .enable      (start | ((state >= SUMS) & (state <= SPLIT))
+                      | ((state >= HALF) & (state <= FINAL))),
+        .test_enable (test_enable),
+        .gclk        (adder_clk)
+    );
+
+    rxfe_clock_gate u_gate_divider (
+        .clk         (clk),
+        .enable      ((state == SUMS) | (state == CHECK) | (state == ROOT) | (state == DIVIDE)
+                      | (state == HALF) | (state == COSINE_LOAD)),
+        .test_enable (test_enable),
+        .gclk        (divider_clk)
+    );
+
+    rxfe_clock_gate u_gate_weights (
+        .clk         (clk),
+        .enable      (state == OUTPUT),
+        .test_enable (test_enable),
+        .gclk        (weight_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Shared adders and multiplier
+    // ------------------------------------------------------------------------
+
+    always @(posedge adder_clk) begin
         if (start) begin
             x <= {{4{sum_ii[39]}}, sum_ii};
             y <= {{4{sum_qq[39]}}, sum_qq};
@@ -221,8 +255,7 @@ module top_cordic (
                         z <= z_sum;
                         // P = SII - SQQ, S = SII + SQQ, R = 2 * SIQ
                         if (state == SUMS) begin
-                            y       <= {{3{sum_iq[39]}}, sum_iq, 1'b0};
-                            operand <= y_sum[41:0];
+                            y <= {{3{sum_iq[39]}}, sum_iq, 1'b0};
                         end
                     end
                 end
@@ -246,36 +279,6 @@ module top_cordic (
                 SPLIT_LOAD: begin
                     x <= {{2{operand[41]}}, operand};
                     y <= x;
-                end
-
-                CHECK: begin
-                    operand <= radicand_1;
-                    partial <= 22'd0;
-                    result  <= 33'd0;
-                end
-
-                ROOT: begin
-                    partial <= fits ? leftover : shifted_in[21:0];
-                    result  <= result_next;
-                    operand <= operand << 2;
-                    if (count == 6'd20) begin
-                        divisor <= result_next[20:0];
-                        operand <= numerator;
-                        partial <= 22'd0;
-                        result  <= 33'd0;
-                    end
-                end
-
-                DIVIDE: begin
-                    partial <= fits ? leftover : shifted_in[21:0];
-                    result  <= result_next;
-                    operand <= operand << 1;
-                    if (count == 6'd32 && !second) begin
-                        half_sum <= result_next;
-                        operand  <= radicand_2;
-                        partial  <= 22'd0;
-                        result   <= 33'd0;
-                    end
                 end
 
                 // hs = (t1 + t2) >> 1 and hd = (t1 - t2) >>> 1 through the
@@ -310,8 +313,6 @@ module top_cordic (
 
                         // the pre-turn addend still tells which start applies
                         default: begin
-                            result   <= x[33:1];
-                            half_sum <= y[33:1];
                             if (z_addend[23]) begin
                                 x <= 44'sd0;
                                 y <= UNIT;
@@ -334,7 +335,6 @@ module top_cordic (
                 end
 
                 COSINE_LOAD: begin
-                    operand    <= x[41:0];
                     multiplier <= z;
                     x          <= 44'sd0;
                 end
@@ -346,16 +346,82 @@ module top_cordic (
                     y <= x;
                 end
 
-                OUTPUT: begin
-                    w11 <= limit_11;
-                    w22 <= limit_22;
-                    w12 <= limit_12;
-                    w21 <= limit_12;
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Square root and divider registers
+    // ------------------------------------------------------------------------
+
+    always @(posedge divider_clk) begin
+        if (!start) begin
+            case (state)
+                SUMS: begin
+                    if (!term_phase) begin
+                        operand <= y_sum[41:0];
+                    end
+                end
+
+                CHECK: begin
+                    operand <= radicand_1;
+                    partial <= 22'd0;
+                    result  <= 33'd0;
+                end
+
+                ROOT: begin
+                    partial <= fits ? leftover : shifted_in[21:0];
+                    result  <= result_next;
+                    operand <= operand << 2;
+                    if (count == 6'd20) begin
+                        divisor <= result_next[20:0];
+                        operand <= numerator;
+                        partial <= 22'd0;
+                        result  <= 33'd0;
+                    end
+                end
+
+                DIVIDE: begin
+                    partial <= fits ? leftover : shifted_in[21:0];
+                    result  <= result_next;
+                    operand <= operand << 1;
+                    if (count == 6'd32 && !second) begin
+                        half_sum <= result_next;
+                        operand  <= radicand_2;
+                        partial  <= 22'd0;
+                        result   <= 33'd0;
+                    end
+                end
+
+                HALF: begin
+                    if (count[1:0] == 2'd3) begin
+                        result   <= x[33:1];
+                        half_sum <= y[33:1];
+                    end
+                end
+
+                COSINE_LOAD: begin
+                    operand <= x[41:0];
                 end
 
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output weights
+    // ------------------------------------------------------------------------
+
+    always @(posedge weight_clk) begin
+        if (!start && state == OUTPUT) begin
+            w11 <= limit_11;
+            w22 <= limit_22;
+            w12 <= limit_12;
+            w21 <= limit_12;
         end
     end
 

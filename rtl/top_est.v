@@ -8,6 +8,7 @@
 module top_est (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_enable,
     input  wire          start,
     input  wire          word_valid,
     input  wire [39:0]   word,
@@ -66,7 +67,17 @@ module top_est (
         end
     end
 
-    always @(posedge clk) begin
+    // word_q is read only while valid_q is high, one edge after word_valid
+    wire word_q_clk;
+
+    rxfe_clock_gate u_gate_word_q (
+        .clk         (clk),
+        .enable      (word_valid),
+        .test_enable (test_enable),
+        .gclk        (word_q_clk)
+    );
+
+    always @(posedge word_q_clk) begin
         word_q <= word;
     end
 
@@ -102,39 +113,133 @@ module top_est (
     wire        bent     = (curve == 41'd0);
     wire [2:0]  verdict  = flat ? 3'd1 : edge_hit ? 3'd2 : bent ? 3'd3 : 3'd0;
 
-    always @(posedge clk) begin
-        if (scanning) begin
-            if (first_word || word_q < ymin) begin
-                ymin      <= word_q;
-                min_index <= position;
-            end
-            if (first_word || word_q > ymax) begin
-                ymax <= word_q;
-            end
-        end
+    // ------------------------------------------------------------------------
+    // Datapath clock gates
+    // ------------------------------------------------------------------------
 
-        if (near_take && count == 5'd0) begin
+    // Registers that must hold in test mode, where every gate is open, keep
+    // their write conditions below. high_diff and remainder are read only in
+    // the cycle after each load, so they load on every edge of their clocks.
+    wire low_take  = near_take && (count == 5'd0);
+    wire high_take = near_take && (count == 5'd2);
+
+    wire ymin_clk;
+    wire ymax_clk;
+    wire low_diff_clk;
+    wire high_diff_clk;
+    wire curve_clk;
+    wire remainder_clk;
+    wire skew_clk;
+    wire coef_clk;
+
+    rxfe_clock_gate u_gate_ymin (
+        .clk         (clk),
+        .enable      (scanning),
+        .test_enable (test_enable),
+        .gclk        (ymin_clk)
+    );
+
+    rxfe_clock_gate u_gate_ymax (
+        .clk         (clk),
+        .enable      (scanning | (state == CURVE)),
+        .test_enable (test_enable),
+        .gclk        (ymax_clk)
+    );
+
+    rxfe_clock_gate u_gate_low_diff (
+        .clk         (clk),
+        .enable      (low_take),
+        .test_enable (test_enable),
+        .gclk        (low_diff_clk)
+    );
+
+    rxfe_clock_gate u_gate_high_diff (
+        .clk         (clk),
+        .enable      (high_take),
+        .test_enable (test_enable),
+        .gclk        (high_diff_clk)
+    );
+
+    rxfe_clock_gate u_gate_curve (
+        .clk         (clk),
+        .enable      (state == CURVE),
+        .test_enable (test_enable),
+        .gclk        (curve_clk)
+    );
+
+    rxfe_clock_gate u_gate_remainder (
+        .clk         (clk),
+        .enable      ((state == CURVE) | (state == DIVIDE)),
+        .test_enable (test_enable),
+        .gclk        (remainder_clk)
+    );
+
+    rxfe_clock_gate u_gate_skew (
+        .clk         (clk),
+        .enable      (state == SKEW),
+        .test_enable (test_enable),
+        .gclk        (skew_clk)
+    );
+
+    rxfe_clock_gate u_gate_coef (
+        .clk         (clk),
+        .enable      (state == LOOKUP),
+        .test_enable (test_enable),
+        .gclk        (coef_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Datapath registers
+    // ------------------------------------------------------------------------
+
+    always @(posedge ymin_clk) begin
+        if (scanning && (first_word || word_q < ymin)) begin
+            ymin      <= word_q;
+            min_index <= position;
+        end
+    end
+
+    always @(posedge ymax_clk) begin
+        if (state == CURVE) begin
+            ymax <= ymax - ymin;
+        end else if (scanning && (first_word || word_q > ymax)) begin
+            ymax <= word_q;
+        end
+    end
+
+    always @(posedge low_diff_clk) begin
+        if (low_take) begin
             low_diff <= near_diff;
         end
-        if (near_take && count == 5'd2) begin
-            high_diff <= near_diff;
-        end
+    end
 
+    always @(posedge high_diff_clk) begin
+        high_diff <= near_diff;
+    end
+
+    always @(posedge curve_clk) begin
         if (state == CURVE) begin
-            curve     <= {1'b0, low_diff} + {1'b0, high_diff};
-            negative  <= low_minus_high[40];
+            curve    <= {1'b0, low_diff} + {1'b0, high_diff};
+            negative <= low_minus_high[40];
+        end
+    end
+
+    always @(posedge remainder_clk) begin
+        if (state == CURVE) begin
             remainder <= low_minus_high[40] ? {2'b00, high_minus_low} : {2'b00, low_minus_high[39:0]};
-            ymax      <= ymax - ymin;
+        end else begin
+            remainder <= fits ? trial[41:0] << 1 : remainder << 1;
         end
 
         if (state == DIVIDE) begin
-            remainder <= fits ? trial[41:0] << 1 : remainder << 1;
-            quotient  <= {quotient[4:0], fits};
+            quotient <= {quotient[4:0], fits};
         end
         if (state == DIVIDE && count == 5'd0) begin
             flat <= ymax[39:8] < flat_floor;
         end
+    end
 
+    always @(posedge skew_clk) begin
         if (state == SKEW) begin
             if (verdict != 3'd0) begin
                 skew <= 16'd0;
@@ -146,7 +251,9 @@ module top_est (
                 skew <= raw_skew;
             end
         end
+    end
 
+    always @(posedge coef_clk) begin
         if (state == LOOKUP) begin
             coef_q <= table_coef;
             coef_i <= mirror_coef;

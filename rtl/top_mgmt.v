@@ -8,13 +8,16 @@
 module top_mgmt (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire            test_enable,
     input  wire [31:0]     mgmt_in_data,
     input  wire            mgmt_in_valid,
     output reg             mgmt_in_ready,
     output reg  [31:0]     mgmt_out_data,
     output reg             mgmt_out_valid,
     input  wire            mgmt_out_ready,
+    /* verilator lint_off MULTIDRIVEN */
     output reg  [8*32-1:0] cfg_data,
+    /* verilator lint_on MULTIDRIVEN */
     output reg  [7:0]      cfg_valid,
     input  wire [7:0]      cfg_ready,
     input  wire [8*32-1:0] rsp_data,
@@ -124,7 +127,10 @@ module top_mgmt (
     // Host packet buffer
     // ========================================================================
 
+    // Each slot of a buffer or link register has its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
     reg [31:0] in_buffer [0:16];
+    /* verilator lint_on MULTIDRIVEN */
     reg [4:0]  in_write_slot;
     reg [4:0]  in_read_slot;
     reg [4:0]  in_count;
@@ -140,10 +146,32 @@ module top_mgmt (
     wire in_is_write   = (in_data_q[31:28] == OP_WRITE);
     wire in_packet_end = in_push & (in_is_header ? !in_is_write : (in_remaining == 5'd1));
 
-    always @(posedge clk) begin
-        if (in_push)
-            in_buffer[in_write_slot] <= in_data_q;
-    end
+    wire [16:0] in_slot_clk;
+    wire [16:0] in_slot_enable;
+
+    rxfe_clock_gate u_gate_in_slot [16:0] (
+        .clk         (clk),
+        .enable      (in_slot_enable),
+        .test_enable (test_enable),
+        .gclk        (in_slot_clk)
+    );
+
+    genvar slot;
+
+    // The write condition stays on every slot, since test_enable keeps the
+    // gates open and the buffer must still hold in test mode.
+    generate
+        for (slot = 0; slot < 17; slot = slot + 1) begin : g_in_slot
+            localparam [4:0] SLOT = slot;
+
+            assign in_slot_enable[slot] = in_push & (in_write_slot == SLOT);
+
+            always @(posedge in_slot_clk[slot]) begin
+                if (in_slot_enable[slot])
+                    in_buffer[slot] <= in_data_q;
+            end
+        end
+    endgenerate
 
     wire [4:0] in_count_next = in_count + {4'd0, in_push} - {4'd0, in_pop};
 
@@ -180,7 +208,9 @@ module top_mgmt (
     // Response buffer and host output
     // ========================================================================
 
+    /* verilator lint_off MULTIDRIVEN */
     reg [31:0] out_buffer [0:16];
+    /* verilator lint_on MULTIDRIVEN */
     reg [4:0]  out_write_slot;
     reg [4:0]  out_read_slot;
     reg [4:0]  out_count;
@@ -194,10 +224,31 @@ module top_mgmt (
     wire out_load = !mgmt_out_valid | mgmt_out_ready;
     wire out_pop  = out_load & (out_count != 5'd0);
 
-    always @(posedge clk) begin
-        if (out_push)
-            out_buffer[out_write_slot] <= out_push_data;
-    end
+    // A slot's gate opens in every state that can push a response word,
+    // which keeps the lane response and its 8-way select off the enable.
+    wire        out_active;
+    wire [16:0] out_slot_clk;
+    wire [16:0] out_slot_enable;
+
+    rxfe_clock_gate u_gate_out_slot [16:0] (
+        .clk         (clk),
+        .enable      (out_slot_enable),
+        .test_enable (test_enable),
+        .gclk        (out_slot_clk)
+    );
+
+    generate
+        for (slot = 0; slot < 17; slot = slot + 1) begin : g_out_slot
+            localparam [4:0] SLOT = slot;
+
+            assign out_slot_enable[slot] = out_active & (out_write_slot == SLOT);
+
+            always @(posedge out_slot_clk[slot]) begin
+                if (out_push && out_write_slot == SLOT)
+                    out_buffer[slot] <= out_push_data;
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -216,7 +267,19 @@ module top_mgmt (
         end
     end
 
-    always @(posedge clk) begin
+    // With the buffer empty and no word presented, the head slot can
+    // change only by a push, which makes out_count nonzero first. The gate
+    // is open through reset because out_load reloads the head slot there.
+    wire out_data_clk;
+
+    rxfe_clock_gate u_gate_out_data (
+        .clk         (clk),
+        .enable      (mgmt_out_valid | (out_count != 5'd0) | ~rst_n),
+        .test_enable (test_enable),
+        .gclk        (out_data_clk)
+    );
+
+    always @(posedge out_data_clk) begin
         if (out_load)
             mgmt_out_data <= out_buffer[out_read_slot];
     end
@@ -225,12 +288,31 @@ module top_mgmt (
     // Lane link registers
     // ========================================================================
 
+    /* verilator lint_off MULTIDRIVEN */
     reg [8*32-1:0] rsp_data_q;
+    /* verilator lint_on MULTIDRIVEN */
     reg [7:0]      rsp_valid_q;
 
-    always @(posedge clk) begin
-        rsp_data_q <= rsp_data;
-    end
+    // A lane changes rsp_data only on an edge that leaves rsp_valid high,
+    // so a link's capture is skipped only when its word repeats.
+    wire [7:0] rsp_link_clk;
+
+    rxfe_clock_gate u_gate_rsp_link [7:0] (
+        .clk         (clk),
+        .enable      (rsp_valid),
+        .test_enable (test_enable),
+        .gclk        (rsp_link_clk)
+    );
+
+    genvar link;
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_rsp_link
+            always @(posedge rsp_link_clk[link]) begin
+                rsp_data_q[32*link +: 32] <= rsp_data[32*link +: 32];
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -245,7 +327,9 @@ module top_mgmt (
     // Sequencer request queue
     // ========================================================================
 
+    /* verilator lint_off MULTIDRIVEN */
     reg [36:0] seq_queue [0:1];
+    /* verilator lint_on MULTIDRIVEN */
     reg        seq_write_slot;
     reg        seq_read_slot;
     reg [1:0]  seq_count;
@@ -259,10 +343,28 @@ module top_mgmt (
     wire        seq_head_hold  = seq_head[36];
     wire        seq_go;
 
-    always @(posedge clk) begin
-        if (seq_push)
-            seq_queue[seq_write_slot] <= {seq_req_hold, seq_req_last, seq_req_lane, seq_req_data};
-    end
+    wire [1:0] seq_slot_clk;
+    wire [1:0] seq_slot_enable;
+
+    rxfe_clock_gate u_gate_seq_slot [1:0] (
+        .clk         (clk),
+        .enable      (seq_slot_enable),
+        .test_enable (test_enable),
+        .gclk        (seq_slot_clk)
+    );
+
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : g_seq_slot
+            localparam [0:0] SLOT = slot;
+
+            assign seq_slot_enable[slot] = seq_push & (seq_write_slot == SLOT);
+
+            always @(posedge seq_slot_clk[slot]) begin
+                if (seq_slot_enable[slot])
+                    seq_queue[slot] <= {seq_req_hold, seq_req_last, seq_req_lane, seq_req_data};
+            end
+        end
+    endgenerate
 
     wire [1:0] seq_count_next = seq_count + {1'b0, seq_push} - {1'b0, seq_go};
 
@@ -437,7 +539,16 @@ module top_mgmt (
     wire        lane_rsp_last  = host_rsp_header ? (lane_rsp_tail == 5'd0)
                                                  : (host_rsp_remaining == 5'd1);
 
-    always @(posedge clk) begin
+    wire header_clk;
+
+    rxfe_clock_gate u_gate_header (
+        .clk         (clk),
+        .enable      (in_take_header),
+        .test_enable (test_enable),
+        .gclk        (header_clk)
+    );
+
+    always @(posedge header_clk) begin
         if (in_take_header)
             header <= in_head;
     end
@@ -535,19 +646,54 @@ module top_mgmt (
 
     wire top_write = (host_state == HOST_DATA) & host_top_write;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
+    wire flat_floor_write = top_write & (local_address == ADDR_FLAT_FLOOR);
+    wire eig_floor_write  = top_write & (local_address == ADDR_EIG_FLOOR);
+    wire target_write     = top_write & (local_address == ADDR_TARGET);
+
+    wire flat_floor_clk;
+    wire eig_floor_clk;
+    wire target_clk;
+
+    rxfe_clock_gate u_gate_flat_floor (
+        .clk         (clk),
+        .enable      (flat_floor_write | ~rst_n),
+        .test_enable (test_enable),
+        .gclk        (flat_floor_clk)
+    );
+
+    rxfe_clock_gate u_gate_eig_floor (
+        .clk         (clk),
+        .enable      (eig_floor_write | ~rst_n),
+        .test_enable (test_enable),
+        .gclk        (eig_floor_clk)
+    );
+
+    rxfe_clock_gate u_gate_target (
+        .clk         (clk),
+        .enable      (target_write | ~rst_n),
+        .test_enable (test_enable),
+        .gclk        (target_clk)
+    );
+
+    always @(posedge flat_floor_clk) begin
+        if (!rst_n)
             flat_floor <= 32'd1;
-            eig_floor  <= 32'd1;
-            target     <= 10'd128;
-        end else if (top_write) begin
-            case (local_address)
-                ADDR_FLAT_FLOOR: flat_floor <= in_head;
-                ADDR_EIG_FLOOR:  eig_floor  <= in_head;
-                ADDR_TARGET:     target     <= in_head[9:0];
-                default:         ;
-            endcase
-        end
+        else if (flat_floor_write)
+            flat_floor <= in_head;
+    end
+
+    always @(posedge eig_floor_clk) begin
+        if (!rst_n)
+            eig_floor <= 32'd1;
+        else if (eig_floor_write)
+            eig_floor <= in_head;
+    end
+
+    always @(posedge target_clk) begin
+        if (!rst_n)
+            target <= 10'd128;
+        else if (target_write)
+            target <= in_head[9:0];
     end
 
     always @(posedge clk) begin
@@ -557,9 +703,19 @@ module top_mgmt (
             status_clear <= top_write & (local_address == ADDR_STATUS);
     end
 
-    always @(posedge clk) begin
-        if (top_write)
-            status_clear_mask <= in_head[15:0];
+    // The mask is read only on the edge after a top write, by status_clear
+    // and control_written, so it loads on every edge of its clock.
+    wire clear_mask_clk;
+
+    rxfe_clock_gate u_gate_clear_mask (
+        .clk         (clk),
+        .enable      (top_write),
+        .test_enable (test_enable),
+        .gclk        (clear_mask_clk)
+    );
+
+    always @(posedge clear_mask_clk) begin
+        status_clear_mask <= in_head[15:0];
     end
 
     // AUTO and LANE_MANUAL load together one edge after the CONTROL write,
@@ -573,7 +729,16 @@ module top_mgmt (
             control_written <= top_write & (local_address == ADDR_CONTROL);
     end
 
-    always @(posedge clk) begin
+    wire control_clk;
+
+    rxfe_clock_gate u_gate_control (
+        .clk         (clk),
+        .enable      (control_written | ~rst_n),
+        .test_enable (test_enable),
+        .gclk        (control_clk)
+    );
+
+    always @(posedge control_clk) begin
         if (!rst_n) begin
             auto_update <= 1'b1;
             lane_manual <= 8'd0;
@@ -602,6 +767,8 @@ module top_mgmt (
     // Response words to the host
     // ========================================================================
 
+    assign out_active = (host_state == HOST_REPLY) | (host_state == HOST_DATA) | host_on_link;
+
     always @(*) begin
         out_push      = 1'b0;
         out_push_data = lane_rsp_word;
@@ -621,7 +788,16 @@ module top_mgmt (
     // Configuration link registers
     // ========================================================================
 
-    genvar link;
+    // The enable leaves out cfg_free, so the lane's cfg_ready stays off it.
+    wire [7:0] cfg_link_clk;
+    wire [7:0] cfg_link_enable;
+
+    rxfe_clock_gate u_gate_cfg_link [7:0] (
+        .clk         (clk),
+        .enable      (cfg_link_enable),
+        .test_enable (test_enable),
+        .gclk        (cfg_link_clk)
+    );
 
     generate
         for (link = 0; link < 8; link = link + 1) begin : g_link
@@ -630,7 +806,10 @@ module top_mgmt (
             wire host_load = host_send & (host_lane == LANE);
             wire seq_load  = seq_go & (seq_head_lane == LANE);
 
-            always @(posedge clk) begin
+            assign cfg_link_enable[link] = ((host_state == HOST_FORWARD) & (host_lane == LANE))
+                                         | (seq_head_valid & (seq_head_lane == LANE));
+
+            always @(posedge cfg_link_clk[link]) begin
                 if (host_load)
                     cfg_data[32*link +: 32] <= host_word;
                 else if (seq_load)

@@ -8,6 +8,7 @@
 module top_seq (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire            test_enable,
     input  wire [7:0]      window_end,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]      done_bank,
@@ -229,10 +230,19 @@ module top_seq (
 
     wire [39:0] lane_word = select_word(seq_rdata, lane);
 
-    always @(posedge clk) begin
-        if (read_returning) begin
-            word <= lane_word;
-        end
+    // word is read only through top_est's word_q, in the cycle after each
+    // load, so it loads on every edge of its clock.
+    wire word_clk;
+
+    rxfe_clock_gate u_gate_word (
+        .clk         (clk),
+        .enable      (read_returning),
+        .test_enable (test_enable),
+        .gclk        (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        word <= lane_word;
     end
 
     assign seq_ren        = read_enable;
@@ -351,7 +361,19 @@ module top_seq (
         end
     end
 
-    always @(posedge clk) begin
+    // The enable covers every start_packet and word cycle without the
+    // response decode of seq_rsp_last.
+    wire request_clk;
+
+    rxfe_clock_gate u_gate_request (
+        .clk         (clk),
+        .enable      (start_lane | results_ready | ((state == STATE_BURST) & seq_rsp_valid)
+                      | request_fire),
+        .test_enable (test_enable),
+        .gclk        (request_clk)
+    );
+
+    always @(posedge request_clk) begin
         if (start_packet) begin
             request_data <= header;
         end else if (request_fire && !request_last) begin
@@ -384,21 +406,58 @@ module top_seq (
         end
     end
 
+    // Sum clock gates
+    wire measuring = (state == STATE_MEASURE);
+    wire sum_take  = seq_rsp_valid && measuring;
+    wire sum_ii_clk;
+    wire sum_qq_clk;
+    wire sum_iq_clk;
+
+    rxfe_clock_gate u_gate_sum_ii (
+        .clk         (clk),
+        .enable      (measuring & ((response_index == 4'd1) | (response_index == 4'd2))),
+        .test_enable (test_enable),
+        .gclk        (sum_ii_clk)
+    );
+
+    rxfe_clock_gate u_gate_sum_qq (
+        .clk         (clk),
+        .enable      (measuring & ((response_index == 4'd3) | (response_index == 4'd4))),
+        .test_enable (test_enable),
+        .gclk        (sum_qq_clk)
+    );
+
+    rxfe_clock_gate u_gate_sum_iq (
+        .clk         (clk),
+        .enable      (measuring & ((response_index == 4'd5) | (response_index == 4'd6)
+                                   | (response_index == 4'd7))),
+        .test_enable (test_enable),
+        .gclk        (sum_iq_clk)
+    );
+
     // Only bits 7:0 of each high word are taken, so the extension the lane
     // applies above them does not matter.
-    always @(posedge clk) begin
-        if (seq_rsp_valid && (state == STATE_MEASURE)) begin
-            case (response_index)
-                4'd1:    sum_ii[31:0]  <= seq_rsp_data;
-                4'd2:    sum_ii[39:32] <= seq_rsp_data[7:0];
-                4'd3:    sum_qq[31:0]  <= seq_rsp_data;
-                4'd4:    sum_qq[39:32] <= seq_rsp_data[7:0];
-                4'd5:    sum_iq[31:0]  <= seq_rsp_data;
-                4'd6:    sum_iq[39:32] <= seq_rsp_data[7:0];
-                4'd7:    sum_code      <= seq_rsp_data[1:0];
-                default: ;
-            endcase
-        end
+    always @(posedge sum_ii_clk) begin
+        if (sum_take && response_index == 4'd1)
+            sum_ii[31:0] <= seq_rsp_data;
+        if (sum_take && response_index == 4'd2)
+            sum_ii[39:32] <= seq_rsp_data[7:0];
+    end
+
+    always @(posedge sum_qq_clk) begin
+        if (sum_take && response_index == 4'd3)
+            sum_qq[31:0] <= seq_rsp_data;
+        if (sum_take && response_index == 4'd4)
+            sum_qq[39:32] <= seq_rsp_data[7:0];
+    end
+
+    always @(posedge sum_iq_clk) begin
+        if (sum_take && response_index == 4'd5)
+            sum_iq[31:0] <= seq_rsp_data;
+        if (sum_take && response_index == 4'd6)
+            sum_iq[39:32] <= seq_rsp_data[7:0];
+        if (sum_take && response_index == 4'd7)
+            sum_code <= seq_rsp_data[1:0];
     end
 
     always @(posedge clk) begin
@@ -462,15 +521,31 @@ module top_seq (
 
     wire round_end = lane_done && (pending == 8'd0);
 
+    // The enable stands for round_end without the response decode of
+    // commit_done.
+    wire update_cycles_clk;
+
+    rxfe_clock_gate u_gate_update_cycles (
+        .clk         (clk),
+        .enable      (((results_ready | ((state == STATE_BURST) & (packet == PACKET_COMMIT)))
+                       & (pending == 8'd0)) | ~rst_n),
+        .test_enable (test_enable),
+        .gclk        (update_cycles_clk)
+    );
+
+    always @(posedge update_cycles_clk) begin
+        if (!rst_n) begin
+            update_cycles <= 16'd0;
+        end else if (round_end) begin
+            update_cycles <= round_cycles;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            round_active  <= 1'b0;
-            round_cycles  <= 16'd0;
-            update_cycles <= 16'd0;
+            round_active <= 1'b0;
+            round_cycles <= 16'd0;
         end else begin
-            if (round_end) begin
-                update_cycles <= round_cycles;
-            end
             if ((!round_active || round_end) && (window_end != 8'd0)) begin
                 round_active <= 1'b1;
                 round_cycles <= 16'd1;
@@ -493,27 +568,35 @@ module top_seq (
     wire [15:0] skew          = rejected ? 16'd0 : est_skew;
     wire [21:0] estimate_word = {reason, clamped, rejected, 1'b1, skew};
 
+    // Each lane's slot of rejects and estimates has its own gated clock.
     reg [15:0]     status;
+    /* verilator lint_off MULTIDRIVEN */
     reg [8*16-1:0] rejects;
     reg [8*22-1:0] estimates;
+    /* verilator lint_on MULTIDRIVEN */
     integer        lane_index;
 
     wire [15:0] lane_rejects = select_count(rejects, lane);
     wire [15:0] next_rejects = (lane_rejects == 16'hffff) ? lane_rejects : lane_rejects + 16'd1;
 
-    always @(posedge clk) begin
+    wire status_clk;
+
+    rxfe_clock_gate u_gate_status (
+        .clk         (clk),
+        .enable      (status_clear | results_ready | ~rst_n),
+        .test_enable (test_enable),
+        .gclk        (status_clk)
+    );
+
+    always @(posedge status_clk) begin
         if (!rst_n) begin
-            status    <= 16'd0;
-            rejects   <= {8*16{1'b0}};
-            estimates <= {8*22{1'b0}};
+            status <= 16'd0;
         end else begin
             status <= status & ~({16{status_clear}} & status_clear_mask);
             for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
                 if (results_ready && (lane == lane_index[2:0])) begin
-                    estimates[22*lane_index +: 22] <= estimate_word;
                     if (rejected) begin
-                        status[lane_index]             <= 1'b1;
-                        rejects[16*lane_index +: 16] <= next_rejects;
+                        status[lane_index] <= 1'b1;
                     end
                     if (clamped) begin
                         status[8+lane_index] <= 1'b1;
@@ -522,6 +605,41 @@ module top_seq (
             end
         end
     end
+
+    // One record slot per lane
+    wire [7:0] record_clk;
+    wire [7:0] record_enable;
+
+    rxfe_clock_gate u_gate_record [7:0] (
+        .clk         (clk),
+        .enable      (record_enable),
+        .test_enable (test_enable),
+        .gclk        (record_clk)
+    );
+
+    genvar record;
+
+    generate
+        for (record = 0; record < 8; record = record + 1) begin : g_record
+            localparam [2:0] LANE = record;
+
+            wire record_take = results_ready && (lane == LANE);
+
+            assign record_enable[record] = record_take | ~rst_n;
+
+            always @(posedge record_clk[record]) begin
+                if (!rst_n) begin
+                    estimates[22*record +: 22] <= 22'd0;
+                    rejects[16*record +: 16]   <= 16'd0;
+                end else if (record_take) begin
+                    estimates[22*record +: 22] <= estimate_word;
+                    if (rejected) begin
+                        rejects[16*record +: 16] <= next_rejects;
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // ========================================================================
     // Register read port

@@ -26,7 +26,8 @@ module fakeregfile_32x46 (
 
     // Read with collision
     // The collision test looks at the write pins on the read edge, which is
-    // exact only while rclk and wclk are one net, as in rxfe_ram_32x46.
+    // exact only while rclk and wclk rise together. In rxfe_ram_32x46 both
+    // are gated from one clock, so a write clock edge comes with wen_in.
     always @(posedge rclk) begin
         if (ren_in) begin
             if (wen_in && (waddr_in == raddr_in)) begin
