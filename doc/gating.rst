@@ -68,13 +68,13 @@ and one marked loaded takes its data input on every edge in test mode.
      - Enable signals
      - Reset, test mode
    * - ``u_mgmt.u_gate_in_slot[N]``, N 0 to 16
-     - ``in_buffer[N]``
+     - ``in_buffer[32N+31:32N]``
      - 32 each, 544
      - a host word is pushed into slot N
      - ``in_valid_q & in_ready_q & (in_write_slot == N)``
      - closed, held
    * - ``u_mgmt.u_gate_out_slot[N]``, N 0 to 16
-     - ``out_buffer[N]``
+     - ``out_buffer[32N+31:32N]``
      - 32 each, 544
      - the host sequence is in REPLY, DATA, FORWARD or RESPONSE and slot N
        is the write slot
@@ -103,7 +103,7 @@ and one marked loaded takes its data input on every edge in test mode.
        (seq_head_valid & (seq_head_lane == N))``
      - closed, held
    * - ``u_mgmt.u_gate_seq_slot[N]``, N 0 and 1
-     - ``seq_queue[N]``
+     - ``seq_queue[37N+36:37N]``
      - 37 each, 74
      - a sequencer request is pushed into slot N
      - ``seq_req_valid & seq_req_ready & (seq_write_slot == N)``

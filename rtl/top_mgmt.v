@@ -129,7 +129,7 @@ module top_mgmt (
 
     // Each slot of a buffer or link register has its own gated clock.
     /* verilator lint_off MULTIDRIVEN */
-    reg [31:0] in_buffer [0:16];
+    reg [17*32-1:0] in_buffer;
     /* verilator lint_on MULTIDRIVEN */
     reg [4:0]  in_write_slot;
     reg [4:0]  in_read_slot;
@@ -139,7 +139,7 @@ module top_mgmt (
 
     wire        in_pop;
     wire        in_take_header;
-    wire [31:0] in_head = in_buffer[in_read_slot];
+    wire [31:0] in_head = in_buffer[32*in_read_slot +: 32];
 
     // Packet framing on the write side
     wire in_is_header  = (in_remaining == 5'd0);
@@ -168,7 +168,7 @@ module top_mgmt (
 
             always @(posedge in_slot_clk[slot]) begin
                 if (in_slot_enable[slot])
-                    in_buffer[slot] <= in_data_q;
+                    in_buffer[32*slot +: 32] <= in_data_q;
             end
         end
     endgenerate
@@ -209,7 +209,7 @@ module top_mgmt (
     // ========================================================================
 
     /* verilator lint_off MULTIDRIVEN */
-    reg [31:0] out_buffer [0:16];
+    reg [17*32-1:0] out_buffer;
     /* verilator lint_on MULTIDRIVEN */
     reg [4:0]  out_write_slot;
     reg [4:0]  out_read_slot;
@@ -245,7 +245,7 @@ module top_mgmt (
 
             always @(posedge out_slot_clk[slot]) begin
                 if (out_push && out_write_slot == SLOT)
-                    out_buffer[slot] <= out_push_data;
+                    out_buffer[32*slot +: 32] <= out_push_data;
             end
         end
     endgenerate
@@ -281,7 +281,7 @@ module top_mgmt (
 
     always @(posedge out_data_clk) begin
         if (out_load)
-            mgmt_out_data <= out_buffer[out_read_slot];
+            mgmt_out_data <= out_buffer[32*out_read_slot +: 32];
     end
 
     // ========================================================================
@@ -328,14 +328,14 @@ module top_mgmt (
     // ========================================================================
 
     /* verilator lint_off MULTIDRIVEN */
-    reg [36:0] seq_queue [0:1];
+    reg [2*37-1:0] seq_queue;
     /* verilator lint_on MULTIDRIVEN */
     reg        seq_write_slot;
     reg        seq_read_slot;
     reg [1:0]  seq_count;
 
     wire        seq_push       = seq_req_valid & seq_req_ready;
-    wire [36:0] seq_head       = seq_queue[seq_read_slot];
+    wire [36:0] seq_head       = seq_queue[37*seq_read_slot +: 37];
     wire        seq_head_valid = (seq_count != 2'd0);
     wire [31:0] seq_head_data  = seq_head[31:0];
     wire [2:0]  seq_head_lane  = seq_head[34:32];
@@ -361,7 +361,7 @@ module top_mgmt (
 
             always @(posedge seq_slot_clk[slot]) begin
                 if (seq_slot_enable[slot])
-                    seq_queue[slot] <= {seq_req_hold, seq_req_last, seq_req_lane, seq_req_data};
+                    seq_queue[37*slot +: 37] <= {seq_req_hold, seq_req_last, seq_req_lane, seq_req_data};
             end
         end
     endgenerate
