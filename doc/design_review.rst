@@ -18,7 +18,8 @@ the plan's revisions after the first full pass added R15 to R17. Each finding
 below held for the plan as it stood, and the design now carries the fix.
 The specification of per-lane manual control for release 1.1 added R18 to
 R22, whose fixes are in the release 1.1 patches (``eco/``) and the ECO
-stage, and are not in the released RTL.
+stage, and were folded into the RTL for release 1.2. The plan of release
+1.2 (power recovery at the top) added R23 to R27.
 The last column names the testbench run or flow check that covers the
 finding. A run named there is one of the runs of the top-level testbench
 (``tb/rxfe_tb.v``, selected by ``+test=``).
@@ -286,6 +287,67 @@ The findings are listed below in order of discovery.
      - the ECO's frozen check, with the changed cells naming the
        ``u_mgmt`` to ``u_seq`` connection and nothing else outside
        ``top_mgmt`` and ``top_seq`` (not yet run)
+   * - R23
+     - The released tree stage would leave every clock gate unclocked. The
+       tree builder counts a gate's clock pin as a macro sink beside the
+       lane clock pins, and the lane trunk then destroys the macro tree's
+       buffers and nets, so each gate is left on a destroyed net. A gate's
+       subtree could also feed an SRAM, since any buffer that drives a
+       scan flop counts as a leaf.
+     - high
+     - The tree stage takes every gate's clock pin off the net before the
+       tree builder, joins each SRAM gate where the SRAM branch buffer
+       stood, lets the tree builder balance the gated flops with the
+       others and then puts them behind gates (the netlist's and copies)
+       on the nets that feed their leaves, takes the SRAM branch only from
+       leaves with no gate above them, and stops on any register, latch,
+       gate, SRAM or lane clock pin that does not lead back to the clock
+       mux (plan, section 13.3).
+     - the tree stage's clock check, and the same stage with
+       ``CTS_FAULT=gate_left_off``, which must fail; the sign-off's
+       constrained and gatesim checks and the scan shift simulation on the
+       gated top (not yet run)
+   * - R24
+     - Release 1.1's setup margins (+5.7 ps at the top, +4.2 ps flat) came
+       from the ECO's second repair on extracted parasitics, which left main
+       with the fold. The released flow gave this top +0.07 ps, so a guard
+       of +4 ps fails before any gate is added.
+     - high
+     - Figures are judged against the ungated build of the folded RTL.
+       The routed repair repairs setup at SS on the extracted parasitics of
+       each round, by sizing only, within 10 ps (plan, section 13.4).
+     - sign-off slack at SS and flat timing of the ungated and the gated
+       builds (not yet run)
+   * - R25
+     - A cap of 4.3% on hold buffers would be used up by the gating: with
+       the feedback muxes of some 1,600 flops removed, the same buffers
+       read 4.40%.
+     - medium
+     - The cap is on hold-buffer area, no larger than the ungated build's,
+       under the locked 10%. Most feedback muxes stay, since test mode
+       holds every gate open (plan, section 13.2).
+     - the final-database check's hold-buffer area on both builds (not yet
+       run)
+   * - R26
+     - The power report gives one total per instance, the switching of
+       clock pins and leaf wire is charged to the leaf buffer, and
+       synthesis flattens the top, so the classes that the measurement
+       names cannot be read off the report.
+     - medium
+     - A group's clock-pin power is computed from its flop count, the
+       Liberty clock-pin energy and its leaf share, data logic is assigned
+       to the unit of the registers it feeds (``scripts/power_breakdown.py``),
+       and the saving is judged from the sign-off figures of the two builds.
+     - the measurement in the plan, section 13.1, and the two builds'
+       sign-off power figures (the gated build's not yet run)
+   * - R27
+     - The power target did not follow from its own derivation.
+     - low
+     - The target is the sum of the measures' savings, derived from the
+       measurement, and no weaker than a tenth of the top's own share (at
+       most 245 mW).
+     - the sign-off power figure of the gated build against its goal (not
+       yet run)
 
 3 Checked and found to hold
 ===========================

@@ -415,70 +415,170 @@ The known risks and their handling are these.
 11 RTL freeze
 =============
 
-The RTL is frozen at commit fb2fafa, the last commit that changed
-``rtl/``. The bench, the coverage runs and the lane's sign-off run showed
-no fault in it. The lane's rtl check cannot yet match 344 registers to the
-RTL, which stays open in the pending list. A later change to ``rtl/`` needs a
+The RTL of release 1.0 was frozen at commit fb2fafa. Release 1.1 changed
+``top_mgmt``, ``top_seq`` and ``rxfe_top`` for LANE_MANUAL, first as an ECO
+and then folded into ``rtl/`` for release 1.2 (section 12). The release 1.2
+changes to ``rtl/`` are the clock gates of section 13, whose reason is the
+power measurement of section 13.1. Any other change to ``rtl/`` needs a
 reason from a report, a review or a failing test, named in its commit.
 
-12 Release 1.1 ECO
-==================
+12 Releases
+===========
 
-Release 1.1 adds LANE_MANUAL to CONTROL (interface specification, sections
-4.7, 5.3, 6.2 and 8) as an ECO on the routed top of release 1.0.1. The
-released RTL, testbench and flow stay as they are, so that ``make`` still
-rebuilds the released databases. The RTL, model and testbench changes are
-the patches ``eco/eco1_rtl.patch``, ``eco/eco1_model.patch`` and
-``eco/eco1_tb.patch``, which make applies to a copy of the committed tree.
+Release 1.0 and release 1.0.1 (the flat hold fix) build from tags
+``v1.0`` and ``v1.0.1``. Release 1.1 added LANE_MANUAL to CONTROL
+(interface specification, sections 4.7, 5.3, 6.2 and 8) as an ECO on the
+routed top of release 1.0.1, with its own stage, sign-off configuration and
+frozen table, and builds from tag ``v1.1``. Release 1.2 starts from release
+1.1's function: the ECO's RTL, model and testbench changes are part of
+``rtl/``, ``model/`` and ``tb/``, and the testbench and vectors are locked as
+release 1.1 has them. Main builds release 1.2 through the full flow, and
+the ECO stage is no longer part of it.
 
-12.1 Stage
-----------
+13 Release 1.2 power recovery
+=============================
 
-The ECO stage (``flow/eco1.mk``) synthesizes the patched top with the
-released synthesis script and compares the new netlist with the released
-one register by register. Every register and macro is cut, and Yosys proves
-for each register whether its next-state function changed. An undecided
-proof stops the stage. The fan-in cones of the changed and added registers
-are copied from the new netlist into the released routed database, and a
-cone stops at a net that equals, by a proof, a net that the database still
-holds under its released name. Released cells left without a load are
-removed. The added flops are scan flops stitched into the top chain that
-passes nearest, on the clock net of the nearest top flop. New cells are
-placed at the balance point of the pins they connect, legalized with every
-unchanged cell locked, repaired for setup with only new cells free to
-move, and routed incrementally. A resized cell keeps its origin: a new
-size that does not fit there, clear of the cells that stay, is taken back
-and the cell held, and the repair runs again on the others
-(``flow/eco1/legalize.tcl``). The sign-off command's ``cells_moved``
-counts every start cell whose place changed, resized ones too, so the goal
-of 0 holds only if no start cell moves at all. A second round repairs setup on
-the extracted parasitics of the first. The routed repair of the released
-flow, the finish stage and the GDS stage then follow as for the release.
+13.1 Measurement
+----------------
 
-12.2 Targets
+The power check of the sign-off command gives one figure per instance of
+the top (``power/instances.tsv``) from the workload's gate-level activity
+at TT. The lanes count with the 14.81 mW of their own run, and each SRAM
+with its Liberty view plus the 1.2 mW that the locked limits assume
+(``power.macro_mw``). The top's own share of release 1.0.1's 256.69 mW
+(sign-off run S29) was split by class with ``scripts/power_breakdown.py``
+as shown below. The ungated build of release 1.2's folded RTL (run R38)
+is measured the same way in the release 1.2 record, and is the reference
+for every figure of the release.
+
+==========================  ======  ========  ===============================
+Class                       Cells   mW (S29)  Note
+==========================  ======  ========  ===============================
+SRAM clock pins and pins    16      99.22     Liberty view, typical only
+Flops and latches           5,110   8.01      register groups below
+Data logic                  27,929  5.31      by the unit of the registers fed
+Clock leaves                256     3.92      drive 5,110 flop clock pins
+Clock branches              134     1.13
+Hold buffers                2,920   0.51
+SRAM clock branch           16      0.48
+Clock trunk                 32      0.40      root, lane trunk, delay buffers
+==========================  ======  ========  ===============================
+
+The SRAM view charges 1.345 pJ to each edge of each clock pin, whether
+the port is used or not, so the 32 clock pins draw 96.84 mW at 1.125 GHz.
+The workload enables a read port in 18% to 32% of the cycles and a write
+port as often, 25% on average. The flops' power is almost all clock-pin
+energy: the Liberty view gives SDFHx1 0.761 fJ a cycle at the clock pin
+(0.856 uW), and the leaf buffers add 0.767 uW a flop for their wire and
+pins. Of the 5,110 flops, 3,269 in the groups of ``doc/gating.rst`` show
+fewer than 0.01 Q toggles a cycle on the workload (most under 0.001),
+while the accumulators' registers (1,104) show 0.07 to 0.16 and the
+equalizer outputs (320) 0.24.
+
+13.2 Measures
+-------------
+
+The measures and their expected savings on the workload are listed
+below. Each saving is a lower bound from the Liberty energies and the
+workload's activity of S29.
+
+================================  =======================================  ==========
+Measure                           Derivation                               Saving
+================================  =======================================  ==========
+SRAM clock gates (32)             each clock pin is clocked only in the    72.6 mW
+                                  cycles that its port is enabled: 96.84
+                                  mW x (1 - duty), with each pin's duty
+                                  from the workload
+Register-group gates (86)         3,187 flops (after synthesis) behind     2.7 mW
+                                  gates that open in under 1% of the
+                                  cycles, at the Liberty clock-pin energy
+                                  alone (0.856 uW a flop); the leaf
+                                  buffers' share (a further 2.4 mW) is
+                                  not counted
+Gates' own clock pins (118)       ICGx1 0.398 fJ a cycle at its clock pin  -0.05 mW
+Sum                                                                        75.3 mW
+================================  =======================================  ==========
+
+The accumulators' registers are not gated: they load in about half the
+cycles (a product arrives every other cycle), so a gate would save about
+0.8 mW, and their write-data path into the SRAM is the top's worst setup
+path. The equalizer outputs change in most cycles. The trunk's delay
+buffers (0.10 mW) and the hold buffers (0.51 mW) are too small to pursue.
+
+Most gated registers keep their write condition in the data path, so the
+feedback muxes stay (``doc/gating.rst``, section 1). The locked testbench
+writes and reads registers and runs an estimate window in test mode, where
+``test_enable`` holds every gate open, and the registers must hold there.
+Only registers that are read in the cycle after a write lose the mux. The
+mux area that release 1.1's figures counted on (about 140 um2) therefore
+stays, which keeps the hold-buffer share as before (section 13.4).
+
+13.3 Clock tree
+---------------
+
+The tree builder counts a clock gate's clock pin as a macro sink, beside
+the lane clock pins, and the lane trunk of section 6.4 would leave the gate
+on a destroyed net. The top's tree stage therefore takes every gate's
+clock pin off the clock net before the tree builder runs, as it does for
+ungated SRAM pins, and joins the gates to the tree as shown below. On the
+gated top (run R39) this gave 411 gates (86 of the netlist and 325
+copies) and clocked the gated flops at 546 to 609 ps and the ungated ones
+at 538 to 601 ps on placement parasitics at SS, against 531 to 579 ps on
+the ungated build (R38). Gates joined afterwards to a tree built without
+the gated flops, or left to the tree builder as macro sinks, clocked the
+gated flops 50 to 100 ps late.
+
+==================  =========================================================
+Gate                Connection
+==================  =========================================================
+SRAM read or write  placed at the SRAM's clock pins in place of the SRAM
+                    branch buffer, sized to drive its pin (ICGx4), and fed
+                    from the net one level above the leaf buffer nearest
+                    the SRAM, as the branch buffer was
+Register group      its flops stay on the clock net while the tree is built,
+                    so the tree builder clusters and balances them with the
+                    other flops; they are then grouped by the net that
+                    feeds their leaf buffers, in clusters of at most 20,
+                    and each cluster moves to a gate of its own on that net
+                    (the netlist's gate, then copies on the same enable),
+                    sized like a leaf buffer (ICGx4) and placed at the
+                    cluster; a leaf buffer left without flops is removed
+==================  =========================================================
+
+The SRAM branch takes only leaves with no gate above them. The stage then
+traces every register, latch, gate, SRAM and lane clock pin back through
+buffers, inverters and gates to the clock mux, and stops on any pin that
+does not get there. With ``CTS_FAULT=gate_left_off`` the stage leaves one
+gate off the tree, and the check must stop it.
+
+13.4 Targets
 ------------
 
-The patch changes 140 registers and adds 9 (``auto_update``,
-``u_seq.auto_lane``, ``u_mgmt.host_forward``, ``u_mgmt.host_status[0]``
-and ``u_mgmt.out_buffer[0..16][15:8]``, which carry CONTROL's read-back,
-and ``control_written`` and ``lane_manual[7:0]``). On the release 1.0
-database the cones came to 301 cells once equal nets were reused (record
-r18). The targets of the ECO, set as goals of its sign-off configuration,
-are shown below.
+The targets of release 1.2 are set against the ungated build (R38) and
+shown below. The power goal is a ``[[goal]]`` of the top's sign-off
+configuration, and the hold-buffer, skew and insertion figures come from
+the project's own checks.
 
-================================  ==========  ============================================
-Figure                            Goal        Reason
-================================  ==========  ============================================
-Cells added                       at most     301 cone cells, 9 flops and a tenth for
-                                  350         repair buffers
-Cells removed                     at most     the released cones that the new cones
-                                  300         replace (236 on release 1.0)
-Cells resized                     at most     a sixth of the patch, for setup repair
-                                  60
-Start cells moved                 0           only new cells are placed; resized cells
-                                              keep their origin
-Setup at SS, extracted            0 ps or     the release's closure margin is kept
-                                  more
-Hold at SS, TT and FF, extracted  0 ps or     as the release; the routed repair's hold
-                                  more        finder runs as for the release
-================================  ==========  ============================================
+================================  ================================================
+Figure                            Target
+================================  ================================================
+Block power on the workload       at most the ungated build's less the 75.3 mW of
+(``power_mw``)                    section 13.2, and at most 245 mW
+Setup at SS with OCV, both modes  never negative; at least +4 ps at the top and
+                                  in flat timing
+Hold at SS, TT and FF             at least +3 ps at FF, at the top and in flat
+                                  timing
+Hold-buffer area at the top       no larger than the ungated build's, and within
+                                  the locked 10%
+Clock skew and insertion          80 ps a domain, 100 ps across levels; 600, 715
+                                  and 350 ps of insertion
+Gating checks                     timed in both modes, no negative slack
+Locked limits, ports, outline,    unchanged
+floorplan, pins and budgets
+================================  ================================================
+
+The routed repair also repairs setup at SS on the extracted
+parasitics of each round, by sizing only, wherever an endpoint is within
+10 ps, as the release 1.1 ECO's second round did (+5.7 ps at its sign-off
+from +0.07 ps). The hold finder of the routed repair reads every endpoint
+under its margin.

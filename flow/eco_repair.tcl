@@ -15,7 +15,8 @@ source flow/route_cuts.tcl
 # again and every other wire stays. The make rule runs rounds of extract,
 # find and repair until a round finds nothing (flow/route.mk).
 #
-# ECO_PART: extract, clock (TT), hold (FF: hold and slew), slew (SS), apply
+# ECO_PART: extract, clock (TT), hold (FF: hold and slew), slew (SS), setup
+# (SS), apply
 # (edits, legalization, incremental global route, written as the round's
 # pre-route database), route (detailed route of that database; make runs it
 # again with more nets routed again when the router stops, see
@@ -187,8 +188,8 @@ if {$part eq "route"} {
     exit
 }
 
-if {$part in {clock hold slew}} {
-    read_level_libs [dict get {clock TT hold FF slew SS} $part]
+if {$part in {clock hold slew setup}} {
+    read_level_libs [dict get {clock TT hold FF slew SS setup SS} $part]
     read_db $::env(IN_DB)
     read_level_sdc
     set_flow_rc
@@ -207,6 +208,16 @@ if {$part in {clock hold slew}} {
         }
     } elseif {$part eq "slew"} {
         set found [slew_drivers]
+    } elseif {$part eq "setup"} {
+        # Setup endpoints within the repair margin at SS. Placement estimates
+        # read the routed top several picoseconds kinder than extraction,
+        # so setup is repaired here on the extracted parasitics.
+        foreach end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                         -group_path_count 100000 -endpoint_path_count 1] {
+            lappend found [get_full_name [$end pin]]
+            puts [format "%s: setup %s %.1f ps" $stage [get_full_name [$end pin]] \
+                [sta::time_sta_ui [$end slack]]]
+        }
     } else {
         write_list $lists.slew_FF [slew_drivers]
 
@@ -216,7 +227,8 @@ if {$part in {clock hold slew}} {
         # adds about 9 ps there. Paths launched in a lane keep 9 ps: flat
         # timing read them 5.3 ps worse than the lane views do (R35,
         # eq3_data[3] +3.6 ps here and -1.8 ps flat at FF).
-        foreach end [find_timing_paths -path_delay min -slack_max 9.0 -group_path_count 400 \
+        # Every endpoint under 9 ps is read, not only the worst 400 paths.
+        foreach end [find_timing_paths -path_delay min -slack_max 9.0 -group_path_count 100000 \
                          -endpoint_path_count 1] {
             set pin [$end pin]
             if {[get_property $pin direction] ne "input"} { continue }
@@ -249,6 +261,27 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Setup on the extracted parasitics of the round, by sizing only. Buffering
+# needs global routes of every net, and the routed database has them only
+# for the nets that it routes again.
+set setup_count [llength [read_list $lists.setup]]
+if {$setup_count > 0} {
+    read_spef $spef
+    puts [format "%s: setup WNS %.1f ps on extracted parasitics, %d endpoints listed" $stage \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] $setup_count]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+    puts [format "%s: setup WNS %.1f ps after sizing" $stage [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+set setup_resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr setup_resized
+    }
+}
+puts "$stage: $setup_resized cells resized for setup"
 estimate_parasitics -placement
 
 # Clock pins: a buffer beside each group of far sinks on one leaf net
@@ -472,6 +505,6 @@ puts "$stage: $added cells added, [dict size $touched] nets routed again"
 
 global_route -end_incremental
 write_db $::env(OUT_DB)
-write_list $lists.apply_counts [list "clock_buffers $index" "hold_buffers $hold_count" \
+write_list $lists.apply_counts [list "setup_resized $setup_resized" "clock_buffers $index" "hold_buffers $hold_count" \
     "slew_resized $resized" "slew_split_buffers $split_buffers" "slew_repeaters $repeaters" \
     "cells_added $added" "nets_rerouted [dict size $touched]" "nets_cut_on_gcell_lines $line_nets"]

@@ -54,6 +54,54 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates are taken off the net as well. The tree builder counts a
+# gate's clock pin as a macro sink, and the lane trunk below would then
+# leave it on a destroyed net. Each gate of an SRAM takes the place of the
+# SRAM's branch buffer. The flops behind a register gate go on the clock
+# net while the tree is built, so the tree balances them with the others,
+# and they move behind gates on the nets that feed their leaves afterwards.
+set sram_gates {}
+set register_gates {}
+set gate_of {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$clock_net eq "NULL" || $gated_net eq "NULL"} {
+        error "clock gate [$inst getName] is not connected"
+    }
+    set sinks {}
+    set sram_sinks 0
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] eq $inst} { continue }
+        lappend sinks $iterm
+        if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_32x46"} {
+            incr sram_sinks
+        }
+    }
+    if {$sram_sinks > 0 && $sram_sinks != [llength $sinks]} {
+        error "clock gate [$inst getName] clocks an SRAM and other cells"
+    }
+    $clock_pin disconnect
+    if {$sram_sinks > 0} {
+        dict set sram_gates [$inst getName] $inst
+        continue
+    }
+    dict set register_gates [$inst getName] $inst
+    foreach iterm $sinks {
+        if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            error "clock gate [$inst getName] clocks [[$iterm getInst] getName], which is no scan flop"
+        }
+        $iterm disconnect
+        $iterm connect $clock_net
+        dict set gate_of [[$iterm getInst] getName] [$inst getName]
+    }
+}
+puts "[dict size $sram_gates] SRAM clock gates and [dict size $register_gates] register clock gates held off the tree"
+
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
@@ -61,11 +109,20 @@ foreach inst [$block getInsts] {
     }
     foreach pin {wclk rclk} {
         set iterm [$inst findITerm $pin]
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver ne "NULL" && [dict exists $sram_gates [$driver getName]]} {
+            continue
+        }
         lappend sram_pins $iterm
         $iterm disconnect
     }
 }
-puts "[llength $sram_pins] SRAM clock pins held off the tree"
+puts "[llength $sram_pins] ungated SRAM clock pins held off the tree"
 
 # Repeaters every 60 um and clusters of at most 20 sinks within 30 um
 # clock the latest register 26 ps earlier than the stock spacing and
@@ -263,15 +320,7 @@ set leaves [leaf_buffers]
 if {![llength $leaves]} {
     error "no leaf clock buffers found for the SRAM branch"
 }
-set branch_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set srams {}
-foreach iterm $sram_pins {
-    dict lappend srams [[$iterm getInst] getName] $iterm
-}
-dict for {name pins} $srams {
-    set box [[lindex $pins 0] getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
+proc nearest_leaf {leaves x y} {
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -282,6 +331,56 @@ dict for {name pins} $srams {
             set best_distance $distance
         }
     }
+    return $best
+}
+
+# The clock check below is shown to fail with CTS_FAULT=gate_left_off,
+# which leaves one gate off the tree.
+set left_off ""
+if {[info exists ::env(CTS_FAULT)]} {
+    if {$::env(CTS_FAULT) ne "gate_left_off"} {
+        error "unknown CTS_FAULT $::env(CTS_FAULT)"
+    }
+    set left_off [lindex [concat [dict keys $register_gates] [dict keys $sram_gates]] 0]
+    puts "fault: clock gate $left_off is left off the tree"
+}
+
+# A gated SRAM's two gates stand at its clock pins in place of the branch
+# buffer, fed from the same net, so the SRAM is clocked as early as before.
+# Each is sized to drive its pin's 25 fF as the branch buffer drove two;
+# as ICGx1 it clocked the SRAMs 160 ps after their registers.
+set branch_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+dict for {name gate} $sram_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set pin ""
+    foreach iterm [$gated_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_32x46"} {
+            set pin $iterm
+        }
+    }
+    set box [$pin getBBox]
+    set best [nearest_leaf $leaves [$box xCenter] [$box yCenter]]
+    set feed [[$best findITerm A] getNet]
+    $gate swapMaster $sram_gate_master
+    $gate setLocation [$box xCenter] [$box yCenter]
+    $gate setPlacementStatus PLACED
+    if {$name eq $left_off} {
+        continue
+    }
+    [$gate findITerm CLK] connect $feed
+    puts "$name clocked from [$feed getName]"
+}
+
+set srams {}
+foreach iterm $sram_pins {
+    dict lappend srams [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $srams {
+    set box [[lindex $pins 0] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set best [nearest_leaf $leaves $x $y]
     set feed [[$best findITerm A] getNet]
     set buffer_name [string map {. _} $name]_clock_buffer
     set buffer [odb::dbInst_create $block $branch_master $buffer_name]
@@ -296,6 +395,187 @@ dict for {name pins} $srams {
     $buffer setPlacementStatus PLACED
     puts "$name clocked by $buffer_name from [$feed getName]"
 }
+
+# ============================================================================
+# Gated leaves
+# ============================================================================
+# The flops that one register gate clocks are grouped by the net that feeds
+# their leaf buffers, in clusters of at most 20, and each cluster moves to a
+# gate of its own on that net: the netlist's gate first, then copies on the
+# same enable. The gate is sized like a leaf buffer and placed at its
+# flops, so it takes the place of their leaf buffers, and a leaf buffer
+# left without flops is removed with its dummy loads. Gated flops are then
+# clocked through the stages that the tree built for them. A gate for each
+# leaf and gate made 1,035 copies, and gates joined one or two levels above
+# a nearby leaf of a tree built without the gated flops clocked every flop
+# 50 to 100 ps later.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc split_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 $half-1] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set leaf_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set clusters {}
+foreach leaf $leaves {
+    set feed [[$leaf findITerm A] getNet]
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $gate_of $name]} {
+            lassign [[$iterm getInst] getLocation] x y
+            dict lappend clusters [list [dict get $gate_of $name] [$feed getName]] [list $iterm $x $y]
+        }
+    }
+}
+set gate_used {}
+set gate_copies 0
+set gated_flops 0
+dict for {key loads} $clusters {
+    lassign $key gate_name feed_name
+    set gate [dict get $register_gates $gate_name]
+    set feed [$block findNet $feed_name]
+    foreach group [split_groups $loads 20] {
+        if {![dict exists $gate_used $gate_name]} {
+            dict set gate_used $gate_name 1
+            set cell $gate
+            set net [[$gate findITerm GCLK] getNet]
+            $cell swapMaster $leaf_gate_master
+        } else {
+            incr gate_copies
+            set cell [odb::dbInst_create $block $leaf_gate_master ${gate_name}_copy_$gate_copies]
+            set net [odb::dbNet_create $block ${gate_name}_copy_net_$gate_copies]
+            $net setSigType CLOCK
+            [$cell findITerm ENA] connect [[$gate findITerm ENA] getNet]
+            [$cell findITerm SE] connect [[$gate findITerm SE] getNet]
+            [$cell findITerm GCLK] connect $net
+            [$cell findITerm VDD] connect $vdd
+            [$cell findITerm VSS] connect $vss
+        }
+        set x 0
+        set y 0
+        foreach load $group {
+            lassign $load iterm pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set count [llength $group]
+        incr gated_flops $count
+        $cell setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $cell setPlacementStatus PLACED
+        if {$gate_name ne $left_off} {
+            [$cell findITerm CLK] connect $feed
+        }
+    }
+}
+set removed_leaves 0
+foreach leaf $leaves {
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set sinks 0
+    set dummies {}
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm getInst] eq $leaf} { continue }
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+        } else {
+            incr sinks
+        }
+    }
+    if {$sinks == 0} {
+        foreach dummy $dummies {
+            odb::dbInst_destroy $dummy
+        }
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+        incr removed_leaves
+    }
+}
+dict for {gate_name gate} $register_gates {
+    if {![dict exists $gate_used $gate_name]} {
+        error "clock gate $gate_name found on no leaf"
+    }
+}
+puts "gated leaves: [dict size $register_gates] gates, $gate_copies copies, $gated_flops flops, $removed_leaves leaf buffers removed"
+
+# ============================================================================
+# Clock check
+# ============================================================================
+# Every register, latch, gate, SRAM and lane clock pin must lead back through
+# buffers, inverters and gates to the clock mux or a clock port.
+proc clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|DLL|ICG)} $master]} {
+            lappend pins [$inst findITerm CLK]
+        } elseif {$master eq "fakeregfile_32x46"} {
+            lappend pins [$inst findITerm rclk] [$inst findITerm wclk]
+        } elseif {$master eq "rxfe_lane"} {
+            lappend pins [$inst findITerm clk_core]
+        }
+    }
+    return $pins
+}
+
+proc unclocked_pins {} {
+    set missing {}
+    foreach pin [clock_pins] {
+        set net [$pin getNet]
+        set reached 0
+        for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} {
+                set reached [expr {[llength [$net getBTerms]] > 0}]
+                break
+            }
+            if {[string match {u_io.u_clock_mux.*} [$driver getName]]} {
+                set reached 1
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set net [[$driver findITerm A] getNet]
+            } elseif {[string match ICG* $master]} {
+                set net [[$driver findITerm CLK] getNet]
+            } else {
+                break
+            }
+        }
+        if {!$reached} {
+            lappend missing "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        }
+    }
+    return $missing
+}
+
+proc require_clocks {label} {
+    set missing [unclocked_pins]
+    if {[llength $missing]} {
+        error "$label: [llength $missing] clock pins without a clock, first [lrange $missing 0 4]"
+    }
+    puts "$label: [llength [clock_pins]] clock pins, every one clocked"
+}
+
+require_clocks "clock check after the tree"
 
 foreach inst $kept {
     $inst setDoNotTouch 1
@@ -346,5 +626,6 @@ report_stage_timing 5_cts
 report_clock_skew
 report_design_area
 
+require_clocks "clock check after repair"
 write_db $level_dir/5_cts_tree.odb
 write_stage_summary 5_cts_tree [list repair_cells $added]

@@ -42,6 +42,31 @@ puts "dont_touch set on $kept instances"
 # (repair_design then crashes in dbNetwork::net), so the stitched database
 # is written and read again in a fresh session.
 if {$::env(PLACE_PART) eq "stitch"} {
+    # Band blockages
+    # With the soft blockages over the spine bands the global placer's
+    # overflow stalled near 0.2 and the placer then diverged: reverted on
+    # release 1.1's netlist, GPL-0305 with the SRAM clock gates in. Without
+    # them it reached 0.1 by iteration 440. So the placer runs without
+    # them, and they come back as hard blockages, which the legalizer
+    # honours, before any cell is legalized.
+    set die_box [$block getDieArea]
+    set bands {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] && [$box getDX] < [$die_box dx]} {
+            lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength $bands] != 8} {
+        error "expected 8 band blockages, found [llength $bands]"
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $bands} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+
     # Global placement
     # Every port and its buffer stay where the floorplan put them.
     set density 0.55
@@ -56,6 +81,13 @@ if {$::env(PLACE_PART) eq "stitch"} {
     global_placement -timing_driven -routability_driven -density $density
     set placer_log [utl::teeStringEnd]
     set overflow [lindex [regexp -all -inline {\n\s*\d+\s+\|\s+([0-9.]+)\s+\|} $placer_log] end]
+
+    foreach band $bands {
+        odb::dbBlockage_create $block {*}$band
+    }
+    set handle [open $level_dir/4_place_stitched.bands w]
+    puts $handle [join $bands "\n"]
+    close $handle
 
     # Equalizer output registers
     # An equalizer output has 461.9 ps from the clock edge to the port, less
@@ -205,6 +237,23 @@ repair_drv
 # ============================================================================
 detailed_placement
 optimize_mirroring
+
+# The check counts fixed taps and port buffers under a hard blockage as off
+# their rows, so the bands are soft again once every cell is legal.
+set handle [open $level_dir/4_place_stitched.bands]
+set bands [split [string trim [read $handle]] "\n"]
+close $handle
+set softened 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $bands} {
+        $blockage setSoft
+        incr softened
+    }
+}
+if {$softened != [llength $bands]} {
+    error "expected [llength $bands] band blockages, found $softened"
+}
 check_placement -verbose
 
 global_connect
