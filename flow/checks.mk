@@ -13,7 +13,7 @@ CHECK_FINAL := $(OPENROAD_PYTHON) -threads $(THREADS) scripts/check_final.py --w
                --lane-odb $(LANE_VIEW_DB) --lane-views $(LANE_VIEWS)
 
 LANE_FINAL_FAULTS := register_clocks hold_buffers slvt_share utilization clock_pin_slew
-TOP_FINAL_FAULTS  := register_clocks hold_buffers slvt_share clock_pin_slew
+TOP_FINAL_FAULTS  := register_clocks hold_buffers hold_buffer_area slvt_share clock_pin_slew
 
 # ============================================================================
 # Checks

@@ -15,6 +15,9 @@ import odb
 # Limits
 # ============================================================================
 HOLD_LIMIT_PCT             = {"lane": 8.0, "top": 10.0}
+# The gated top may hold no more hold-buffer area than the ungated build of
+# the same RTL (run R38, this check on its final database).
+TOP_HOLD_AREA_UM2          = 214.1
 SLVT_LIMIT_PCT             = 32.0
 LANE_UTILIZATION_PCT       = 58.0
 LANE_UTILIZATION_TOLERANCE = 2.0
@@ -398,6 +401,7 @@ def inject_register_clocks(block, level):
 
 DATABASE_FAULTS = {
     "hold_buffers": inject_hold_buffers,
+    "hold_buffer_area": inject_hold_buffers,
     "slvt_share": inject_slvt_share,
     "utilization": inject_utilization,
     "register_clocks": inject_register_clocks,
@@ -486,6 +490,11 @@ def check_hold_buffers(netlist, level, report):
     report.item(census.share <= limit, "hold_buffers",
                 f"{len(census.holds)} hold buffers, {census.area:.1f} um2, {census.share:.2f}% of "
                 f"{census.cell_area:.1f} um2 of cells, limit {limit:.0f}%")
+
+    if level == "top":
+        report.item(census.area <= TOP_HOLD_AREA_UM2, "hold_buffer_area",
+                    f"{census.area:.1f} um2 of hold buffers, at most {TOP_HOLD_AREA_UM2:.1f} um2 "
+                    f"(the ungated build R38)")
 
     report.record(f"{'class':<10} {'buffers':>8} {'area_um2':>10} {'cells_pct':>10}")
     for name in HOLD_CLASSES:
