@@ -1,0 +1,419 @@
+#!/bin/bash
+# ============================================================================
+# mutant_equiv.sh
+# Equivalence runs of the surviving mutants
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.." || exit 1
+
+usage() {
+    echo "usage: scripts/mutant_equiv.sh [--planted] [--frames N] [--steps N]"
+    echo "       [--seconds N] [--jobs N] [MUTANT...]"
+    echo "mutants: top06 top10 top27 top94 top108 top113 lane06 lane110 lane23"
+    exit 1
+}
+
+fail() {
+    echo "MUTANT_EQUIV FAIL: $1"
+    exit 1
+}
+
+# ============================================================================
+# Arguments
+# ============================================================================
+survivors="top06 top10 top27 top94 top108 top113 lane06 lane110"
+planted=lane23
+frames=400
+steps=12
+seconds=900
+sat_steps=320
+sat_memory=6000
+jobs=2
+selected=
+
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --planted) selected="$selected $planted" ;;
+        --frames)  frames=${2:-}; shift ;;
+        --steps)   steps=${2:-}; shift ;;
+        --seconds) seconds=${2:-}; shift ;;
+        --jobs)    jobs=${2:-}; shift ;;
+        top*|lane*) selected="$selected $1" ;;
+        *) usage ;;
+    esac
+    shift
+done
+selected=${selected:-$survivors}
+[ "$jobs" -ge 1 ] && [ "$jobs" -le 4 ] 2> /dev/null || fail "--jobs takes 1 to 4"
+
+for tool in yosys yosys-abc git awk timeout; do
+    command -v "$tool" > /dev/null || fail "$tool not found"
+done
+
+out=build/equiv
+mkdir -p "$out" || fail "cannot create $out"
+
+# ============================================================================
+# Mutants
+# ============================================================================
+# Each mutant is the change that the sign-off command simulates, read from
+# its mutated netlist, written back into a copy of the RTL line.
+
+# edit FILE LINE OLD NEW: replace the text OLD, which must be on LINE
+edit() {
+    awk -v line="$2" -v old="$3" -v new="$4" '
+        NR == line {
+            at = index($0, old)
+            if (at == 0) { status = 1 }
+            else { $0 = substr($0, 1, at - 1) new substr($0, at + length(old)) }
+        }
+        { print }
+        END { exit status }
+    ' "$1" > "$1.new" && mv "$1.new" "$1" || { rm -f "$1.new"; return 1; }
+}
+
+copy_rtl() {
+    mkdir -p "$1" && cp rtl/*.v rtl/*.vh "$1/"
+}
+
+# The top moves on for clock gating, so mutant 10 runs on the release 1.0.1
+# file. From 2f12b59 to the tag only records and scripts change, so that
+# commit stands in where the tag is not fetched.
+release_ref() {
+    if git rev-parse -q --verify "v1.0.1^{commit}" > /dev/null; then
+        echo v1.0.1
+    else
+        echo 2f12b59
+    fi
+}
+
+prepare() {
+    local id=$1 dir=$out/$1
+    rm -rf "$dir" && mkdir -p "$dir" || return 1
+    case $id in
+        top06)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_clk.v" 59 "phase <= 1'b0;" "phase <= 1'b1;" ;;
+        top10)
+            local ref
+            ref=$(release_ref)
+            mkdir -p "$dir/release" "$dir/rtl" &&
+            git show "$ref:rtl/top_mgmt.v" > "$dir/release/top_mgmt.v" &&
+            git show "$ref:rtl/rxfe_defines.vh" > "$dir/release/rxfe_defines.vh" &&
+            cp "$dir/release/"* "$dir/rtl/" &&
+            echo "$ref" > "$dir/release/ref" &&
+            edit "$dir/rtl/top_mgmt.v" 615 "cfg_data[32*link +: 32] <= seq_head_data;" \
+                "cfg_data[32*link +: 32] <= seq_head_data; else if (link == 4) cfg_data[32*link + 30] <= 1'b1;" ;;
+        top27)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_cfg.v" 114 "reg [3:0] packet_op;" \
+                "reg [3:0] packet_op_q; wire [3:0] packet_op = {packet_op_q[3], 1'b0, packet_op_q[1:0]};" &&
+            edit "$dir/rtl/lane_cfg.v" 148 "packet_op      <= head_op;" "packet_op_q    <= head_op;" ;;
+        top94)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_clk.v" 100 "half_rst_2 | test_mode;" "half_rst_2 | 1'b0;" ;;
+        top108)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_stat.v" 47 "q_history[position] <= 8'sd0;" \
+                "if (position != 31) q_history[position] <= 8'sd0;" &&
+            edit "$dir/rtl/lane_stat.v" 50 "end else if (raw_valid) begin" \
+                "end else if (!raw_valid) begin q_history[31] <= 8'sd0; end else begin" ;;
+        top113)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_clk.v" 33 "core_rst_q & ~core_rst_prev;" "core_rst_q & 1'b0;" ;;
+        lane06)
+            # The gate alone takes the change in its own line; in lane_cfg
+            # only the tap 1 I gate may lose its test enable.
+            copy_rtl "$dir/gate" &&
+            edit "$dir/gate/rxfe_clock_gate.v" 19 "enable | test_enable;" "enable | 1'b0;" &&
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_cfg.v" 308 ".test_enable (test_enable)," \
+                ".test_enable ((coef == 1) ? 1'b0 : test_enable)," ;;
+        lane110)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_stat.v" 204 "pending_full & half_phase;" "pending_full & ~half_phase;" ;;
+        lane23)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_stat.v" 307 "stat_toggle <= ~stat_toggle;" "stat_toggle <= 1'b1;" ;;
+        *)
+            return 1 ;;
+    esac
+}
+
+# Runs in order of level: the last level decides, and a mutant proven at
+# its own ports needs no enclosing level for that test_mode.
+runs_of() {
+    case $1 in
+        top06|top113) echo "clk_tm0 lane_tm0" ;;
+        top10)        echo "mgmt" ;;
+        top27)        echo "cfg_tm0 lane_tm0" ;;
+        top94)        echo "clk_tm0 clk_tm1 lane_tm1" ;;
+        top108)       echo "stat lane_tm0" ;;
+        lane06)       echo "gate_tm0 gate_tm1 cfg_tm1 lane_tm1" ;;
+        lane110)      echo "stat lane_tm0" ;;
+        lane23)       echo "lane_tm0" ;;
+    esac
+}
+
+level_name() {
+    case ${1%_tm*} in
+        gate) echo rxfe_clock_gate ;;
+        clk)  echo lane_clk ;;
+        cfg)  echo lane_cfg ;;
+        stat) echo lane_stat ;;
+        lane) echo rxfe_lane ;;
+        mgmt) echo top_mgmt ;;
+    esac
+}
+
+# ============================================================================
+# One run: model, bounded search, confirmation or proof
+# ============================================================================
+# ABC's bmc3 searches the AIGER form of the miter for a trace, because
+# Yosys's own solver is far slower at finding one. A trace is replayed in
+# sat with every input pinned, or in sim where sat would run short of
+# memory, and DIFFERS needs the replay to part the ports. Without a trace,
+# sat's temporal induction must close for PROVEN.
+
+run_one() {
+    local id=$1 label=$2 dir=$out/$1
+    local base=$dir/$label
+    local result=$base.result
+
+    : > "$result"
+
+    # Model
+    timeout "$seconds" yosys -q -l "$base.build.log" \
+        -p "script tests/equiv/$id.ys $label" > /dev/null 2>&1 ||
+        { echo "UNDECIDED model build failed" > "$result"; return; }
+
+    timeout "$seconds" yosys -q -l "$base.aig.log" -p "read_rtlil $base.il;
+        delete -port equiv_env_*/w:env_*;
+        setundef -zero -init; techmap; opt -fast; aigmap; opt_clean;
+        write_aiger -zinit -map $base.aim $base.aig" > /dev/null 2>&1 ||
+        { echo "UNDECIDED AIGER export failed" > "$result"; return; }
+
+    # Bounded search
+    timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; bmc3 -F $frames -T $seconds;
+        write_cex -a -m $base.aiw" > "$base.abc.log" 2>&1
+    local frame
+    frame=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' "$base.abc.log" | head -n 1)
+
+    if [ -n "$frame" ]; then
+        confirm "$base" "$((frame + 1))" > "$result"
+        return
+    fi
+
+    # A guided run fixes part of the inputs, so it can show a difference
+    # but never prove its absence.
+    if sed -n "/^$label:/,/^\$/p" "tests/equiv/$id.ys" | grep -q "PRIME"; then
+        echo "UNDECIDED no difference in the guided search of $frames frames" > "$result"
+        return
+    fi
+
+    # Proof
+    timeout "$((seconds * 2))" yosys -q -l "$base.proof.log" -p "read_rtlil $base.il;
+        sat -tempinduct -prove trigger 0 -set-init-zero -maxsteps $steps -timeout $seconds equiv_env_*" \
+        > /dev/null 2>&1
+    if grep -q "Induction step proven: SUCCESS" "$base.proof.log"; then
+        local length
+        length=$(grep -c "^\[induction step" "$base.proof.log")
+        echo "PROVEN induction length $length" > "$result"
+    elif grep -q "model found for base case: FAIL" "$base.proof.log"; then
+        echo "UNDECIDED sat found a trace that bmc3 missed" > "$result"
+    else
+        local reached
+        reached=$(sed -n 's/.*No output asserted in \([0-9]*\) frames.*/\1/p' "$base.abc.log" | head -n 1)
+        echo "UNDECIDED no difference in ${reached:-?} frames, induction open at $steps" > "$result"
+    fi
+}
+
+# confirm BASE STEPS: replay the trace in sat and name the ports that differ
+confirm() {
+    local base=$1 length=$2
+
+    # Unminimized inputs take their idle value, reset requests released
+    awk '
+        FNR == NR {
+            if ($1 == "input") {
+                name[$2] = $4; bit[$2] = $3
+                if ($3 + 1 > width[$4]) width[$4] = $3 + 1
+            }
+            next
+        }
+        FNR == 1 { next }
+        /^[01x]+$/ {
+            step++
+            for (i = 0; i < length($0); i++) {
+                v = substr($0, i + 1, 1)
+                if (v == "x") v = (name[i] ~ /rst_request_n$/) ? "1" : "0"
+                value[name[i], bit[i]] = v
+            }
+            for (n in width) {
+                s = ""
+                for (b = width[n] - 1; b >= 0; b--) s = s value[n, b]
+                printf " -set-at %d %s %d'"'"'b%s", step, n, width[n], s
+            }
+        }
+    ' "$base.aim" "$base.aiw" > "$base.set"
+
+    # A replay in sat holds every step in memory, up to 200 MB a step on the
+    # lane models, and large jobs on this shared machine have been ended
+    # when memory ran short. A trace that sat cannot hold in $sat_memory MB
+    # is replayed in Yosys's simulator instead.
+    if [ "$length" -gt "$sat_steps" ]; then
+        replay "$base" "$length"
+        return
+    fi
+
+    # The miter's copies of the compared ports, as the table shows them
+    local show
+    show=$(sed -n 's/^ *wire .*\\\(m\.g[a-z]*_[A-Za-z0-9_]*\)$/ -show \1/p' "$base.il" | sort -u | tr -d '\n')
+
+    {
+        echo "read_rtlil $base.il"
+        echo "sat -seq $length -prove trigger 0 -set-init-zero $(cat "$base.set") -show-inputs -show-outputs$show -timeout $seconds -dump_vcd $base.vcd equiv_env_*"
+    } > "$base.confirm.ys"
+    {
+        (
+            ulimit -v $((sat_memory * 1024))
+            timeout "$((seconds * 2))" yosys -q -l "$base.confirm.log" -s "$base.confirm.ys"
+        ) > /dev/null 2>&1
+    } 2> /dev/null
+
+    if grep -q "no model found" "$base.confirm.log"; then
+        echo "UNDECIDED sat did not confirm the bmc3 trace of $length steps"
+        return
+    elif ! grep -q "model found: FAIL" "$base.confirm.log"; then
+        replay "$base" "$length"
+        return
+    fi
+
+    # Ports whose gold and gate values part at the last step
+    local ports
+    ports=$(awk -v last="$length" '
+        $1 == last && $2 ~ /^\\m\.(gold|gate)_/ {
+            side = substr($2, 4, 4); port = substr($2, 9)
+            value[side, port] = $NF; seen[port] = 1
+        }
+        END {
+            for (p in seen) if (value["gold", p] != value["gate", p]) list = list (list ? "," : "") p
+            print list
+        }
+    ' "$base.confirm.log")
+    echo "DIFFERS ${ports:-?} at step $length"
+}
+
+# replay BASE STEPS: the same trace in sim, with the same idle values
+replay() {
+    local base=$1 length=$2
+
+    awk '
+        FNR == NR { if ($1 == "input") name[$2] = $4; next }
+        FNR == 1 { print "1"; print "b0"; print; next }
+        /^[01x]+$/ {
+            line = ""
+            for (i = 0; i < length($0); i++) {
+                v = substr($0, i + 1, 1)
+                if (v == "x") v = (name[i] ~ /rst_request_n$/) ? "1" : "0"
+                line = line v
+            }
+            print line
+        }
+        END { print "." }
+    ' "$base.aim" "$base.aiw" > "$base.replay.aiw"
+
+    timeout "$((seconds * 2))" yosys -q -l "$base.replay.log" -p "read_rtlil $base.il;
+        sim -r $base.replay.aiw -map $base.aim -multiclock -zinit -vcd $base.replay.vcd -q" \
+        > /dev/null 2>&1
+
+    # Last value of the trigger and of each compared port in the VCD
+    local verdict
+    verdict=$(awk '
+        $1 == "$var" && ($5 == "trigger" || $5 ~ /^m\.(gold|gate)_/) { id[$4] = $5 }
+        /^#/ { next }
+        /^b/ && ($2 in id) { value[id[$2]] = substr($1, 2); next }
+        /^[01x]/ && (substr($0, 2) in id) { value[id[substr($0, 2)]] = substr($0, 1, 1) }
+        END {
+            if (value["trigger"] != "1") { print "none"; exit }
+            for (n in value) if (n ~ /^m\.gold_/) {
+                port = substr(n, 8)
+                if (value[n] != value["m.gate_" port]) list = list (list ? "," : "") port
+            }
+            print list
+        }
+    ' "$base.replay.vcd" 2> /dev/null)
+
+    if [ -z "$verdict" ] || [ "$verdict" = none ]; then
+        echo "UNDECIDED sim did not confirm the bmc3 trace of $length steps"
+    else
+        echo "DIFFERS $verdict at step $length (sim replay)"
+    fi
+}
+
+# ============================================================================
+# One mutant
+# ============================================================================
+mutant_one() {
+    local id=$1 dir=$out/$1
+    local level number verdict detail label result final
+
+    case $id in
+        top*)  level=top;  number=$((10#${id#top})) ;;
+        lane*) level=lane; number=$((10#${id#lane})) ;;
+    esac
+
+    if ! prepare "$id" 2> "$out/$id.prepare.log"; then
+        echo "EQUIV $level $number UNDECIDED mutated line not found in the RTL copy" > "$out/$id.line"
+        return
+    fi
+
+    verdict=
+    detail=
+    for label in $(runs_of "$id"); do
+        run_one "$id" "$label"
+        result=$(cat "$dir/$label.result")
+        final=${result%% *}
+        detail="$detail; $(level_name "$label")${label#${label%_tm*}}: $result"
+        case $final in
+            UNDECIDED) verdict=UNDECIDED ;;
+            *) [ "$verdict" = UNDECIDED ] || verdict=$final ;;
+        esac
+    done
+    detail=${detail#; }
+    detail=$(echo "$detail" | sed 's/_tm\([01]\)/ (test_mode \1)/g')
+    echo "EQUIV $level $number $verdict $detail" > "$out/$id.line"
+}
+
+# ============================================================================
+# All mutants, at most $jobs at once
+# ============================================================================
+for id in $selected; do
+    runs_of "$id" | grep -q . || fail "unknown mutant $id"
+    rm -f "$out/$id.line"
+done
+
+for id in $selected; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        sleep 2
+    done
+    mutant_one "$id" &
+done
+wait
+
+for id in $selected; do
+    if [ -f "$out/$id.line" ]; then
+        cat "$out/$id.line"
+    else
+        echo "EQUIV ${id%%[0-9]*} ${id##*[a-z]} UNDECIDED no result"
+    fi
+done | tee "$out/mutant_equiv.txt"
+
+grep -q " UNDECIDED " "$out/mutant_equiv.txt" && status=1 || status=0
+if [ $status -eq 0 ]; then
+    echo "MUTANT_EQUIV PASS" | tee -a "$out/mutant_equiv.txt"
+else
+    echo "MUTANT_EQUIV FAIL" | tee -a "$out/mutant_equiv.txt"
+fi
+exit $status
