@@ -99,3 +99,18 @@ from   = ["rst_adc*_n"]
 to     = ["u_lane*.adc_rst_n"]
 modes  = ["func"]
 reason = "each ADC reset runs straight to its lane's adc_rst_n pin, whose reset synchronizers take it inside the lane (the lane's own crossings check)"
+
+# ============================================================================
+# Clock-gate testbench
+# ============================================================================
+[[extra_bench]]
+top      = "rxfe_gate_tb"
+files    = ["tb/rxfe_tb_lane.v", "tb/rxfe_gate_tb.v"]
+inc      = ["rtl"]
+plusargs = [
+  "+test=buffers +seed=1",
+  "+test=buffers +seed=2 +verilator+rand+reset+2 +verilator+seed+21",
+  "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+22",
+  "+test=test_mode +seed=4",
+  "+test=round +seed=5",
+]

@@ -141,6 +141,180 @@ module reset_x_tb;
   end
 
   // ==========================================================================
+  // Clock gates after the reset
+  // ==========================================================================
+
+  // Every rxfe_clock_gate of the top: the register-group gates of the
+  // clock gate table, then the read and write gates of u_ram_a and u_ram_b
+  // in each u_accN
+  localparam integer GROUP_GATES = 86;
+  localparam integer SRAM_GATES  = 32;
+  localparam integer GATES       = GROUP_GATES + SRAM_GATES;
+
+  wire [GATES-1:0] gate_enable;
+  wire [GATES-1:0] gate_clock;
+
+  `define GATE(index, path) \
+    assign gate_enable[index] = path.enable; \
+    assign gate_clock[index] = path.gclk;
+
+  genvar g;
+  generate
+    for (g = 0; g < 17; g = g + 1) begin : g_slot_gates
+      `GATE(g,      dut.u_mgmt.u_gate_in_slot[g])
+      `GATE(17 + g, dut.u_mgmt.u_gate_out_slot[g])
+    end
+    for (g = 0; g < 8; g = g + 1) begin : g_link_gates
+      `GATE(35 + g, dut.u_mgmt.u_gate_rsp_link[g])
+      `GATE(43 + g, dut.u_mgmt.u_gate_cfg_link[g])
+      `GATE(64 + g, dut.u_seq.u_gate_record[g])
+    end
+    for (g = 0; g < 2; g = g + 1) begin : g_queue_gates
+      `GATE(51 + g, dut.u_mgmt.u_gate_seq_slot[g])
+    end
+  endgenerate
+
+  `GATE(34, dut.u_mgmt.u_gate_out_data)
+  `GATE(53, dut.u_mgmt.u_gate_header)
+  `GATE(54, dut.u_mgmt.u_gate_flat_floor)
+  `GATE(55, dut.u_mgmt.u_gate_eig_floor)
+  `GATE(56, dut.u_mgmt.u_gate_target)
+  `GATE(57, dut.u_mgmt.u_gate_clear_mask)
+  `GATE(58, dut.u_mgmt.u_gate_control)
+  `GATE(59, dut.u_seq.u_gate_word)
+  `GATE(60, dut.u_seq.u_gate_request)
+  `GATE(61, dut.u_seq.u_gate_sum_ii)
+  `GATE(62, dut.u_seq.u_gate_sum_qq)
+  `GATE(63, dut.u_seq.u_gate_sum_iq)
+  `GATE(72, dut.u_seq.u_gate_status)
+  `GATE(73, dut.u_seq.u_gate_update_cycles)
+  `GATE(74, dut.u_est.u_gate_word_q)
+  `GATE(75, dut.u_est.u_gate_ymin)
+  `GATE(76, dut.u_est.u_gate_ymax)
+  `GATE(77, dut.u_est.u_gate_low_diff)
+  `GATE(78, dut.u_est.u_gate_high_diff)
+  `GATE(79, dut.u_est.u_gate_curve)
+  `GATE(80, dut.u_est.u_gate_remainder)
+  `GATE(81, dut.u_est.u_gate_skew)
+  `GATE(82, dut.u_est.u_gate_coef)
+  `GATE(83, dut.u_cordic.u_gate_adder)
+  `GATE(84, dut.u_cordic.u_gate_divider)
+  `GATE(85, dut.u_cordic.u_gate_weights)
+
+  `define SRAM_GATES(index, acc) \
+    `GATE(index,     acc.u_ram_a.u_gate_read) \
+    `GATE(index + 1, acc.u_ram_a.u_gate_write) \
+    `GATE(index + 2, acc.u_ram_b.u_gate_read) \
+    `GATE(index + 3, acc.u_ram_b.u_gate_write)
+
+  `SRAM_GATES(86,  dut.u_acc0)
+  `SRAM_GATES(90,  dut.u_acc1)
+  `SRAM_GATES(94,  dut.u_acc2)
+  `SRAM_GATES(98,  dut.u_acc3)
+  `SRAM_GATES(102, dut.u_acc4)
+  `SRAM_GATES(106, dut.u_acc5)
+  `SRAM_GATES(110, dut.u_acc6)
+  `SRAM_GATES(114, dut.u_acc7)
+
+  function automatic string gate_name(input integer index);
+    begin
+      if (index < 17)
+        gate_name = $sformatf("u_mgmt.u_gate_in_slot[%0d]", index);
+      else if (index < 34)
+        gate_name = $sformatf("u_mgmt.u_gate_out_slot[%0d]", index - 17);
+      else if (index == 34)
+        gate_name = "u_mgmt.u_gate_out_data";
+      else if (index < 43)
+        gate_name = $sformatf("u_mgmt.u_gate_rsp_link[%0d]", index - 35);
+      else if (index < 51)
+        gate_name = $sformatf("u_mgmt.u_gate_cfg_link[%0d]", index - 43);
+      else if (index < 53)
+        gate_name = $sformatf("u_mgmt.u_gate_seq_slot[%0d]", index - 51);
+      else if (index >= 64 && index < 72)
+        gate_name = $sformatf("u_seq.u_gate_record[%0d]", index - 64);
+      else if (index >= GROUP_GATES)
+        gate_name = $sformatf("u_acc%0d.%0s.%0s", (index - GROUP_GATES) / 4,
+                              (index - GROUP_GATES) % 4 < 2 ? "u_ram_a" : "u_ram_b",
+                              index % 2 == 0 ? "u_gate_read" : "u_gate_write");
+      else
+        case (index)
+          53: gate_name = "u_mgmt.u_gate_header";
+          54: gate_name = "u_mgmt.u_gate_flat_floor";
+          55: gate_name = "u_mgmt.u_gate_eig_floor";
+          56: gate_name = "u_mgmt.u_gate_target";
+          57: gate_name = "u_mgmt.u_gate_clear_mask";
+          58: gate_name = "u_mgmt.u_gate_control";
+          59: gate_name = "u_seq.u_gate_word";
+          60: gate_name = "u_seq.u_gate_request";
+          61: gate_name = "u_seq.u_gate_sum_ii";
+          62: gate_name = "u_seq.u_gate_sum_qq";
+          63: gate_name = "u_seq.u_gate_sum_iq";
+          72: gate_name = "u_seq.u_gate_status";
+          73: gate_name = "u_seq.u_gate_update_cycles";
+          74: gate_name = "u_est.u_gate_word_q";
+          75: gate_name = "u_est.u_gate_ymin";
+          76: gate_name = "u_est.u_gate_ymax";
+          77: gate_name = "u_est.u_gate_low_diff";
+          78: gate_name = "u_est.u_gate_high_diff";
+          79: gate_name = "u_est.u_gate_curve";
+          80: gate_name = "u_est.u_gate_remainder";
+          81: gate_name = "u_est.u_gate_skew";
+          82: gate_name = "u_est.u_gate_coef";
+          83: gate_name = "u_cordic.u_gate_adder";
+          84: gate_name = "u_cordic.u_gate_divider";
+          default: gate_name = "u_cordic.u_gate_weights";
+        endcase
+    end
+  endfunction
+
+  // Enables are sampled a quarter period after each edge, and gclk while
+  // clk_core is high, since gclk is low with clk_core whatever the latch
+  // holds.
+  reg [GATES-1:0] gate_failed;
+  integer         gate_samples;
+  integer         gate;
+
+  task check_gates(input reg clock_high);
+    begin
+      gate_samples = gate_samples + 1;
+      for (gate = 0; gate < GATES; gate = gate + 1) begin
+        if ((gate_enable[gate] !== 1'b0 && gate_enable[gate] !== 1'b1)
+            || (clock_high && gate_clock[gate] !== 1'b0 && gate_clock[gate] !== 1'b1)) begin
+          if (!gate_failed[gate])
+            $display("ERROR cycle %0d: %0s enable %b gclk %b", cycle, gate_name(gate),
+                     gate_enable[gate], gate_clock[gate]);
+          gate_failed[gate] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  always @(posedge clk_core)
+    if (released) begin
+      #(PERIOD / 4.0);
+      check_gates(1'b1);
+    end
+
+  always @(negedge clk_core)
+    if (released) begin
+      #(PERIOD / 4.0);
+      check_gates(1'b0);
+    end
+
+  task report_gates;
+    integer bad;
+    begin
+      bad = 0;
+      for (gate = 0; gate < GATES; gate = gate + 1)
+        if (gate_failed[gate])
+          bad = bad + 1;
+      $display("clock gates checked: %0d (%0d register-group, %0d SRAM), %0d samples each, %0d with X or Z",
+               GATES, GROUP_GATES, SRAM_GATES, gate_samples, bad);
+      errors = errors + bad;
+    end
+  endtask
+
+  // ==========================================================================
   // Management reads
   // ==========================================================================
 
@@ -198,6 +372,8 @@ module reset_x_tb;
     errors = 0;
     cycle = 0;
     released = 1'b0;
+    gate_failed = {GATES{1'b0}};
+    gate_samples = 0;
     mgmt_in_data = 32'd0;
     mgmt_in_valid = 1'b0;
     mgmt_out_ready = 1'b1;
@@ -233,6 +409,7 @@ module reset_x_tb;
       read_range(lane, 8'h48, 7);
     end
     repeat (50) @(negedge clk_core);
+    report_gates;
 
     if (errors == 0)
       $display("RESET_X PASS");
