@@ -112,3 +112,18 @@ scheme = "qualified"
 from   = ["u_eb.buffer"]
 to     = ["eb_data"]
 reason = "buffer words are read only at entries that the synchronized write pointer shows written"
+
+# ============================================================================
+# Surviving-mutant testbench
+# ============================================================================
+# Statistic hand-off at both parities of the release and of the first
+# statistic word, and the shadow registers and products in test mode.
+[[extra_bench]]
+top      = "rxfe_lane_mutant_tb"
+files    = ["tb/rxfe_lane_mutant_tb.v"]
+inc      = ["rtl"]
+plusargs = [
+  "+test=stat_phase +seed=1",
+  "+test=stat_phase +seed=2 +verilator+rand+reset+2 +verilator+seed+21",
+  "+test=test_mode +seed=3",
+]

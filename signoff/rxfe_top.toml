@@ -114,3 +114,17 @@ plusargs = [
   "+test=test_mode +seed=4",
   "+test=round +seed=5",
 ]
+
+# ============================================================================
+# Surviving-mutant testbench
+# ============================================================================
+# Lane 2 alone runs, from an ADC clock at 8/9 of clk_core, on samples of
+# one magnitude; its window-0 lag curve must be rejected as flat.
+[[extra_bench]]
+top      = "rxfe_mutant_tb"
+files    = ["tb/rxfe_mutant_tb.v"]
+inc      = ["rtl"]
+plusargs = [
+  "+test=flat_curve +seed=1",
+  "+test=flat_curve +seed=2 +verilator+rand+reset+2 +verilator+seed+31",
+]

@@ -1,0 +1,401 @@
+// ============================================================================
+// rxfe_mutant_tb.v
+// Flat lag-curve estimate check of rxfe_top at its ports
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rxfe_mutant_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam integer MAX_ERRORS = 20;
+
+  localparam [3:0] OP_READ  = 4'd1;
+  localparam [3:0] OP_WRITE = 4'd2;
+  localparam [3:0] TOP      = 4'd8;
+
+  localparam [1:0] DONE = 2'd0;
+
+  localparam [7:0] FLAT_FLOOR = 8'h01;
+  localparam [7:0] STATUS     = 8'h04;
+  localparam [7:0] REJECTS    = 8'h08;
+  localparam [7:0] ESTIMATE   = 8'h10;
+  localparam [7:0] SUM_INFO   = 8'h4E;
+
+  // Window 0 always runs at code 0
+  localparam integer WINDOW0_WORDS = 32768;
+  localparam integer UPDATE_LIMIT  = 8192;
+
+  // Rejection codes
+  localparam [2:0] REASON_FLAT = 3'd1;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  reg          clk_core;
+  reg          rst_core_n;
+  reg   [7:0]  rst_adc_n;
+  reg   [7:0]  clk_adc;
+  reg   [31:0] adc_data [0:7];
+  wire  [39:0] eq_data [0:7];
+  wire  [7:0]  eq_valid;
+  reg   [31:0] mgmt_in_data;
+  reg          mgmt_in_valid;
+  wire         mgmt_in_ready;
+  wire  [31:0] mgmt_out_data;
+  wire         mgmt_out_valid;
+  reg          mgmt_out_ready;
+  reg          scan_clk;
+  reg          scan_en;
+  reg          test_mode;
+  reg   [15:0] scan_in;
+  wire  [15:0] scan_out;
+
+  rxfe_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_adc0       (clk_adc[0]),
+    .clk_adc1       (clk_adc[1]),
+    .clk_adc2       (clk_adc[2]),
+    .clk_adc3       (clk_adc[3]),
+    .clk_adc4       (clk_adc[4]),
+    .clk_adc5       (clk_adc[5]),
+    .clk_adc6       (clk_adc[6]),
+    .clk_adc7       (clk_adc[7]),
+    .rst_adc0_n     (rst_adc_n[0]),
+    .rst_adc1_n     (rst_adc_n[1]),
+    .rst_adc2_n     (rst_adc_n[2]),
+    .rst_adc3_n     (rst_adc_n[3]),
+    .rst_adc4_n     (rst_adc_n[4]),
+    .rst_adc5_n     (rst_adc_n[5]),
+    .rst_adc6_n     (rst_adc_n[6]),
+    .rst_adc7_n     (rst_adc_n[7]),
+    .adc0_data      (adc_data[0]),
+    .adc1_data      (adc_data[1]),
+    .adc2_data      (adc_data[2]),
+    .adc3_data      (adc_data[3]),
+    .adc4_data      (adc_data[4]),
+    .adc5_data      (adc_data[5]),
+    .adc6_data      (adc_data[6]),
+    .adc7_data      (adc_data[7]),
+    .eq0_data       (eq_data[0]),
+    .eq1_data       (eq_data[1]),
+    .eq2_data       (eq_data[2]),
+    .eq3_data       (eq_data[3]),
+    .eq4_data       (eq_data[4]),
+    .eq5_data       (eq_data[5]),
+    .eq6_data       (eq_data[6]),
+    .eq7_data       (eq_data[7]),
+    .eq0_valid      (eq_valid[0]),
+    .eq1_valid      (eq_valid[1]),
+    .eq2_valid      (eq_valid[2]),
+    .eq3_valid      (eq_valid[3]),
+    .eq4_valid      (eq_valid[4]),
+    .eq5_valid      (eq_valid[5]),
+    .eq6_valid      (eq_valid[6]),
+    .eq7_valid      (eq_valid[7]),
+    .mgmt_in_data   (mgmt_in_data),
+    .mgmt_in_valid  (mgmt_in_valid),
+    .mgmt_in_ready  (mgmt_in_ready),
+    .mgmt_out_data  (mgmt_out_data),
+    .mgmt_out_valid (mgmt_out_valid),
+    .mgmt_out_ready (mgmt_out_ready),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real        period_ns;
+  real        adc_period_ns;
+  integer     cycle;
+  integer     slow_lane;
+  reg  [7:0]  adc_running;
+
+  initial begin
+    clk_core = 1'b0;
+    scan_clk = 1'b0;
+    #(period_ns);
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always @(posedge clk_core)
+    cycle = cycle + 1;
+
+  // Only the lane under test runs its ADC clock. Its period is 9/8 of the
+  // core period, so the buffer runs dry about one cycle in nine.
+  initial begin
+    clk_adc = 8'd0;
+    wait (adc_running != 8'd0);
+    #(0.3 * period_ns);
+    forever begin
+      #(adc_period_ns / 2.0);
+      clk_adc = clk_adc ^ adc_running;
+    end
+  end
+
+  // ==========================================================================
+  // ADC words
+  // ==========================================================================
+
+  // Every sample is +A or -A, so every lag product is A^4 once the history
+  // holds samples taken after the core reset.
+  localparam [7:0] AMPLITUDE = 8'd64;
+
+  reg  [31:0] random_state;
+  integer     seed;
+
+  function automatic [7:0] signed_amplitude(input bit negative);
+    begin
+      signed_amplitude = negative ? (~AMPLITUDE + 8'd1) : AMPLITUDE;
+    end
+  endfunction
+
+  always @(negedge clk_adc[2]) begin
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    adc_data[2] = {signed_amplitude(random_state[3]), signed_amplitude(random_state[2]),
+                   signed_amplitude(random_state[1]), signed_amplitude(random_state[0])};
+  end
+
+  // ==========================================================================
+  // Errors and watchdog
+  // ==========================================================================
+
+  integer errors;
+  string  test_name;
+
+  task fail(input string text);
+    begin
+      errors = errors + 1;
+      $display("ERROR cycle %0d: %0s", cycle, text);
+      if (errors >= MAX_ERRORS) begin
+        $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+      end
+    end
+  endtask
+
+  task check_field(input string name, input [31:0] got, input [31:0] want);
+    begin
+      if (got !== want)
+        fail($sformatf("%0s is %0h, expected %0h", name, got, want));
+    end
+  endtask
+
+  task watchdog(input integer cycles);
+    begin
+      fork
+        begin
+          #(cycles * period_ns);
+          $display("ERROR watchdog: %0s did not finish in %0d cycles", test_name, cycles);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      join_none
+    end
+  endtask
+
+  task wait_cycles(input integer count);
+    begin
+      repeat (count) @(negedge clk_core);
+    end
+  endtask
+
+  // ==========================================================================
+  // Management link
+  // ==========================================================================
+
+  reg  [31:0] tx_word [0:15];
+  reg  [31:0] rx_word [0:16];
+  integer     rx_count;
+
+  always @(negedge clk_core) begin
+    if (mgmt_out_valid === 1'b1 && mgmt_out_ready) begin
+      if (rx_count < 17)
+        rx_word[rx_count] = mgmt_out_data;
+      rx_count = rx_count + 1;
+    end
+  end
+
+  // Words are driven at falling edges and held until a rising edge takes
+  // them with mgmt_in_ready high.
+  task send_word(input [31:0] word);
+    integer deadline;
+    begin
+      mgmt_in_data = word;
+      mgmt_in_valid = 1'b1;
+      deadline = cycle + 2000;
+      while (mgmt_in_ready !== 1'b1 && cycle < deadline)
+        @(negedge clk_core);
+      if (mgmt_in_ready !== 1'b1)
+        fail("mgmt_in_ready stayed low");
+      @(negedge clk_core);
+      mgmt_in_valid = 1'b0;
+      mgmt_in_data = 32'd0;
+    end
+  endtask
+
+  task request(input [3:0] op, input [3:0] target, input [3:0] count,
+               input [7:0] address, input integer words);
+    reg [31:0] header;
+    integer    index;
+    integer    tail;
+    integer    deadline;
+    begin
+      header = {op, target, count, 10'd0, 2'd0, address};
+      rx_count = 0;
+      send_word(header);
+      for (index = 0; index < words; index = index + 1)
+        send_word(tx_word[index]);
+
+      deadline = cycle + 2000;
+      while (rx_count == 0 && cycle < deadline)
+        @(negedge clk_core);
+      tail = (op == OP_READ) ? count + 1 : 0;
+      while (rx_count < tail + 1 && cycle < deadline)
+        @(negedge clk_core);
+      if (rx_count < tail + 1)
+        fail($sformatf("%0d response words to %h, expected %0d", rx_count, header, tail + 1));
+      else
+        check_field($sformatf("response header to %h", header), rx_word[0],
+                    {1'b1, op[2:0], target, count, 10'd0, DONE, address});
+    end
+  endtask
+
+  task read_register(input [3:0] target, input [7:0] address, output [31:0] value);
+    begin
+      request(OP_READ, target, 4'd0, address, 0);
+      value = rx_word[1];
+    end
+  endtask
+
+  task write_register(input [3:0] target, input [7:0] address, input [31:0] value);
+    begin
+      tx_word[0] = value;
+      request(OP_WRITE, target, 4'd0, address, 1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  task reset_all(input [7:0] lanes);
+    begin
+      rst_core_n = 1'b0;
+      rst_adc_n = 8'd0;
+      adc_running = lanes;
+      wait_cycles(24);
+      rst_core_n = 1'b1;
+      rst_adc_n = lanes;
+    end
+  endtask
+
+  // ==========================================================================
+  // Flat lag curve with a slow ADC clock
+  // ==========================================================================
+
+  // Every product of window 0 is A^4, except the first two of lags 0 and 1,
+  // whose I sample comes before the core reset and counts as 0. The curve
+  // is flat to within 2 products, and FLAT_FLOOR is set to 4 products after
+  // the shift by 8, so the estimate must be rejected as flat. Gaps in the
+  // word stream change no product.
+  task test_flat_curve;
+    reg     [31:0] value;
+    reg     [31:0] estimate;
+    longint        product;
+    integer        deadline;
+    begin
+      slow_lane = 2;
+      watchdog(WINDOW0_WORDS * 5 / 4 + UPDATE_LIMIT + 4000);
+      reset_all(8'd1 << slow_lane);
+      wait_cycles(30);
+
+      product = longint'(AMPLITUDE) ** 4;
+      write_register(TOP, FLAT_FLOOR, 32'((4 * product) >> 8));
+      read_register(TOP, FLAT_FLOOR, value);
+      check_field("FLAT_FLOOR", value, 32'((4 * product) >> 8));
+
+      // Window 0 of the slow lane, then its estimate
+      deadline = cycle + WINDOW0_WORDS * 5 / 4 + UPDATE_LIMIT;
+      wait_cycles(WINDOW0_WORDS);
+      estimate = 32'd0;
+      while (estimate[16] !== 1'b1 && cycle < deadline) begin
+        wait_cycles(256);
+        read_register(TOP, ESTIMATE + slow_lane, estimate);
+      end
+      $display("lane %0d ESTIMATE %h at cycle %0d", slow_lane, estimate, cycle);
+      if (estimate[16] !== 1'b1)
+        fail("no estimate of window 0");
+
+      check_field("ESTIMATE s", estimate[15:0], 16'd0);
+      check_field("ESTIMATE rejected", estimate[17], 1'b1);
+      check_field("ESTIMATE clamped", estimate[18], 1'b0);
+      check_field("ESTIMATE reason", estimate[21:19], REASON_FLAT);
+
+      read_register(slow_lane[3:0], SUM_INFO, value);
+      check_field("SUM_INFO window number", value[31:16], 16'd0);
+      read_register(TOP, REJECTS + slow_lane, value);
+      check_field("REJECTS", value, 32'd1);
+      read_register(TOP, STATUS, value);
+      check_field("STATUS", value, 32'd1 << slow_lane);
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  integer index;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.888889;
+    adc_period_ns = period_ns * 9.0 / 8.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "flat_curve";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h6d2b_79f5 ^ (seed * 32'h9e37_79b9);
+
+    cycle = 0;
+    errors = 0;
+    rx_count = 0;
+    slow_lane = 0;
+    adc_running = 8'd0;
+    rst_core_n = 1'b0;
+    rst_adc_n = 8'd0;
+    for (index = 0; index < 8; index = index + 1)
+      adc_data[index] = 32'd0;
+    mgmt_in_data = 32'd0;
+    mgmt_in_valid = 1'b0;
+    mgmt_out_ready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'd0;
+    $display("test %0s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "flat_curve": test_flat_curve;
+      default:     fail($sformatf("unknown test %0s", test_name));
+    endcase
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
