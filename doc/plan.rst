@@ -447,9 +447,9 @@ at TT. The lanes count with the 14.81 mW of their own run, and each SRAM
 with its Liberty view plus the 1.2 mW that the locked limits assume
 (``power.macro_mw``). The top's own share of release 1.0.1's 256.69 mW
 (sign-off run S29) was split by class with ``scripts/power_breakdown.py``
-as shown below. The ungated build of release 1.2's folded RTL (run R38)
-is measured the same way in the release 1.2 record, and is the reference
-for every figure of the release.
+as shown below. The ungated build of release 1.2's folded RTL (run R38,
+sign-off S31) gave 256.66 mW and the same classes within 0.1 mW, and it
+is the reference for every figure of the release.
 
 ==========================  ======  ========  ===============================
 Class                       Cells   mW (S29)  Note
@@ -562,14 +562,15 @@ the project's own checks.
 ================================  ================================================
 Figure                            Target
 ================================  ================================================
-Block power on the workload       at most the ungated build's less the 75.3 mW of
-(``power_mw``)                    section 13.2, and at most 245 mW
+Block power on the workload       at most 181.3 mW: the ungated build's 256.66 mW
+(``power_mw``)                    (S31) less the 75.3 mW of section 13.2, below
+                                  the ceiling of 245 mW
 Setup at SS with OCV, both modes  never negative; at least +4 ps at the top and
                                   in flat timing
 Hold at SS, TT and FF             at least +3 ps at FF, at the top and in flat
                                   timing
-Hold-buffer area at the top       no larger than the ungated build's, and within
-                                  the locked 10%
+Hold-buffer area at the top       no larger than the ungated build's (214.1 um2,
+                                  4.34%, R38), and within the locked 10%
 Clock skew and insertion          80 ps a domain, 100 ps across levels; 600, 715
                                   and 350 ps of insertion
 Gating checks                     timed in both modes, no negative slack

@@ -17,7 +17,8 @@ count. The whole sign-off runs S01 to S08 are in records r07, r08 and r10
 to r13, S09 to S12 (the runs of ``make signoff`` and the release runs of
 release 1.0) in record r16, S13 and S15 (the lane's runs for release
 1.0.1) in record r17, S16 to S19 (release 1.0.1) and S20 (the release 1.1 ECO) in record r19,
-S21 and later in record r20, and
+S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2)
+in record r22, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -61,6 +62,9 @@ R34    rxfe_top   (l)     GDS          +0.1         0        0.225     0    4,94
 R35    both       aec30e7 GDS          +0.1         0        0.225     0    4,946      r19
 R36    rxfe_top   (m)     GDS          +0.1         0        0.225     0    4,948      r19, r20
 R37    both       2f12b59 GDS          +0.1         0        0.225     0    4,948      r20
+R38    both       a57397c GDS          +12.9        0        0.236     0    4,931      r22
+R39    rxfe_top   (n)     clock tree   n/a          n/a      0.100     n/a  n/a        r22
+R40    rxfe_top   ce5e614 clock tree   +13.2        0        0.100     n/a  4,987      r22
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -106,6 +110,15 @@ GDS stages by make at 5a0fbb0, whose changes touch only the ECO (records
 r19 and r20). R37 is ``make signoff`` from an empty folder at 2f12b59,
 the build of release 1.0.1; its lane equals R23 and its top equals R36
 (record r20).
+
+(n) R38 is ``make signoff`` of the ungated RTL of release 1.2 (the fold)
+in a fresh clone, with R37's lane copied in (equal by content, not run
+again); its top was built from synthesis. R39 is the development of the
+gated top's placement and tree stage in a scratch folder on the RTL of
+929a7f3 (seven versions of the tree stage, record r22), and R40 is ``make
+signoff`` of the gated top at ce5e614 in that folder, which was in
+detailed routing when this row was written (its figures are the tree
+stage's).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

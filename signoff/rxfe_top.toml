@@ -128,3 +128,13 @@ plusargs = [
   "+test=flat_curve +seed=1",
   "+test=flat_curve +seed=2 +verilator+rand+reset+2 +verilator+seed+31",
 ]
+
+# ============================================================================
+# Release 1.2 power goal
+# ============================================================================
+# The ungated build's power (run R38, sign-off S31: 256.66 mW) less the
+# 75.3 mW that the clock gates save by the plan's section 13.2; below the
+# 245 mW ceiling of a tenth of the top's own share.
+[[goal]]
+figure = "power_mw"
+max    = 181.3

@@ -1,0 +1,165 @@
+.. ============================================================================
+.. r22_release_12_gating.rst
+.. Release 1.2: fold, measurement and clock gates
+.. ============================================================================
+
+=====================================================
+Record r22: Release 1.2 Fold, Measurement and Gating
+=====================================================
+
+1 Fold
+======
+
+Release 1.1's RTL, model and testbench patches were applied to ``rtl/``,
+``model/``, ``tb/``, ``design.json`` and the vectors' notes (a57397c). The
+patched ``tb/rxfe_tb.v`` equals the locked copy, and the four vector files
+did not change. The ECO's stage, configuration, frozen table and patches
+were removed from main; release 1.1 builds from tag ``v1.1``.
+
+2 Measurement
+=============
+
+The breakdown of the plan's section 13.1 was made with
+``scripts/power_breakdown.py`` on the power check of release 1.0.1's top
+sign-off (S29, the same function less LANE_MANUAL), because the ungated
+build of the folded RTL (R38) was still being routed when the measures
+were chosen. The sign-off's 256.69 mW splits as below.
+
+=============================================  =========
+Part                                           mW (S29)
+=============================================  =========
+Lanes, 8 x 14.81 mW from the lane's own run    118.48
+SRAMs, 16 x 1.2 mW assumed by the limits       19.20
+SRAM Liberty view (clock pins 96.84 mW)        99.22
+Top flops and latches (5,110)                  8.01
+Top data logic                                 5.31
+Top clock tree (leaves 3.92 mW)                6.44
+Hold buffers                                   0.51
+Total                                          256.69
+=============================================  =========
+
+The issue's premise that the top's own logic and clock draw about 119 mW
+holds only with the SRAMs' Liberty power in it: the logic and clock of
+the top draw 19.8 mW, and the SRAM view's clock pins 96.8 mW. The SRAM
+clock pins are charged 1.345 pJ a edge whether their port is used or not,
+while the workload enables a read or write port in 25% of the cycles on
+average, so gating them is by far the largest measure (72.6 mW). Register
+groups that hold in nearly every cycle (3,187 flops after synthesis, Q
+under 0.01 toggles a cycle) give 2.7 mW at their Liberty clock-pin energy
+alone. The plan's section 13.2 derives the target from these figures.
+
+The ungated build R38 and its sign-off S31 are the reference for every
+figure of the release (section 5).
+
+3 Placement
+===========
+
+With the 32 SRAM gates in, the top's first global placement diverged
+(GPL-0305, an infinite step after the overflow had stalled near 0.38 and
+the wirelength had grown thirtyfold). The released netlist had diverged
+too, at overflow 0.23 and 0.19, and was reverted by the placer to its
+best snapshot. Placing the same netlist once without the eight soft
+blockages over the spine bands, a global placement alone, reached the
+target overflow of 0.1 at iteration 437 with no divergence. So the global
+placer now runs without them, and they come back as hard blockages before
+legalization. The check then counted 105 fixed taps and scan port buffers
+under them as off their rows, so they are soft again once every cell is
+legal (ce5e614).
+
+4 Clock tree
+============
+
+The tree stage was developed on the gated netlist of 929a7f3 placed by
+the new placement (run R39, a scratch folder). Each version was judged on
+the arrival at every register clock pin, on placement parasitics at SS,
+against the ungated build R38 at the same stage.
+
+===  ===========================================  ===========  ==========  =======
+No.  Gates joined                                 Ungated ps   Gated ps    SRAM ps
+===  ===========================================  ===========  ==========  =======
+R38  no gates (reference)                         531 to 579   none        603-633
+1    own subtree, fed 1 or 2 levels above the     583 to 777   499 to 763  760-910
+     nearest leaf, gates ICGx1
+2    per cluster of 20, ICGx4 at the nearest      541 to 690   546 to 710  568-710
+     leaf's feed net
+3    tree with the gated flops, then a gate per   538 to 732   553 to 737  n/a
+     leaf and gate (1,035 copies)
+4    gates left to the tree builder as macro      549 to 637   533 to 674  596-650
+     sinks (``-balance_levels``)
+7    tree with the gated flops, then gates per    538 to 601   546 to 609  587-626
+     feed net and cluster of 20 (325 copies)
+===  ===========================================  ===========  ==========  =======
+
+In versions 1 and 2 the tree was built without the gated flops, so its
+nets did not reach their regions, and the gates joined higher up loaded
+the upper nets: every flop came 50 to 100 ps later. The SRAM gates as
+ICGx1 drove the SRAM clock pins (25 fF each) 160 ps late, and are ICGx4
+from version 2 on. In version 4 the tree builder put a buffer below each
+gate and balanced the gate's pin, not its flops; with those nets skipped
+and the late gates moved up their driver chains, the gated flops reached
+719 ps. Version 7 is committed (ce5e614): 86 gates and 325 copies, 93 leaf
+buffers removed, the gated flops 12 ps after the ungated ones at the
+median. The stage's clock check found 5,602 clock pins clocked, and with
+``CTS_FAULT=gate_left_off`` it stopped with 270 pins unclocked (the 19
+gates of ``u_cordic.u_gate_adder`` and its 251 flops), exit 1.
+
+5 Builds and sign-off
+=====================
+
+R38 is ``make signoff`` of the ungated folded RTL at a57397c, in a fresh
+clone with the lane of R37 copied in (its stages equal by content), from
+23:49 to 04:45, exit 0. The top's routed repair took two rounds (15 items
+and 21 cells, then nothing), against four in R37, and the top reached GDS
+at about 02:20. Every project check passed. The lane's sign-off S30 and
+the top's S31 ended SIGNOFF PASS (27 and 29 checks). Its figures, the
+reference of release 1.2, are below.
+
+================================  ==========================================
+Figure                            R38 (S31, flat timing of its make signoff)
+================================  ==========================================
+Power on the workload             256.66 mW (SRAM view 99.22, flops 8.02,
+                                  data logic 5.31, clock 5.96 mW)
+Setup at SS                       top +12.9 ps; flat +12.9 ps
+Hold                              top +3.1 ps; flat +1.5 ps (FF)
+Hold buffers at the top           2,934, 214.1 um2, 4.34% of 4,931.0 um2
+Clock skew, top clk_core          65.7 ps (S31); flat 65.0 ps, insertion
+                                  481.2 to 546.1 ps at SS
+Static IR drop                    1.09%
+Mutants                           28 of 30, 16 of 20
+================================  ==========================================
+
+The flat hold of +1.5 ps at FF is below release 1.2's target of +3 ps;
+the target is the gated build's.
+
+R40 is ``make signoff`` of the gated RTL at ce5e614 in R39's folder, from
+02:43. Its global placement converged at overflow 0.0996 with no
+divergence. Its tree stage gave 86 gates and 265 copies, removed 78 leaf
+buffers, found 5,542 clock pins clocked, and left setup at +13.2 ps on
+placement parasitics. It added 2,359 hold buffers at that stage, against
+1,885 in R38, which the final check's area limit will judge. R40 was in
+detailed routing when this record was written; its sign-off, power and
+the routed repair's rounds are not yet known.
+
+6 Tests
+=======
+
+The clock-gate testbench (``tb/rxfe_gate_tb.v``, an extra bench of the
+top's configuration, five runs) drives only the ports. Each of five
+broken copies of the RTL (slot 5's gate on slot 6's enable, a register
+that lost its write condition, a reset term removed, a STATUS term
+removed, a sequencer term of a lane link removed) failed the run aimed at
+it, and the RTL of fac57e3 passed every run. The four-state reset bench
+checks the enable and gated clock of all 118 gates after reset, and failed
+with one enable forced to X.
+
+The first CI run after the gates (929a7f3) failed the mutant check: 25 of
+30 and 13 of 20. The prover could not map the host, response and queue
+buffers written from per-slot gated clocks (``$mem_v2``), so no survivor
+was tried for equivalence. With the buffers as flat vectors (fac57e3) the
+check passed again. Record r21 holds the equivalence runs of the eight
+survivors of release 1.0.1, all visible at a module or lane port; the
+extra benches ``tb/rxfe_mutant_tb.v`` and ``tb/rxfe_lane_mutant_tb.v``
+catch top 108 and lane 6 and 110 (top 94 and 113 at lane level only).
+The lane 6 check rests on the gating rule that an open gate without a
+write condition loads every edge, which the interface specification does
+not state for the lane's shadows.

@@ -27,15 +27,51 @@ builds release 1.2, power recovery at the top, which is in progress.
 
 ## Release 1.2 (in progress)
 
-Release 1.2 starts from release 1.1's function. The ECO's RTL, model and
-testbench changes are folded into `rtl/`, `model/`, `tb/` and
-`design.json` (commit a57397c), and the testbench and vectors are those
+Release 1.2 is power recovery at the top, on release 1.1's function. The
+ECO's RTL, model and testbench changes are folded into `rtl/`, `model/`,
+`tb/` and `design.json` (a57397c), and the testbench and vectors are those
 locked for release 1.2, which are release 1.1's. The ECO's stage,
 configuration, frozen table and patches left main with the fold; release
 1.1 builds from tag `v1.1`. The plan's section 13 gives the measurement,
-the measures and the targets, and `doc/gating.rst` lists the clock gates.
+the measures and the targets, `doc/gating.rst` lists the clock gates, and
+the record is [runs/r22_release_12_gating.rst](runs/r22_release_12_gating.rst).
 
-Nothing of release 1.2 is signed off yet. Its open items are listed in
+Done so far:
+
+- Measurement. Release 1.0.1's sign-off power (S29) was split by class
+  with `scripts/power_breakdown.py`: of the top's 119 mW without lanes,
+  99.2 mW is the SRAM view (96.8 mW on clock pins that toggle every cycle
+  while each port is used in a quarter of them), 19.2 mW the assumed SRAM
+  power of the limits, and 19.8 mW the top's own logic and clock.
+- Ungated reference R38: `make signoff` of the folded RTL at a57397c,
+  exit 0, every project check passing; lane S30 and top S31 SIGNOFF PASS.
+  256.66 mW, setup +12.9 ps (top and flat), hold +3.1 ps top and +1.5 ps
+  flat at FF, 2,934 hold buffers (214.1 um2, 4.34%), skew 65.7 ps, IR
+  1.09%, mutants 28 of 30 and 16 of 20. The power goal of the gated top is
+  therefore 181.3 mW (256.66 less the derived 75.3 mW).
+- Clock gates (929a7f3, fac57e3): each SRAM port clocked only when enabled
+  (32 gates), and 86 gates over 3,187 flops of register groups that hold
+  in nearly every cycle. The registers keep their write condition, since
+  test mode opens every gate and the locked testbench reads and writes
+  registers there. Top bench 24 of 24, lane bench 14 of 14, mutants pass.
+- Flow (ce5e614): the tree stage balances the gated flops with the others
+  and then puts them behind gates and copies on their leaves' feed nets;
+  the SRAM gates replace the branch buffers; a clock check stops the
+  stage on any unclocked pin (shown failing with one gate left off). The
+  global placer runs without the spine-band blockages, which diverged it.
+  The routed repair sizes for setup within 10 ps at SS on extracted
+  parasitics. The final-database check holds the top's hold-buffer area
+  to R38's 214.1 um2 (dc9c41c).
+- Tests: a clock-gate testbench at the top's ports (extra bench, five
+  runs), the four-state reset bench on all 118 gates, equivalence runs of
+  the eight surviving mutants of release 1.0.1 (record r21), which show
+  each one visible at a module or lane port, and extra benches that catch
+  top 108 and lane 6 and 110 of them. CI's mutant check on the gated RTL:
+  27 of 30 and 17 of 20 (eec10a5).
+
+Open: the gated build R40 (`make signoff` at ce5e614) was still running
+when this was written; no sign-off of the gated top, no power figure of
+it, no release run and no tag `v1.2`. Listed in
 [signoff/pending](signoff/pending).
 
 ## Release 1.0.1
@@ -255,8 +291,9 @@ and coverage on both levels and the mutants under `signoff`, the lane's
 flow through placement with scan stitching, the strict constraint check of
 both modes, the floorplan check and its planted faults, and the early
 sign-off of both levels. Its parts run six at a time and the mutants alone
-after them. A clean clone with an empty HOME passed it in 853 s (commit
-709f5cb).
+after them. A clean clone with an empty HOME passed it at commit eec10a5
+(04:00 to 04:46, 46 min, beside two layout runs and a sign-off run;
+about 16 min on a quiet machine before release 1.2's benches).
 
 `make signoff` builds both levels to GDS, writes the hand-off views of
 both, runs the sign-off command whole on the lane while the top is built
