@@ -69,6 +69,21 @@ Done so far:
   top 108 and lane 6 and 110 of them. CI's mutant check on the gated RTL:
   27 of 30 and 17 of 20 (eec10a5).
 
+The targets of release 1.2 (plan, section 13.4) are shown below with the
+ungated reference R38 (sign-off S31 and the flat timing of its `make
+signoff`, a57397c). The gated build R40 has no figure past its tree stage.
+
+| Target | Limit | Ungated R38 | Gated | Run |
+|---|---|---|---|---|
+| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | not measured | S31 |
+| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | +13.2 ps at the tree stage (placement parasitics) | S31, flat, R40 |
+| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | not measured | S31, flat |
+| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 2,359 buffers at the tree stage against R38's 1,885 | R38, R40 |
+| Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | gated flops 546 to 609 ps, ungated 538 to 601 ps at the tree stage (placement parasitics, R39) | S31, flat, R39 |
+| Gating checks, both modes | no negative slack | no gates | not measured | |
+| Static IR drop | 1.5% | 1.09% (estimate) | not measured | S31 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30, 17 of 20 (RTL, CI) | S31, CI at eec10a5 |
+
 Open: the gated build R40 (`make signoff` at ce5e614) was still running
 when this was written; no sign-off of the gated top, no power figure of
 it, no release run and no tag `v1.2`. Listed in
