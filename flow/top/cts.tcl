@@ -517,6 +517,15 @@ dict for {gate_name gate} $register_gates {
 puts "gated leaves: [dict size $register_gates] gates, $gate_copies copies, $gated_flops flops, $removed_leaves leaf buffers removed"
 
 # ============================================================================
+# Scan order by leaf
+# ============================================================================
+# With the gates in, the chains stitched after placement joined flops of
+# different leaves in 3,254 of 5,101 links, and most of the tree stage's
+# hold buffers sat on scan inputs (R40, record r22). Each run of top flops
+# is reordered leaf by leaf; its entry, length and last flop stay.
+source scripts/scan_restitch.tcl
+
+# ============================================================================
 # Clock check
 # ============================================================================
 # Every register, latch, gate, SRAM and lane clock pin must lead back through

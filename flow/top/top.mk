@@ -138,7 +138,7 @@ TOP_CORNER_VIEWS := $(LANE_VIEWS)/rxfe_lane.lef \
 .PHONY: top-cts top-grt top-route top-final top-gds
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/4_place.odb FORCE
-	$(call content_stamp,$< $(TOP_CORNER_VIEWS) flow/top/cts.tcl flow/hold.tcl $(TOP_SDC) $(TOP_TCL),)
+	$(call content_stamp,$< $(TOP_CORNER_VIEWS) flow/top/cts.tcl scripts/scan_restitch.tcl flow/hold.tcl $(TOP_SDC) $(TOP_TCL),)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/cts
 	LEVEL=top LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/5_cts.log
