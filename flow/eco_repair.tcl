@@ -226,14 +226,16 @@ if {$part in {clock hold slew setup}} {
         # extraction read 1.1 ps kinder than sign-off's. A delay buffer
         # adds about 9 ps there. Paths launched in a lane keep 9 ps: flat
         # timing read them 5.3 ps worse than the lane views do (R35,
-        # eq3_data[3] +3.6 ps here and -1.8 ps flat at FF).
-        # Every endpoint under 9 ps is read, not only the worst 400 paths.
-        foreach end [find_timing_paths -path_delay min -slack_max 9.0 -group_path_count 100000 \
+        # eq3_data[3] +3.6 ps here and -1.8 ps flat at FF), and 8.0 ps
+        # worse in R38 (u_lane1/rsp_data[24] to u_mgmt.rsp_data_q[56],
+        # +9.5 ps at the top and +1.5 ps flat), so they keep 12 ps.
+        # Every endpoint under 12 ps is read, not only the worst 400 paths.
+        foreach end [find_timing_paths -path_delay min -slack_max 12.0 -group_path_count 100000 \
                          -endpoint_path_count 1] {
             set pin [$end pin]
             if {[get_property $pin direction] ne "input"} { continue }
             set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $end startpoint]]]
-            set margin [expr {[[$start getMaster] isBlock] ? 9.0 : 3.0}]
+            set margin [expr {[[$start getMaster] isBlock] ? 12.0 : 3.0}]
             if {[sta::time_sta_ui [$end slack]] >= $margin} { continue }
             lappend found [get_full_name $pin]
             puts [format "%s: hold %s %.1f ps" $stage [get_full_name $pin] \
