@@ -551,6 +551,19 @@ buffers, inverters and gates to the clock mux, and stops on any pin that
 does not get there. With ``CTS_FAULT=gate_left_off`` the stage leaves one
 gate off the tree, and the check must stop it.
 
+The scan chains are stitched after global placement, by location, before
+the gates take their flops. On the first gated build (R40) 3,254 of the
+5,101 shift links then joined flops on different leaves, where the link
+sees the skew of two leaves and the OCV of two gates, and the scan inputs
+took 1,308 of the tree stage's 2,359 hold buffers (1,885 on the ungated
+build). The tree stage therefore reorders each run of top flops between a
+chain's lockup latch and its output leaf by leaf
+(``scripts/scan_restitch.tcl``): leaves by nearest neighbour from the
+run's entry, flops within a leaf the same way, the run's entry, length and
+last flop unchanged, so the chain report of the placement stage and the
+scan shift simulation still hold. On R41 it left 739 links between leaves
+and the tree stage added 1,453 hold buffers (105.9 um2).
+
 13.4 Targets
 ------------
 
@@ -582,4 +595,8 @@ The routed repair also repairs setup at SS on the extracted
 parasitics of each round, by sizing only, wherever an endpoint is within
 10 ps, as the release 1.1 ECO's second round did (+5.7 ps at its sign-off
 from +0.07 ps). The hold finder of the routed repair reads every endpoint
-under its margin.
+under its margin. Paths launched in a lane keep 12 ps there (3 ps
+elsewhere), since flat timing read such a path 8.0 ps worse than the top's
+sign-off on R38 (+1.5 ps flat at FF against +9.5 ps at the top). Both
+flat endpoints under +3 ps there were lane 1's response words into
+``u_mgmt.rsp_data_q`` (+1.5 and +2.5 ps).

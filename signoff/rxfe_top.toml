@@ -118,8 +118,11 @@ plusargs = [
 # ============================================================================
 # Surviving-mutant testbench
 # ============================================================================
-# Lane 2 alone runs, from an ADC clock at 8/9 of clk_core, on samples of
-# one magnitude; its window-0 lag curve must be rejected as flat.
+# flat_curve: lane 2 alone runs, from an ADC clock at 8/9 of clk_core, on
+# samples of one magnitude; its window-0 lag curve must be rejected as flat.
+# update_order: all eight lanes take the same clock, resets and words, so
+# their windows end together and the ESTIMATE done bits must rise in lane
+# order, with the ADC resets released 8 and 9 cycles after the core reset.
 [[extra_bench]]
 top      = "rxfe_mutant_tb"
 files    = ["tb/rxfe_mutant_tb.v"]
@@ -127,6 +130,8 @@ inc      = ["rtl"]
 plusargs = [
   "+test=flat_curve +seed=1",
   "+test=flat_curve +seed=2 +verilator+rand+reset+2 +verilator+seed+31",
+  "+test=update_order +seed=3",
+  "+test=update_order +seed=4 +verilator+rand+reset+2 +verilator+seed+32",
 ]
 
 # ============================================================================

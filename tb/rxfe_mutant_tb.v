@@ -1,6 +1,6 @@
 // ============================================================================
 // rxfe_mutant_tb.v
-// Flat lag-curve estimate check of rxfe_top at its ports
+// Surviving-mutant checks of rxfe_top at its ports
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -12,6 +12,7 @@ module rxfe_mutant_tb;
   // ==========================================================================
 
   localparam integer MAX_ERRORS = 20;
+  localparam integer LANES      = 8;
 
   localparam [3:0] OP_READ  = 4'd1;
   localparam [3:0] OP_WRITE = 4'd2;
@@ -148,11 +149,14 @@ module rxfe_mutant_tb;
   // ==========================================================================
 
   // Every sample is +A or -A, so every lag product is A^4 once the history
-  // holds samples taken after the core reset.
+  // holds samples taken after the core reset. Every lane takes the same word
+  // on the same edge; only lanes whose clocks run see it.
   localparam [7:0] AMPLITUDE = 8'd64;
 
   reg  [31:0] random_state;
+  reg  [31:0] adc_word;
   integer     seed;
+  integer     adc_lane;
 
   function automatic [7:0] signed_amplitude(input bit negative);
     begin
@@ -164,8 +168,10 @@ module rxfe_mutant_tb;
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
-    adc_data[2] = {signed_amplitude(random_state[3]), signed_amplitude(random_state[2]),
-                   signed_amplitude(random_state[1]), signed_amplitude(random_state[0])};
+    adc_word = {signed_amplitude(random_state[3]), signed_amplitude(random_state[2]),
+                signed_amplitude(random_state[1]), signed_amplitude(random_state[0])};
+    for (adc_lane = 0; adc_lane < LANES; adc_lane = adc_lane + 1)
+      adc_data[adc_lane] = adc_word;
   end
 
   // ==========================================================================
@@ -291,13 +297,14 @@ module rxfe_mutant_tb;
   // Reset
   // ==========================================================================
 
-  task reset_all(input [7:0] lanes);
+  task reset_all(input [7:0] lanes, input integer adc_delay);
     begin
       rst_core_n = 1'b0;
       rst_adc_n = 8'd0;
       adc_running = lanes;
       wait_cycles(24);
       rst_core_n = 1'b1;
+      wait_cycles(adc_delay);
       rst_adc_n = lanes;
     end
   endtask
@@ -319,7 +326,7 @@ module rxfe_mutant_tb;
     begin
       slow_lane = 2;
       watchdog(WINDOW0_WORDS * 5 / 4 + UPDATE_LIMIT + 4000);
-      reset_all(8'd1 << slow_lane);
+      reset_all(8'd1 << slow_lane, 0);
       wait_cycles(30);
 
       product = longint'(AMPLITUDE) ** 4;
@@ -350,6 +357,72 @@ module rxfe_mutant_tb;
       check_field("REJECTS", value, 32'd1);
       read_register(TOP, STATUS, value);
       check_field("STATUS", value, 32'd1 << slow_lane);
+    end
+  endtask
+
+  // ==========================================================================
+  // Update order of lanes whose windows end together
+  // ==========================================================================
+
+  // Every lane takes the same ADC clock, reset and words, and all lanes leave
+  // the core reset on one cycle with clk_half rising on the same edge, so all
+  // eight windows end on one cycle. The sequencer then updates the lanes in
+  // lane order, and at every read the ESTIMATE done bits must be set in lanes
+  // 0 to j and clear above j, and all eight estimates must be equal.
+  //
+  // The ADC resets are released 8 and then 9 cycles after the core reset, so
+  // the ADC side sets the start of the word stream and the second pass moves
+  // the statistic words to the other clk_core parity against clk_half.
+  localparam integer ORDER_ADC_DELAY = 8;
+
+  task test_update_order;
+    reg     [7:0]  done;
+    reg     [8:0]  counts_seen;
+    integer        pass;
+    integer        lane;
+    integer        done_count;
+    integer        last_count;
+    integer        deadline;
+    begin
+      adc_period_ns = period_ns;
+      watchdog(2 * (WINDOW0_WORDS + UPDATE_LIMIT + 2000));
+
+      for (pass = 0; pass < 2; pass = pass + 1) begin
+        reset_all(8'hff, ORDER_ADC_DELAY + pass);
+
+        // Window 0 of all lanes, then poll every ESTIMATE in one read
+        deadline = cycle + WINDOW0_WORDS + UPDATE_LIMIT + 1000;
+        wait_cycles(WINDOW0_WORDS - 512);
+        counts_seen = 9'd0;
+        last_count = 0;
+        done = 8'd0;
+        while (done != 8'hff && cycle < deadline) begin
+          request(OP_READ, TOP, 4'(LANES - 1), ESTIMATE, 0);
+          for (lane = 0; lane < LANES; lane = lane + 1)
+            done[lane] = rx_word[1 + lane][16];
+          done_count = $countones(done);
+          counts_seen[done_count] = 1'b1;
+          if ((done & (done + 8'd1)) != 8'd0)
+            fail($sformatf("pass %0d: ESTIMATE done bits %b, not set from lane 0 up", pass, done));
+          if (done_count < last_count)
+            fail($sformatf("pass %0d: ESTIMATE done bits %b fell", pass, done));
+          last_count = done_count;
+        end
+        $display("pass %0d: all ESTIMATE done at cycle %0d, done counts seen %b",
+                 pass, cycle, counts_seen);
+        if (done != 8'hff)
+          fail($sformatf("pass %0d: ESTIMATE done bits %b at the deadline", pass, done));
+
+        // Each lane must be seen finishing on its own, else the poll is too
+        // coarse to see the order.
+        if (counts_seen != 9'h1ff)
+          fail($sformatf("pass %0d: done counts seen %b, the poll missed a lane", pass, counts_seen));
+
+        $display("pass %0d: lane 0 ESTIMATE %h", pass, rx_word[1]);
+        for (lane = 1; lane < LANES; lane = lane + 1)
+          check_field($sformatf("pass %0d: lane %0d ESTIMATE", pass, lane),
+                      rx_word[1 + lane], rx_word[1]);
+      end
     end
   endtask
 
@@ -387,8 +460,9 @@ module rxfe_mutant_tb;
     $display("test %0s, seed %0d", test_name, seed);
 
     case (test_name)
-      "flat_curve": test_flat_curve;
-      default:     fail($sformatf("unknown test %0s", test_name));
+      "flat_curve":   test_flat_curve;
+      "update_order": test_update_order;
+      default:        fail($sformatf("unknown test %0s", test_name));
     endcase
 
     if (errors == 0)
