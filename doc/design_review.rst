@@ -325,9 +325,12 @@ The findings are listed below in order of discovery.
      - medium
      - The cap is on hold-buffer area, no larger than the ungated build's,
        under the locked 10%. Most feedback muxes stay, since test mode
-       holds every gate open (plan, section 13.2).
-     - the final-database check's hold-buffer area on both builds (not yet
-       run)
+       holds every gate open (plan, section 13.2). The tree stage reorders
+       the scan chains leaf by leaf, since links between two gates' leaves
+       took most of the gated build's hold buffers (plan, section 13.3).
+     - the final-database check on R38 (214.1 um2); the hold buffers of the
+       gated build R41 after the routed repair's first round (2,050,
+       149.5 um2); the final check on the gated build is not yet run
    * - R26
      - The power report gives one total per instance, the switching of
        clock pins and leaf wire is charged to the leaf buffer, and
@@ -339,7 +342,9 @@ The findings are listed below in order of discovery.
        to the unit of the registers it feeds (``scripts/power_breakdown.py``),
        and the saving is judged from the sign-off figures of the two builds.
      - the measurement in the plan, section 13.1, and the two builds'
-       sign-off power figures (the gated build's not yet run)
+       sign-off power figures; for the gated build, the power check alone
+       on R41's routed database after round 1 (178.07 mW, an estimate), not
+       a sign-off run
    * - R27
      - The power target did not follow from its own derivation.
      - low

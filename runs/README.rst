@@ -18,7 +18,7 @@ to r13, S09 to S12 (the runs of ``make signoff`` and the release runs of
 release 1.0) in record r16, S13 and S15 (the lane's runs for release
 1.0.1) in record r17, S16 to S19 (release 1.0.1) and S20 (the release 1.1 ECO) in record r19,
 S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2)
-in record r22, and
+and S32 (the lane's run in R40) in record r22, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -64,7 +64,10 @@ R36    rxfe_top   (m)     GDS          +0.1         0        0.225     0    4,94
 R37    both       2f12b59 GDS          +0.1         0        0.225     0    4,948      r20
 R38    both       a57397c GDS          +12.9        0        0.236     0    4,931      r22
 R39    rxfe_top   (n)     clock tree   n/a          n/a      0.100     n/a  n/a        r22
-R40    rxfe_top   ce5e614 clock tree   +13.2        0        0.100     n/a  4,987      r22
+R40    rxfe_top   ce5e614 detailed     n/a          n/a      0.100     2    5,100      r22
+                          route
+R41    rxfe_top   (o)     routed       +10.7        0        0.100     0    4,978      r22
+                          repair
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -116,9 +119,16 @@ in a fresh clone, with R37's lane copied in (equal by content, not run
 again); its top was built from synthesis. R39 is the development of the
 gated top's placement and tree stage in a scratch folder on the RTL of
 929a7f3 (seven versions of the tree stage, record r22), and R40 is ``make
-signoff`` of the gated top at ce5e614 in that folder, which was in
-detailed routing when this row was written (its figures are the tree
-stage's).
+signoff`` of the gated top at ce5e614 in that folder, resumed at 32c564b
+from detailed routing (2 router violations left to the repair pass) and
+stopped in the routed repair's first round.
+
+(o) R41 is the gated top with the scan chains reordered by leaf, built from
+R40's placement in a copy of R40's folder: ``make top-grt`` at 654a2d8,
+then ``make top-gds`` at f15beaf, stopped after the routed repair's third
+round by the end of the session. WNS is the setup finder's on extracted
+parasitics at SS after round 1 (+10.7 ps; round 2 found no endpoint within
+10 ps), and the area is the database's after round 1.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

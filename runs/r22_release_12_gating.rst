@@ -136,9 +136,11 @@ R40 is ``make signoff`` of the gated RTL at ce5e614 in R39's folder, from
 divergence. Its tree stage gave 86 gates and 265 copies, removed 78 leaf
 buffers, found 5,542 clock pins clocked, and left setup at +13.2 ps on
 placement parasitics. It added 2,359 hold buffers at that stage, against
-1,885 in R38, which the final check's area limit will judge. R40 was in
-detailed routing when this record was written; its sign-off, power and
-the routed repair's rounds are not yet known.
+1,885 in R38 (section 7). It was resumed at 32c564b from detailed routing,
+which ended with 2 router violations and a repair pass. Its lane sign-off
+(S32, 32c564b, the lane of R37 unchanged) gave SIGNOFF PASS with 27 checks
+and 14.815 mW. R40 was stopped in the first round of the routed repair,
+since R41 had overtaken it.
 
 6 Tests
 =======
@@ -163,3 +165,121 @@ catch top 108 and lane 6 and 110 (top 94 and 113 at lane level only).
 The lane 6 check rests on the gating rule that an open gate without a
 write condition loads every edge, which the interface specification does
 not state for the lane's shadows.
+
+7 Hold buffers and scan order
+=============================
+
+R40's tree stage added 2,359 hold buffers (172.0 um2) against R38's 1,885
+(137.5 um2), and its global route's FF pass 1,453 cells against 1,044. The
+buffers of the tree stage were classed by the pins they finally drive.
+
+=========================  =======  =======
+Loads of the buffer        R38      R40
+=========================  =======  =======
+Scan inputs of flops       468      1,308
+Data inputs of flops       32       57
+Logic                      1,251    901
+SRAM pins                  134      93
+Total                      1,885    2,359
+=========================  =======  =======
+
+The scan chains are stitched after global placement, before the gates
+take their flops. On R40's tree database at FF, scan inputs fed from a
+flop on the same leaf had a median hold slack of 20 ps and none under
+10 ps, while links between two gates on one feed net had 12.4 ps (445 of
+1,480 under 10 ps) and links between feed nets 10.4 ps (282 of 577). The
+gated flops were spread over 351 gates and copies, so 3,254 of the 5,101
+links joined two leaves.
+
+The tree stage now reorders each run of top flops leaf by leaf
+(``scripts/scan_restitch.tcl``, 654a2d8). Applied to R40's tree database
+it left 739 links between leaves, and the scan inputs under 10 ps at FF
+fell from 1,048 to 261 (negative from 165 to 78). R41 is the gated build
+with it, from R40's placement in a copy of R40's folder (654a2d8, then
+f15beaf for the routed repair's margin of section 8).
+
+================================  ==============  ==============  ==============
+Tree stage and global route       R38 ungated     R40 gated       R41 reordered
+================================  ==============  ==============  ==============
+Links between leaves              n/a             3,254           739
+Hold buffers, tree stage          1,885           2,359           1,453
+Hold buffer area, tree stage      137.5 um2       172.0 um2       105.9 um2
+Global route FF pass, cells       1,044           1,453           547
+Setup after the tree (SS)         +11.2 ps        +13.2 ps        +11.8 ps
+Setup after global route (SS)     +5.4 ps         +5.3 ps         +5.1 ps
+================================  ==============  ==============  ==============
+
+8 Flat hold
+===========
+
+R38's flat timing had two hold endpoints under +3 ps at FF, both lane 1's
+response words into ``u_mgmt.rsp_data_q`` (bit 56 at +1.5 ps and bit 40 at
++2.5 ps). The top's sign-off read bit 56 at +9.5 ps, so flat timing read
+the lane-launched path 8.0 ps worse than the lane's view, against 5.3 ps
+on R35. The routed repair's hold margin for paths launched in a lane went
+from 9 to 12 ps (f15beaf).
+
+9 Gated build R41
+=================
+
+R41 continued from its global route to the routed repair in R40's folder
+copy (``make top-gds`` at f15beaf). Detailed routing ended with no router
+violation. The routed repair's rounds are listed below.
+
+=====  =====  ==================================================  =======
+Round  Items  Changes                                             Cells
+=====  =====  ==================================================  =======
+1      143    setup -38.0 ps at SS on extraction (109 endpoints,  83
+              ``u_mgmt.in_read_slot``, ``cfg_data``), +10.7 ps
+              after 10 resizes; 25 hold buffers; 5 scan-enable
+              drivers split into 41 buffers
+2      9      9 hold buffers, SRAM write data of ``u_acc0``       9
+3      3      3 hold buffers, the same SRAM pins                  3
+=====  =====  ==================================================  =======
+
+The ``u_acc0`` SRAM write-data pins were not in round 1's list, and each
+reroute moved a few of them by several picoseconds, so rounds 2 and 3 each
+found a handful. Round 3's detailed route was running when this record
+was written; round 4, the final stage and the sign-off had not run. After round 1 the database held 2,050 hold buffers
+(149.5 um2) against R38's 2,934 (214.1 um2).
+
+The sign-off command's power check alone was run on the routed database
+of round 1 (``signoff run --only power``, in a scratch folder with the
+lane's sign-off S32 beside it). This is not a sign-off run. The SRAM
+figures rest on the typical-only SRAM view and the limits' assumed SRAM
+power, so every figure below is an estimate.
+
+================================  ==============  ==============
+Part                              R38 (S31)       R41 round 1
+================================  ==============  ==============
+Lanes, 8 x 14.815 mW (S30, S32)   118.52          118.52
+SRAMs, 16 x 1.2 mW (limits)       19.20           19.20
+SRAM Liberty view                 99.22           26.59
+Top cells                         19.72           13.76
+Total (``power_mw``)              256.66          178.07
+================================  ==============  ==============
+
+The SRAM gates saved 72.63 mW against the derived 72.6 mW, and the
+register-group gates with the scan order 5.96 mW against the derived
+2.7 mW, whose derivation left out the leaf buffers' share.
+
+10 Mutants of the gated RTL
+===========================
+
+The surviving-mutant bench got a run ``update_order`` (cad85bb): all eight
+lanes take the same ADC clock, resets and words, so their windows end on
+one cycle and the ESTIMATE done bits must rise in lane order, once with the
+ADC resets released 8 cycles after the core reset and once 9. Top mutant 6
+of release 1.0.1's draw (lane 7's ``phase`` set to 1 at the release) fails
+it on the RTL and on the sign-off's mutated netlist, with both seeds. The
+copy of the equivalence runs, which mutates the divider of every lane,
+passes it, since every window then ends 2 cycles earlier together.
+
+CI at cad85bb (clean clone, empty HOME, exit 0, 09:49 to 10:27) drew 27 of
+30 and 18 of 20 on the gated RTL. Survivors 9 (``cfg_data[30]`` held at 1
+in ``top_mgmt``, release 1.0.1's top 10) and 28 (``packet_op[2]`` held at 0
+in lane 7, release 1.0.1's top 27) are as before. Survivor 14 inverts
+``test_mode`` in the test enable of ``u_acc0.u_ram_a``'s read gate, which
+then stays open in function mode: the SRAM's read clock runs every cycle
+and the function is unchanged, so no port can show it, only the power.
+No equivalence run was made of it.

@@ -66,27 +66,39 @@ Done so far:
   runs), the four-state reset bench on all 118 gates, equivalence runs of
   the eight surviving mutants of release 1.0.1 (record r21), which show
   each one visible at a module or lane port, and extra benches that catch
-  top 108 and lane 6 and 110 of them. CI's mutant check on the gated RTL:
-  27 of 30 and 17 of 20 (eec10a5).
+  top 108, lane 6 and 110, and top 6 as the sign-off draws it (lane 7's
+  divider, run `update_order`, cad85bb). CI's mutant check on the gated
+  RTL at cad85bb: 27 of 30 and 18 of 20.
+- Scan order (654a2d8): on the first gated build R40, links of the scan
+  chains between two leaves took most of the tree stage's hold buffers
+  (1,308 of 2,359). The tree stage now reorders each run of top flops leaf
+  by leaf, and the gated build R41 added 1,453 hold buffers there (105.9
+  um2, against R38's 1,885 and 137.5 um2).
+- Flat hold (f15beaf): the routed repair keeps 12 ps of hold at FF on
+  paths launched in a lane, since R38's flat timing read one 8.0 ps worse
+  than the top's sign-off.
 
 The targets of release 1.2 (plan, section 13.4) are shown below with the
 ungated reference R38 (sign-off S31 and the flat timing of its `make
-signoff`, a57397c). The gated build R40 has no figure past its tree stage.
+signoff`, a57397c) and the gated build R41 (record r22, section 9), which
+reached the routed repair's third round (its detailed route was running when this was written). R41 has no final database, no
+sign-off and no flat timing yet.
 
-| Target | Limit | Ungated R38 | Gated | Run |
+| Target | Limit | Ungated R38 | Gated R41 | Run |
 |---|---|---|---|---|
-| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | not measured | S31 |
-| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | +13.2 ps at the tree stage (placement parasitics) | S31, flat, R40 |
-| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | not measured | S31, flat |
-| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 2,359 buffers at the tree stage against R38's 1,885 | R38, R40 |
+| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | 178.07 mW (estimate; the power check alone on the routed database after round 1, not a sign-off run) | S31, R41 |
+| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | at least +10 ps on extraction after round 1 (the routed repair's finder; no sign-off) | S31, flat, R41 |
+| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | no sign-off; the routed repair's round 3 found 3 SRAM write-data pins under its 3 ps margin at FF (worst -2.8 ps on extraction) and buffered them | S31, flat, R41 |
+| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 149.5 um2, 3.00% (2,050 buffers) after round 1, 12 added in rounds 2 and 3 | R38, R41 |
 | Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | gated flops 546 to 609 ps, ungated 538 to 601 ps at the tree stage (placement parasitics, R39) | S31, flat, R39 |
 | Gating checks, both modes | no negative slack | no gates | not measured | |
 | Static IR drop | 1.5% | 1.09% (estimate) | not measured | S31 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30, 17 of 20 (RTL, CI) | S31, CI at eec10a5 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30, 18 of 20 (RTL, CI) | S31, CI at cad85bb |
 
-Open: the gated build R40 (`make signoff` at ce5e614) was still running
-when this was written; no sign-off of the gated top, no power figure of
-it, no release run and no tag `v1.2`. Listed in
+Open: R41 stopped after the routed repair's third round at the end of the
+session (its stages are kept by content in its build folder); no final
+database, sign-off, flat timing or views of the gated top, no build from
+an empty folder, no release run and no tag `v1.2`. Listed in
 [signoff/pending](signoff/pending).
 
 ## Release 1.0.1
