@@ -66,8 +66,7 @@ R38    both       a57397c GDS          +12.9        0        0.236     0    4,93
 R39    rxfe_top   (n)     clock tree   n/a          n/a      0.100     n/a  n/a        r22
 R40    rxfe_top   ce5e614 detailed     n/a          n/a      0.100     2    5,100      r22
                           route
-R41    rxfe_top   (o)     routed       +10.7        0        0.100     0    4,978      r22
-                          repair
+R41    rxfe_top   (o)     GDS          +10.8        0        0.100     0    4,979      r22
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -125,10 +124,8 @@ stopped in the routed repair's first round.
 
 (o) R41 is the gated top with the scan chains reordered by leaf, built from
 R40's placement in a copy of R40's folder: ``make top-grt`` at 654a2d8,
-then ``make top-gds`` at f15beaf, stopped after the routed repair's third
-round by the end of the session. WNS is the setup finder's on extracted
-parasitics at SS after round 1 (+10.7 ps; round 2 found no endpoint within
-10 ps), and the area is the database's after round 1.
+then ``make top-gds`` at f15beaf, exit 0 (four rounds of the routed
+repair, the last finding nothing). No sign-off run was made on it.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

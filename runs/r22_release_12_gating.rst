@@ -235,13 +235,15 @@ Round  Items  Changes                                             Cells
               drivers split into 41 buffers
 2      9      9 hold buffers, SRAM write data of ``u_acc0``       9
 3      3      3 hold buffers, the same SRAM pins                  3
+4      0      none                                                0
 =====  =====  ==================================================  =======
 
 The ``u_acc0`` SRAM write-data pins were not in round 1's list, and each
 reroute moved a few of them by several picoseconds, so rounds 2 and 3 each
-found a handful. Round 3's detailed route was running when this record
-was written; round 4, the final stage and the sign-off had not run. After round 1 the database held 2,050 hold buffers
-(149.5 um2) against R38's 2,934 (214.1 um2).
+found a handful. Round 4 found nothing, and ``make top-gds`` ended with
+exit 0 at 11:37: setup +10.8 ps at SS in the final report, 2,062 hold
+buffers (150.3 um2, 3.02% of 4,978.5 um2) against R38's 2,934 (214.1 um2).
+No sign-off run, flat timing or final check was made on it.
 
 The sign-off command's power check alone was run on the routed database
 of round 1 (``signoff run --only power``, in a scratch folder with the

@@ -81,23 +81,20 @@ Done so far:
 The targets of release 1.2 (plan, section 13.4) are shown below with the
 ungated reference R38 (sign-off S31 and the flat timing of its `make
 signoff`, a57397c) and the gated build R41 (record r22, section 9), which
-reached the routed repair's third round (its detailed route was running when this was written). R41 has no final database, no
-sign-off and no flat timing yet.
+reached GDS (`make top-gds` exit 0, four rounds of the routed repair). R41 has no sign-off, flat timing or final check yet.
 
 | Target | Limit | Ungated R38 | Gated R41 | Run |
 |---|---|---|---|---|
 | Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | 178.07 mW (estimate; the power check alone on the routed database after round 1, not a sign-off run) | S31, R41 |
-| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | at least +10 ps on extraction after round 1 (the routed repair's finder; no sign-off) | S31, flat, R41 |
-| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | no sign-off; the routed repair's round 3 found 3 SRAM write-data pins under its 3 ps margin at FF (worst -2.8 ps on extraction) and buffered them | S31, flat, R41 |
-| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 149.5 um2, 3.00% (2,050 buffers) after round 1, 12 added in rounds 2 and 3 | R38, R41 |
+| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | +10.8 ps in the flow's final report on extracted parasitics (no sign-off) | S31, flat, R41 |
+| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | no sign-off; the routed repair's fourth round found no endpoint under its margins at FF (3 ps, 12 ps on lane paths) | S31, flat, R41 |
+| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 150.3 um2, 3.02% (2,062 buffers) on the final database, counted by name (the final check not run) | R38, R41 |
 | Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | gated flops 546 to 609 ps, ungated 538 to 601 ps at the tree stage (placement parasitics, R39) | S31, flat, R39 |
 | Gating checks, both modes | no negative slack | no gates | not measured | |
 | Static IR drop | 1.5% | 1.09% (estimate) | not measured | S31 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30, 18 of 20 (RTL, CI) | S31, CI at cad85bb |
 
-Open: R41 stopped after the routed repair's third round at the end of the
-session (its stages are kept by content in its build folder); no final
-database, sign-off, flat timing or views of the gated top, no build from
+Open: no sign-off, flat timing, final check or views of the gated top R41, no build from
 an empty folder, no release run and no tag `v1.2`. Listed in
 [signoff/pending](signoff/pending).
 
