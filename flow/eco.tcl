@@ -70,6 +70,16 @@ proc faster_master {master} {
     return ""
 }
 
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc endpoint_slack_ps {pin} {
     return [expr {[get_property $pin slack_max] * 1.0}]
 }
@@ -106,6 +116,14 @@ foreach item $failing {
         }
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] || [string match DLL* $master]} {
+            continue
+        }
+        # Clock cells keep their flavour. R41 gave 21 cells of the register
+        # tree, among them its 11 delay buffers, the next faster flavour
+        # from the launch side of failing paths, which clocked the top's
+        # registers 40 ps ahead of the lanes (flat skew across the levels
+        # 103.6 ps) and moved one subtree against the others.
+        if {[drives_clock $inst]} {
             continue
         }
         set rank [lsearch $order [string range $master [string last _ $master] end]]

@@ -51,6 +51,28 @@ proc read_list {file} {
 # ============================================================================
 # Find: clock pins at TT, hold at FF
 # ============================================================================
+# Logic cells of the same function, by drive: the first of at least twice
+# the drive, else the strongest above it
+proc stronger_logic_master {master} {
+    if {![regexp {^(.+)x(p?\d+)_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
+        return ""
+    }
+    set sizes {p33 0.33 p5 0.5 p67 0.67 1 1 1p5 1.5 2 2 3 3 4 4 5 5 6 6 8 8 10 10 12 12 16 16}
+    if {![dict exists $sizes $drive]} {
+        return ""
+    }
+    set current [dict get $sizes $drive]
+    set found ""
+    dict for {size value} $sizes {
+        if {$value <= $current} { continue }
+        set name ${kind}x${size}_ASAP7_75t_$vt
+        if {[[ord::get_db] findMaster $name] eq "NULL"} { continue }
+        set found $name
+        if {$value >= 2 * $current} { break }
+    }
+    return $found
+}
+
 # The next cell of at least twice the drive, for buffers, inverters and
 # scan flops; a flop without one takes the strongest above it.
 proc stronger_master {master} {
@@ -64,7 +86,7 @@ proc stronger_master {master} {
         return $found
     }
     if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive fast vt]} {
-        return ""
+        return [stronger_logic_master $master]
     }
     foreach size {2 3 4 5 6 8 10 11 12 13 16 24} {
         if {$size < 2 * $drive} { continue }
@@ -90,12 +112,11 @@ proc slew_drivers {} {
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
             if {[[$inst getMaster] isBlock]} { continue }
-            # Buffers, inverters and scan flops with a stronger size are
+            # Buffers, inverters and cells with a stronger size are
             # repaired (see the repair below); the rest are printed, so that
             # the rounds end.
             set master [[$inst getMaster] getName]
-            if {![regexp {^(INV|BUF)x} $master]
-                && !([regexp {^SDF} $master] && [stronger_master $master] ne "")} {
+            if {![regexp {^(INV|BUF)x} $master] && [stronger_master $master] eq ""} {
                 puts [format "%s: slew %.1f ps at %s, driver %s (%s) left as it is" $::stage \
                     $slew [get_full_name $pin] [$inst getName] [[$inst getMaster] getName]]
                 continue
@@ -396,7 +417,7 @@ foreach name [lsort -unique [concat [read_list $lists.slew_FF] [read_list $lists
     }
     # A scan flop takes a stronger size rather than a buffer behind it,
     # which would lengthen its functional paths (four rsp_data_q flops of
-    # R28 drove 304 to 311 ps at SS as SDFHx1). Logic drivers keep theirs.
+    # R28 drove 304 to 311 ps at SS as SDFHx1).
     set master [[$inst getMaster] getName]
     if {[regexp {^SDF} $master]} {
         set target [stronger_master $master]
@@ -409,8 +430,18 @@ foreach name [lsort -unique [concat [read_list $lists.slew_FF] [read_list $lists
         incr resized
         continue
     }
+    # A logic driver takes a stronger cell of its function in place. R41
+    # kept three AO21x1 and AO32x1 drivers at 320 to 330 ps at SS through
+    # every round, and the sign-off failed them on the 320 ps limit.
     if {![regexp {^(INV|BUF)x} $master]} {
-        puts "$stage: $name is no buffer or inverter ([[$inst getMaster] getName]), left as it is"
+        set target [stronger_master $master]
+        if {$target eq ""} {
+            puts "$stage: no stronger cell for $name ($master), left as it is"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        puts "$stage: logic driver $name from $master to $target"
+        incr resized
         continue
     }
     lassign [$output getAvgXY] found driver_x driver_y
