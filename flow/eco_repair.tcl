@@ -15,8 +15,8 @@ source flow/route_cuts.tcl
 # again and every other wire stays. The make rule runs rounds of extract,
 # find and repair until a round finds nothing (flow/route.mk).
 #
-# ECO_PART: extract, clock (TT), hold (FF: hold and slew), slew (SS), setup
-# (SS), apply
+# ECO_PART: extract, clock (TT), hold (FF: hold and slew), hold_shift (FF),
+# slew (SS), setup (SS), apply
 # (edits, legalization, incremental global route, written as the round's
 # pre-route database), route (detailed route of that database; make runs it
 # again with more nets routed again when the router stops, see
@@ -209,10 +209,19 @@ if {$part eq "route"} {
     exit
 }
 
-if {$part in {clock hold slew setup}} {
-    read_level_libs [dict get {clock TT hold FF slew SS setup SS} $part]
-    read_db $::env(IN_DB)
-    read_level_sdc
+if {$part in {clock hold hold_shift slew setup}} {
+    if {$part eq "hold_shift"} {
+        read_cell_libs FF
+        read_liberty $lib_dir/fakeregfile_32x46.lib
+        read_liberty $::env(LANE_VIEWS)/rxfe_lane_shift_FF.lib
+        read_db $::env(IN_DB)
+        set ::clock_tree_built 1
+        read_sdc_strict constraints/rxfe_$::env(LEVEL)_shift.sdc
+    } else {
+        read_level_libs [dict get {clock TT hold FF slew SS setup SS} $part]
+        read_db $::env(IN_DB)
+        read_level_sdc
+    }
     set_flow_rc
     read_spef $spef
     set found {}
@@ -229,6 +238,23 @@ if {$part in {clock hold slew setup}} {
         }
     } elseif {$part eq "slew"} {
         set found [slew_drivers]
+    } elseif {$part eq "hold_shift"} {
+        # Paths launched in a lane at FF in shift, on the lane's shift view,
+        # keep 18 ps. In shift the lane's clk_half registers take the scan
+        # clock ahead of the divider, 26 ps earlier than the func view's
+        # arc at u_lane2/stat_prod[11]. R41's flat timing read that port to
+        # u_acc2.prod_in[11] at -1.5 ps and the shift view at +14.1 ps,
+        # 15.6 ps apart, so 18 ps leaves the flat +3 ps.
+        foreach end [find_timing_paths -path_delay min -slack_max 18.0 -group_path_count 100000 \
+                         -endpoint_path_count 1] {
+            set pin [$end pin]
+            if {[get_property $pin direction] ne "input"} { continue }
+            set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $end startpoint]]]
+            if {![[$start getMaster] isBlock]} { continue }
+            lappend found [get_full_name $pin]
+            puts [format "%s: shift hold %s %.1f ps" $stage [get_full_name $pin] \
+                [sta::time_sta_ui [$end slack]]]
+        }
     } elseif {$part eq "setup"} {
         # Setup endpoints within the repair margin at SS. Placement estimates
         # read the routed top several picoseconds kinder than extraction,
@@ -345,7 +371,7 @@ puts "$stage: $index clock buffers"
 
 # Hold: a delay buffer in front of each short input
 set hold_count 0
-foreach name [read_list $lists.hold] {
+foreach name [lsort -unique [concat [read_list $lists.hold] [read_list $lists.hold_shift]]] {
     set pin [find_pin $name]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
         -buffer_name hold_eco_$hold_count -net_name hold_eco_net_$hold_count

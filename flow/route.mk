@@ -23,6 +23,7 @@ endef
 # eco_repair_pass(level, dir): rounds of routed repair on a copy of the
 # swap ECO's database. Each round extracts the round's database, finds
 # register clock pins over the slew limit at TT, hold misses and slew at FF
+# (lane-launched hold in shift as well)
 # and slew and setup within ECO_SETUP_MARGIN at SS, one corner a session,
 # and repairs them at SS, where only the touched nets are routed again.
 # The rounds end when a round finds nothing or its repair changes nothing,
@@ -38,12 +39,12 @@ define eco_repair_pass
 	    LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb ECO_PART=extract \
 	    $(OPENROAD) flow/eco_repair.tcl > $(2)/5_3_eco_repair_extract_$$round.log 2>&1 \
 	        || { tail -20 $(2)/5_3_eco_repair_extract_$$round.log; exit 1; }; \
-	    for part in clock hold slew setup; do \
+	    for part in clock hold hold_shift slew setup; do \
 	        LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb ECO_PART=$$part \
 	        $(OPENROAD) flow/eco_repair.tcl > $(2)/5_3_eco_repair_$${part}_$$round.log 2>&1 \
 	            || { tail -20 $(2)/5_3_eco_repair_$${part}_$$round.log; exit 1; }; \
 	    done; \
-	    found=$$(cat $(2)/5_3_eco_repair.clock $(2)/5_3_eco_repair.hold \
+	    found=$$(cat $(2)/5_3_eco_repair.clock $(2)/5_3_eco_repair.hold $(2)/5_3_eco_repair.hold_shift \
 	        $(2)/5_3_eco_repair.slew $(2)/5_3_eco_repair.slew_FF $(2)/5_3_eco_repair.setup | grep -c . || true); \
 	    echo "round $$round: $$found items found" | tee -a $(2)/5_3_eco_repair.rounds; \
 	    grep -h "^5_3_eco_repair: " $(2)/5_3_eco_repair_*_$$round.log | tee -a $(2)/5_3_eco_repair.rounds; \
@@ -94,8 +95,8 @@ $(2)/5_2_route.odb: $(2)/stamps/droute
 	LEVEL=$(1) LEVEL_DIR=$(2) THREADS=$(5) \
 	openroad -no_splash -exit -threads $(5) flow/droute_fix.tcl 2>&1 | tee $(2)/5_2_route_fix.log
 
-$(2)/stamps/eco: $(2)/5_2_route.odb FORCE
-	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl flow/eco_repair_route.sh flow/route_cuts.tcl) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS) setup $(ECO_SETUP_MARGIN)))
+$(2)/stamps/eco: $(2)/5_2_route.odb $(if $(8),$(ECO_REPAIR_INPUTS)) FORCE
+	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl flow/eco_repair_route.sh flow/route_cuts.tcl $(ECO_REPAIR_INPUTS)) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS) setup $(ECO_SETUP_MARGIN)))
 
 $(2)/5_3_eco.odb: $(2)/stamps/eco
 	$$(call eco_pass,$(1),$(2))

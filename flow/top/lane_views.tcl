@@ -9,6 +9,15 @@ set corner    $::env(CORNER)
 set views_dir $::env(LANE_VIEWS)
 file mkdir $views_dir
 
+# The shift view serves only the routed repair's shift hold finder: in
+# shift the clk_half registers take the scan clock ahead of the divider,
+# which the func view's clk_half arcs do not show.
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+}
+set view_name [expr {$mode eq "func" ? "rxfe_lane_$corner" : "rxfe_lane_${mode}_$corner"}]
+
 # ============================================================================
 # Corner libraries
 # ============================================================================
@@ -28,11 +37,11 @@ read_db $::env(LANE_DB)
 # ============================================================================
 # write_timing_model counts the port's driving cell into every arc (25 ps),
 # so the view is written from a copy of the SDC without set_driving_cell.
-set handle [open constraints/rxfe_lane_func.sdc]
+set handle [open constraints/rxfe_lane_$mode.sdc]
 set sdc_text [read $handle]
 close $handle
 set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text {} sdc_text]
-set view_sdc $views_dir/rxfe_lane_views_$corner.sdc
+set view_sdc $views_dir/[string map {rxfe_lane_ rxfe_lane_views_} $view_name].sdc
 set handle [open $view_sdc w]
 puts -nonewline $handle $sdc_text
 close $handle
@@ -41,7 +50,9 @@ puts "Dropped $dropped set_driving_cell commands for the timing view"
 # the scan links are timed as in the flow so that the scan ports get arcs.
 set ::clock_tree_built [expr {$::env(LANE_TREE) eq "1"}]
 read_sdc_strict $view_sdc
-free_scan_enable
+if {$mode eq "func"} {
+    free_scan_enable
+}
 
 set_flow_rc
 if {$::env(LANE_SPEF) ne ""} {
@@ -53,8 +64,8 @@ if {$::env(LANE_SPEF) ne ""} {
 # ============================================================================
 # Timing view
 # ============================================================================
-set lib_file $views_dir/rxfe_lane_$corner.lib
-write_timing_model -library_name rxfe_lane_$corner -cell_name rxfe_lane $lib_file
+set lib_file $views_dir/$view_name.lib
+write_timing_model -library_name $view_name -cell_name rxfe_lane $lib_file
 
 set handle [open $lib_file]
 set lib_text [read $handle]
@@ -159,6 +170,6 @@ close $handle
 # ============================================================================
 # Every layer the lane uses is blocked over its whole area, so the top
 # routes over it on M7 only.
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/rxfe_lane.lef
 }

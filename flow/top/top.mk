@@ -33,12 +33,18 @@ define lane_view_rules
 
 $(1)/stamp: $(2) $(3) FORCE
 	$$(call content_stamp,$(2) $(3) flow/top/lane_views.tcl flow/views/pin_limits.tcl \
-	    constraints/rxfe_lane_func.sdc constraints/rxfe_margins.tcl $(COMMON_TCL),)
+	    constraints/rxfe_lane_func.sdc constraints/rxfe_lane_shift.sdc constraints/rxfe_margins.tcl \
+	    $(COMMON_TCL),)
 
 $(1)/rxfe_lane_%.lib: $(1)/stamp
 	mkdir -p $(1)
 	LEVEL_DIR=$(LANE_DIR) LANE_DB=$(2) LANE_SPEF="$(3)" LANE_TREE=1 LANE_VIEWS=$(1) CORNER=$$* \
 	$(OPENROAD) flow/top/lane_views.tcl 2>&1 | tee $(1)/rxfe_lane_$$*.log
+
+$(1)/rxfe_lane_shift_%.lib: $(1)/stamp
+	mkdir -p $(1)
+	LEVEL_DIR=$(LANE_DIR) LANE_DB=$(2) LANE_SPEF="$(3)" LANE_TREE=1 LANE_VIEWS=$(1) CORNER=$$* VIEW_MODE=shift \
+	$(OPENROAD) flow/top/lane_views.tcl 2>&1 | tee $(1)/rxfe_lane_shift_$$*.log
 
 $(1)/rxfe_lane.lef: $(1)/rxfe_lane_SS.lib
 
@@ -143,6 +149,9 @@ $(TOP_DIR)/stamps/cts: $(TOP_DIR)/4_place.odb FORCE
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/cts
 	LEVEL=top LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/5_cts.log
 	$(call hold_passes,top,$(TOP_DIR))
+
+# The routed repair's shift hold finder reads the lane's shift view at FF.
+ECO_REPAIR_INPUTS := $(LANE_VIEWS)/rxfe_lane_shift_FF.lib constraints/rxfe_top_shift.sdc
 
 $(eval $(call route_stages,top,$(TOP_DIR),$(TOP_SDC),$(TOP_CORNER_VIEWS),$(TOP_ROUTE_THREADS),eco,hold,repair))
 $(eval $(call gds_stage,$(TOP_DIR),rxfe_top,$(LANE_VIEWS)/rxfe_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef,$(LANE_DIR)/6_final.gds,fakeregfile.*))
