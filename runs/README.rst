@@ -17,8 +17,9 @@ count. The whole sign-off runs S01 to S08 are in records r07, r08 and r10
 to r13, S09 to S12 (the runs of ``make signoff`` and the release runs of
 release 1.0) in record r16, S13 and S15 (the lane's runs for release
 1.0.1) in record r17, S16 to S19 (release 1.0.1) and S20 (the release 1.1 ECO) in record r19,
-S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2)
-and S32 (the lane's run in R40) in record r22, and
+S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2),
+S32 (the lane's run in R40), S33 and S34 (``make signoff`` on R41) in
+record r22, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -67,6 +68,8 @@ R39    rxfe_top   (n)     clock tree   n/a          n/a      0.100     n/a  n/a 
 R40    rxfe_top   ce5e614 detailed     n/a          n/a      0.100     2    5,100      r22
                           route
 R41    rxfe_top   (o)     GDS          +10.8        0        0.100     0    4,979      r22
+R42    both       (p)     routed       n/a          n/a      0.100     0    n/a        r22
+                          repair
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -125,7 +128,17 @@ stopped in the routed repair's first round.
 (o) R41 is the gated top with the scan chains reordered by leaf, built from
 R40's placement in a copy of R40's folder: ``make top-grt`` at 654a2d8,
 then ``make top-gds`` at f15beaf, exit 0 (four rounds of the routed
-repair, the last finding nothing). No sign-off run was made on it.
+repair, the last finding nothing). ``make signoff`` on it at ca2cd6f gave
+the lane's S33 (SIGNOFF PASS) and the top's S34 (SIGNOFF FAIL on slew at
+SS), and flat timing and the top's clock report failed (record r22,
+section 11).
+
+(p) R42 is ``make signoff`` in a fresh clone with an empty build folder,
+started at ca2cd6f and stopped in the top's swap ECO, then started again
+at 80354b9, from which only the swap ECO and the routed repair differ.
+Its lane and its top up to detailed routing equal R41's by content (the
+routed databases have the same checksum). The routed repair was running
+when this table was written.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

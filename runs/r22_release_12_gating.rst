@@ -285,3 +285,79 @@ in lane 7, release 1.0.1's top 27) are as before. Survivor 14 inverts
 then stays open in function mode: the SRAM's read clock runs every cycle
 and the function is unchanged, so no port can show it, only the power.
 No equivalence run was made of it.
+
+11 Sign-off of R41
+==================
+
+``make signoff`` ran on R41's folder copy at ca2cd6f, where the top's
+stages were done and only the sign-off, views and project checks ran. The
+lane's S33 gave SIGNOFF PASS with 27 checks (lane GDS equal to R37's by
+netlist). The top's S34 gave SIGNOFF FAIL on one check, ``electrical``:
+six pins over the 320 ps slew limit at SS, up to 330.4 ps at
+``_32347_/D``. The table below gives S34's figures with the project
+checks of the same run.
+
+================================  ==============  ==============  ==========
+Figure                            Target          R41             Source
+================================  ==============  ==============  ==========
+Power, bench workload             181.3 mW        178.07 mW       S34
+                                                  (estimate)
+Setup at SS, top                  +4 ps           +5.2 ps         S34
+Hold at FF, top                   +3 ps           +3.3 ps         S34
+Slew at SS                        320 ps          330.4 ps        S34
+Static IR drop                    1.5%            1.44%           S34
+                                                  (estimate)
+Setup at SS, flat                 +4 ps           -21.7 ps        flat
+Hold at FF, flat, func            +3 ps           +3.3 ps         flat
+Hold at FF, flat, shift           +3 ps           -1.5 ps         flat
+clk_core skew across levels       100 ps          103.6 ps        flat
+clk_core skew at the top          80 ps           81.1 ps         clock
+                                                                  report
+Hold-buffer area at the top       214.1 um2       150.3 um2       final
+                                                                  checks
+================================  ==============  ==============  ==========
+
+Three causes were found, and each has its fix in the flow.
+
+* The swap ECO took the next faster flavour for every cell on the paths
+  of a failing endpoint, clock cells included. On R41 it gave SLVT to 21
+  cells of the register tree (the 11 delay buffers, the port clock buffer,
+  ``clkbuf_0_clk_regs`` and three subtree buffers) and to one gate copy.
+  The top's registers were then clocked 40 ps ahead of R38's (median 464
+  against 503 ps at SS in flat timing), while the lanes stayed where they
+  were. That made the skew across levels and the flat setup miss on
+  ``mgmt_out_ready``, whose input delay the flat run counts from a lane
+  sink. The ECO now leaves every cell that drives a clock net alone
+  (28e0983). Run on R41's routed database, the ECO then ends at -8.0 ps
+  with 120 swaps, against -38.0 ps with 272 swaps before.
+* The routed repair printed three logic drivers over 300 ps in every round
+  (``_32346_`` AO32x1, ``_32447_`` and ``_32576_`` AO21x1) and left them,
+  since only buffers, inverters and scan flops were sized. A logic driver
+  now takes the next cell of its function with at least twice the drive
+  (28e0983).
+* In shift the lane's clk_half registers take the scan clock ahead of the
+  divider. The lane's func view, whose clk_half arcs are measured through
+  the divider, puts ``stat_prod[11]`` 26 ps later than a shift view does,
+  so the routed repair's hold finder, which runs in func, never saw the
+  five lane 2 statistic inputs of ``u_acc2`` that flat timing read under
+  zero. The repair now also finds hold in shift at FF on lane-launched
+  paths, on a shift view of the lane, with 18 ps (80354b9). On R41 the
+  shift view read ``u_acc2.prod_in[11]`` at +14.1 ps and flat timing at
+  -1.5 ps, and the finder lists 12 inputs from 13.7 to 17.9 ps.
+
+The capture clock of those inputs is slow because of one route:
+``clkbuf_5_17__f_clk_regs`` reaches ``clkbuf_leaf_190_clk_regs`` 23 um away
+with 60.7 ps of wire delay and 184 ps of slew at FF, where the net's other
+loads see a fraction of that. The route was not changed.
+
+12 Build R42
+============
+
+R42 is ``make signoff`` in a fresh clone with an empty build folder. It
+started at ca2cd6f and built the lane, its sign-off (SIGNOFF PASS, 26
+checks, the lock check not applicable because the clone had no lock
+beside it) and the top up to detailed routing. The top's routed database
+has the same checksum as R41's. The run was stopped in the top's swap ECO
+and started again at 80354b9, where the lane's swap ECO, its views and the
+top's swap ECO and routed repair ran again by content. The routed repair
+was running at the time of this record, so R42 has no figures yet.

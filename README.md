@@ -78,24 +78,34 @@ Done so far:
   paths launched in a lane, since R38's flat timing read one 8.0 ps worse
   than the top's sign-off.
 
+- Routed ECO and repair (28e0983, 80354b9): R41's sign-off showed three
+  flow faults. The swap ECO had given SLVT to 21 cells of the register
+  tree, which clocked the top's registers 40 ps ahead of the lanes, so the
+  ECO now leaves clock cells alone. The routed repair now sizes logic
+  drivers over 300 ps of slew, and it finds hold in shift on lane-launched
+  paths on a shift view of the lane (record r22, section 11).
+
 The targets of release 1.2 (plan, section 13.4) are shown below with the
 ungated reference R38 (sign-off S31 and the flat timing of its `make
-signoff`, a57397c) and the gated build R41 (record r22, section 9), which
-reached GDS (`make top-gds` exit 0, four rounds of the routed repair). R41 has no sign-off, flat timing or final check yet.
+signoff`, a57397c) and the gated build R41 (sign-off S34 and the project
+checks of its `make signoff` at ca2cd6f, record r22, section 11). S34 is
+SIGNOFF FAIL on slew, so no figure of R41 is signed off.
 
 | Target | Limit | Ungated R38 | Gated R41 | Run |
 |---|---|---|---|---|
-| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | 178.07 mW (estimate; the power check alone on the routed database after round 1, not a sign-off run) | S31, R41 |
-| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | +10.8 ps in the flow's final report on extracted parasitics (no sign-off) | S31, flat, R41 |
-| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | no sign-off; the routed repair's fourth round found no endpoint under its margins at FF (3 ps, 12 ps on lane paths) | S31, flat, R41 |
-| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 150.3 um2, 3.02% (2,062 buffers) on the final database, counted by name (the final check not run) | R38, R41 |
-| Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | gated flops 546 to 609 ps, ungated 538 to 601 ps at the tree stage (placement parasitics, R39) | S31, flat, R39 |
-| Gating checks, both modes | no negative slack | no gates | not measured | |
-| Static IR drop | 1.5% | 1.09% (estimate) | not measured | S31 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30, 18 of 20 (RTL, CI) | S31, CI at cad85bb |
+| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | 178.07 mW (estimate, same basis) | S31, S34 |
+| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | top +5.2 ps; flat -21.7 ps (10 endpoints from `mgmt_out_ready`) | S31, S34, flat |
+| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | top +3.3 ps; flat +3.3 ps in func, -1.5 ps in shift (FF) | S31, S34, flat |
+| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 150.3 um2, 3.02% (2,062 buffers), final check passed | R38, R41 |
+| Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | top 81.1 ps (clock report, fails), 103.6 ps across levels (flat, fails); insertion 426 to 530 ps at SS | S34, flat |
+| Slew at SS | 320 ps | passed | 330.4 ps at 6 pins (fails) | S31, S34 |
+| Gating checks, both modes | no negative slack | no gates | timed in both modes with every other setup and hold check of S34, none negative | S34 |
+| Static IR drop | 1.5% | 1.09% (estimate) | 1.44% (estimate) | S31, S34 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20 (S34 and CI at cad85bb; survivors 9, 14, 28 and control 94, 96) | S31, S34, CI |
 
-Open: no sign-off, flat timing, final check or views of the gated top R41, no build from
-an empty folder, no release run and no tag `v1.2`. Listed in
+Open: R42, the build from an empty folder with the fixes above, was in
+the routed repair when these figures were written (record r22, section
+12). No release run and no tag `v1.2`. Listed in
 [signoff/pending](signoff/pending).
 
 ## Release 1.0.1
