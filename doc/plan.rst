@@ -600,3 +600,12 @@ elsewhere), since flat timing read such a path 8.0 ps worse than the top's
 sign-off on R38 (+1.5 ps flat at FF against +9.5 ps at the top). Both
 flat endpoints under +3 ps there were lane 1's response words into
 ``u_mgmt.rsp_data_q`` (+1.5 and +2.5 ps).
+
+In shift the hold finder also reads the lane-launched paths at FF, on a
+shift view of the lane, and keeps 18 ps there. The func view's clk_half
+arcs run through the divider, which shift bypasses, and on R41 the shift
+view read ``u_acc2.prod_in[11]`` at +14.1 ps where flat timing read
+-1.5 ps. The swap ECO leaves every cell that drives a clock net in its
+flavour. A faster clock cell moves its whole subtree, and on R41 the
+register tree's delay buffers in SLVT clocked the top 40 ps ahead of the
+lanes (record r22, section 11).
