@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.." || exit 1
 usage() {
     echo "usage: scripts/mutant_equiv.sh [--planted] [--frames N] [--steps N]"
     echo "       [--seconds N] [--jobs N] [MUTANT...]"
-    echo "mutants: top06 top10 top27 top94 top108 top113 lane06 lane110 lane23"
+    echo "mutants: top06 top10 top27 top94 top108 top113 lane06 lane110 ci14 lane23"
     exit 1
 }
 
@@ -22,7 +22,7 @@ fail() {
 # ============================================================================
 # Arguments
 # ============================================================================
-survivors="top06 top10 top27 top94 top108 top113 lane06 lane110"
+survivors="top06 top10 top27 top94 top108 top113 lane06 lane110 ci14"
 planted=lane23
 frames=400
 steps=12
@@ -39,7 +39,7 @@ while [ $# -gt 0 ]; do
         --steps)   steps=${2:-}; shift ;;
         --seconds) seconds=${2:-}; shift ;;
         --jobs)    jobs=${2:-}; shift ;;
-        top*|lane*) selected="$selected $1" ;;
+        top*|lane*|ci*) selected="$selected $1" ;;
         *) usage ;;
     esac
     shift
@@ -74,7 +74,7 @@ edit() {
 }
 
 copy_rtl() {
-    mkdir -p "$1" && cp rtl/*.v rtl/*.vh "$1/"
+    mkdir -p "$1" && cp rtl/*.v rtl/*.vh rtl/models/*.v "$1/"
 }
 
 # The top moves on for clock gating, so mutant 10 runs on the release 1.0.1
@@ -133,6 +133,21 @@ prepare() {
         lane110)
             copy_rtl "$dir/rtl" &&
             edit "$dir/rtl/lane_stat.v" 204 "pending_full & half_phase;" "pending_full & ~half_phase;" ;;
+        ci14)
+            # The sign-off inverts test_mode in rxfe_top's one
+            # scan_en | test_mode, which feeds all 118 top gates. With
+            # scan_en at 0 that is ~test_enable at each gate it reaches.
+            copy_rtl "$dir/ram" &&
+            edit "$dir/ram/rxfe_ram_32x46.v" 26 ".test_enable (test_enable)," ".test_enable (~test_enable)," &&
+            copy_rtl "$dir/acc" &&
+            edit "$dir/acc/rxfe_ram_32x46.v" 6 "module rxfe_ram_32x46 (" \
+                "module rxfe_ram_32x46 #(parameter READ_OPEN = 0) (" &&
+            edit "$dir/acc/rxfe_ram_32x46.v" 26 ".test_enable (test_enable)," \
+                ".test_enable (READ_OPEN ? ~test_enable : test_enable)," &&
+            edit "$dir/acc/top_acc.v" 86 "rxfe_ram_32x46 u_ram_a (" "rxfe_ram_32x46 #(.READ_OPEN(1)) u_ram_a (" &&
+            copy_rtl "$dir/all" &&
+            edit "$dir/all/top_acc.v" 94 ".test_enable (test_enable)" ".test_enable (~test_enable)" &&
+            edit "$dir/all/top_acc.v" 105 ".test_enable (test_enable)" ".test_enable (~test_enable)" ;;
         lane23)
             copy_rtl "$dir/rtl" &&
             edit "$dir/rtl/lane_stat.v" 307 "stat_toggle <= ~stat_toggle;" "stat_toggle <= 1'b1;" ;;
@@ -152,18 +167,33 @@ runs_of() {
         top108)       echo "stat lane_tm0" ;;
         lane06)       echo "gate_tm0 gate_tm1 cfg_tm1 lane_tm1" ;;
         lane110)      echo "stat lane_tm0" ;;
+        ci14)         echo "ram_tm0 acc_tm0 accall_tm0" ;;
         lane23)       echo "lane_tm0" ;;
     esac
 }
 
 level_name() {
     case ${1%_tm*} in
-        gate) echo rxfe_clock_gate ;;
-        clk)  echo lane_clk ;;
-        cfg)  echo lane_cfg ;;
-        stat) echo lane_stat ;;
-        lane) echo rxfe_lane ;;
-        mgmt) echo top_mgmt ;;
+        gate)     echo rxfe_clock_gate ;;
+        clk)      echo lane_clk ;;
+        cfg)      echo lane_cfg ;;
+        stat)     echo lane_stat ;;
+        lane)     echo rxfe_lane ;;
+        mgmt)     echo top_mgmt ;;
+        ram)      echo rxfe_ram_32x46 ;;
+        acc)      echo top_acc ;;
+        accall)   echo "top_acc, every gate" ;;
+    esac
+}
+
+# Both sides of the dprove runs keep their own copy of a register file,
+# which no port shows for many cycles, so k-induction cannot tie the
+# copies. ABC's dprove proves the registers of the two sides equal first
+# (signal correspondence) and closes on the rest.
+prover_of() {
+    case $1/$2 in
+        ci14/*) echo dprove ;;
+        *)      echo sat ;;
     esac
 }
 
@@ -174,31 +204,46 @@ level_name() {
 # Yosys's own solver is far slower at finding one. A trace is replayed in
 # sat with every input pinned, or in sim where sat would run short of
 # memory, and DIFFERS needs the replay to part the ports. Without a trace,
-# sat's temporal induction must close for PROVEN.
+# sat's temporal induction must close for PROVEN. A dprove run tries its
+# proof first, since bmc3 alone spends its whole time on a register file.
 
 run_one() {
     local id=$1 label=$2 dir=$out/$1
     local base=$dir/$label
     local result=$base.result
+    local prover reached
 
     : > "$result"
+    prover=$(prover_of "$id" "$label")
 
     # Model
     timeout "$seconds" yosys -q -l "$base.build.log" \
         -p "script tests/equiv/$id.ys $label" > /dev/null 2>&1 ||
         { echo "UNDECIDED model build failed" > "$result"; return; }
 
+    # Out-of-range selects leave x bits after techmap, taken as 0 as in sat
     timeout "$seconds" yosys -q -l "$base.aig.log" -p "read_rtlil $base.il;
         delete -port equiv_env_*/w:env_*;
-        setundef -zero -init; techmap; opt -fast; aigmap; opt_clean;
+        setundef -zero -init; techmap; opt -fast; setundef -zero; aigmap; opt_clean;
         write_aiger -zinit -map $base.aim $base.aig" > /dev/null 2>&1 ||
         { echo "UNDECIDED AIGER export failed" > "$result"; return; }
+
+    # Proof by dprove
+    if [ "$prover" = dprove ]; then
+        timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; dprove -T $seconds" \
+            > "$base.proof.log" 2>&1
+        if grep -q "Networks are equivalent" "$base.proof.log"; then
+            echo "PROVEN $prover" > "$result"
+            return
+        fi
+    fi
 
     # Bounded search
     timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; bmc3 -F $frames -T $seconds;
         write_cex -a -m $base.aiw" > "$base.abc.log" 2>&1
     local frame
     frame=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' "$base.abc.log" | head -n 1)
+    reached=$(sed -n 's/.*No output asserted in \([0-9]*\) frames.*/\1/p' "$base.abc.log" | head -n 1)
 
     if [ -n "$frame" ]; then
         confirm "$base" "$((frame + 1))" > "$result"
@@ -212,7 +257,16 @@ run_one() {
         return
     fi
 
-    # Proof
+    if [ "$prover" = dprove ]; then
+        if grep -q "Networks are NOT EQUIVALENT" "$base.proof.log"; then
+            echo "UNDECIDED dprove found a trace that bmc3 missed" > "$result"
+        else
+            echo "UNDECIDED no difference in ${reached:-?} frames, dprove open" > "$result"
+        fi
+        return
+    fi
+
+    # Proof by induction
     timeout "$((seconds * 2))" yosys -q -l "$base.proof.log" -p "read_rtlil $base.il;
         sat -tempinduct -prove trigger 0 -set-init-zero -maxsteps $steps -timeout $seconds equiv_env_*" \
         > /dev/null 2>&1
@@ -223,8 +277,6 @@ run_one() {
     elif grep -q "model found for base case: FAIL" "$base.proof.log"; then
         echo "UNDECIDED sat found a trace that bmc3 missed" > "$result"
     else
-        local reached
-        reached=$(sed -n 's/.*No output asserted in \([0-9]*\) frames.*/\1/p' "$base.abc.log" | head -n 1)
         echo "UNDECIDED no difference in ${reached:-?} frames, induction open at $steps" > "$result"
     fi
 }
@@ -362,6 +414,7 @@ mutant_one() {
     case $id in
         top*)  level=top;  number=$((10#${id#top})) ;;
         lane*) level=lane; number=$((10#${id#lane})) ;;
+        ci*)   level=ci;   number=$((10#${id#ci})) ;;
     esac
 
     if ! prepare "$id" 2> "$out/$id.prepare.log"; then
