@@ -10,7 +10,8 @@ cd "$(dirname "$0")/.." || exit 1
 usage() {
     echo "usage: scripts/mutant_equiv.sh [--planted] [--frames N] [--steps N]"
     echo "       [--seconds N] [--jobs N] [MUTANT...]"
-    echo "mutants: top06 top10 top27 top94 top108 top113 lane06 lane110 ci14 lane23"
+    echo "mutants: top06 top10 top27 top94 top108 top113 lane06 lane110 ci14"
+    echo "planted: lane23 seq_op4 host_early lane_any lane_early cordic_early"
     exit 1
 }
 
@@ -23,7 +24,7 @@ fail() {
 # Arguments
 # ============================================================================
 survivors="top06 top10 top27 top94 top108 top113 lane06 lane110 ci14"
-planted=lane23
+planted="lane23 seq_op4 host_early lane_any lane_early cordic_early"
 frames=400
 steps=12
 seconds=900
@@ -39,8 +40,8 @@ while [ $# -gt 0 ]; do
         --steps)   steps=${2:-}; shift ;;
         --seconds) seconds=${2:-}; shift ;;
         --jobs)    jobs=${2:-}; shift ;;
-        top*|lane*|ci*) selected="$selected $1" ;;
-        *) usage ;;
+        -*) usage ;;
+        *) selected="$selected $1" ;;
     esac
     shift
 done
@@ -151,24 +152,45 @@ prepare() {
         lane23)
             copy_rtl "$dir/rtl" &&
             edit "$dir/rtl/lane_stat.v" 307 "stat_toggle <= ~stat_toggle;" "stat_toggle <= 1'b1;" ;;
+        seq_op4)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/top_seq.v" 283 "header_op      = OP_READ;" "header_op      = 4'd4;" ;;
+        host_early)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/top_mgmt.v" 621 "if (host_rsp_done)" "if (1'b1)" ;;
+        lane_any)
+            true ;;
+        lane_early)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/lane_cfg.v" 191 "if (words_left == 4'd0)" "if (words_left == 4'd1)" ;;
+        cordic_early)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/top_cordic.v" 472 "SUMS:        state <= TURN;" \
+                "SUMS:        begin state <= TURN; done <= 1'b1; end" ;;
         *)
             return 1 ;;
     esac
 }
 
 # Runs in order of level: the last level decides, and a mutant proven at
-# its own ports needs no enclosing level for that test_mode.
+# its own ports needs no enclosing level for that test_mode. Runs marked +
+# decide together and give PROVEN only if each of them is proven.
 runs_of() {
     case $1 in
         top06|top113) echo "clk_tm0 lane_tm0" ;;
-        top10)        echo "mgmt" ;;
-        top27)        echo "cfg_tm0 lane_tm0" ;;
+        top10)        echo "mgmt +contract +cordic +idle +flip_tm0" ;;
+        top27)        echo "cfg_tm0 lane_tm0 +contract +cordic +ops +cfgop_tm0" ;;
         top94)        echo "clk_tm0 clk_tm1 lane_tm1" ;;
         top108)       echo "stat lane_tm0" ;;
         lane06)       echo "gate_tm0 gate_tm1 cfg_tm1 lane_tm1" ;;
         lane110)      echo "stat lane_tm0" ;;
         ci14)         echo "ram_tm0 acc_tm0 accall_tm0" ;;
         lane23)       echo "lane_tm0" ;;
+        seq_op4)      echo "ops" ;;
+        host_early)   echo "idle" ;;
+        lane_any)     echo "contract" ;;
+        lane_early)   echo "contract" ;;
+        cordic_early) echo "cordic" ;;
     esac
 }
 
@@ -183,17 +205,27 @@ level_name() {
         ram)      echo rxfe_ram_32x46 ;;
         acc)      echo top_acc ;;
         accall)   echo "top_acc, every gate" ;;
+        contract) echo "lane_cfg link model" ;;
+        cordic)   echo "top_cordic done" ;;
+        ops)      echo "top_seq and top_mgmt, header ops" ;;
+        idle)     echo "top_seq and top_mgmt, headers to idle lanes" ;;
+        cfgop)    echo "lane_cfg, header op bit 2 at 0" ;;
+        flip)     echo "lane_cfg, bit 30 of data words" ;;
     esac
 }
 
-# Both sides of the dprove runs keep their own copy of a register file,
-# which no port shows for many cycles, so k-induction cannot tie the
-# copies. ABC's dprove proves the registers of the two sides equal first
-# (signal correspondence) and closes on the rest.
+# Both sides of the dprove runs keep their own copy of a register file or
+# of a link's packet state, which no port shows for many cycles, so
+# k-induction cannot tie the copies. ABC's dprove proves the registers of
+# the two sides equal first (signal correspondence) and closes on the rest.
+# The property runs, with checks in place of a miter, and the flip run,
+# whose sides part in a register that the lane never reads, need an
+# invariant over the link state, which ABC's pdr finds.
 prover_of() {
     case $1/$2 in
-        ci14/*) echo dprove ;;
-        *)      echo sat ;;
+        ci14/*|*/cfgop_tm0)                           echo dprove ;;
+        */contract|*/cordic|*/ops|*/idle|*/flip_tm0)  echo pdr ;;
+        *)                                            echo sat ;;
     esac
 }
 
@@ -228,11 +260,14 @@ run_one() {
         write_aiger -zinit -map $base.aim $base.aig" > /dev/null 2>&1 ||
         { echo "UNDECIDED AIGER export failed" > "$result"; return; }
 
-    # Proof by dprove
-    if [ "$prover" = dprove ]; then
-        timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; dprove -T $seconds" \
+    # Proof by dprove or pdr. Before pdr, ABC merges the registers that
+    # clk2fflogic doubles (scorr) and retimes them forward (dretime).
+    if [ "$prover" != sat ]; then
+        local recipe="dprove -T $seconds"
+        [ "$prover" = pdr ] && recipe="strash; scorr; dretime; scorr; pdr -T $seconds"
+        timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; $recipe" \
             > "$base.proof.log" 2>&1
-        if grep -q "Networks are equivalent" "$base.proof.log"; then
+        if grep -q "Networks are equivalent\|Property proved" "$base.proof.log"; then
             echo "PROVEN $prover" > "$result"
             return
         fi
@@ -257,11 +292,11 @@ run_one() {
         return
     fi
 
-    if [ "$prover" = dprove ]; then
-        if grep -q "Networks are NOT EQUIVALENT" "$base.proof.log"; then
-            echo "UNDECIDED dprove found a trace that bmc3 missed" > "$result"
+    if [ "$prover" != sat ]; then
+        if grep -q "Networks are NOT EQUIVALENT\|was asserted in frame" "$base.proof.log"; then
+            echo "UNDECIDED $prover found a trace that bmc3 missed" > "$result"
         else
-            echo "UNDECIDED no difference in ${reached:-?} frames, dprove open" > "$result"
+            echo "UNDECIDED nothing found in ${reached:-?} frames, $prover open" > "$result"
         fi
         return
     fi
@@ -319,9 +354,11 @@ confirm() {
         return
     fi
 
-    # The miter's copies of the compared ports, as the table shows them
+    # The miter's copies of the compared ports, as the table shows them,
+    # and the checks of a property run
     local show
-    show=$(sed -n 's/^ *wire .*\\\(m\.g[a-z]*_[A-Za-z0-9_]*\)$/ -show \1/p' "$base.il" | sort -u | tr -d '\n')
+    show=$(sed -n 's/^ *wire .*\\\(m\.g[a-z]*_[A-Za-z0-9_]*\)$/ -show \1/p;
+                 s/^ *wire .*\\\(check_[A-Za-z0-9_]*\)$/ -show \1/p' "$base.il" | sort -u | tr -d '\n')
 
     {
         echo "read_rtlil $base.il"
@@ -354,7 +391,19 @@ confirm() {
             print list
         }
     ' "$base.confirm.log")
-    echo "DIFFERS ${ports:-?} at step $length"
+
+    # Checks that fail at the last step
+    local checks
+    checks=$(awk -v last="$length" '
+        $1 == last && $2 ~ /^\\check_/ && $NF ~ /1/ { list = list (list ? "," : "") substr($2, 8) }
+        END { print list }
+    ' "$base.confirm.log")
+
+    if [ -n "$checks" ]; then
+        echo "FAILS $checks at step $length"
+    else
+        echo "DIFFERS ${ports:-?} at step $length"
+    fi
 }
 
 # replay BASE STEPS: the same trace in sim, with the same idle values
@@ -383,7 +432,7 @@ replay() {
     # Last value of the trigger and of each compared port in the VCD
     local verdict
     verdict=$(awk '
-        $1 == "$var" && ($5 == "trigger" || $5 ~ /^m\.(gold|gate)_/) { id[$4] = $5 }
+        $1 == "$var" && ($5 == "trigger" || $5 ~ /^m\.(gold|gate)_/ || $5 ~ /^check_/) { id[$4] = $5 }
         /^#/ { next }
         /^b/ && ($2 in id) { value[id[$2]] = substr($1, 2); next }
         /^[01x]/ && (substr($0, 2) in id) { value[id[substr($0, 2)]] = substr($0, 1, 1) }
@@ -393,38 +442,50 @@ replay() {
                 port = substr(n, 8)
                 if (value[n] != value["m.gate_" port]) list = list (list ? "," : "") port
             }
-            print list
+            for (n in value) if (n ~ /^check_/ && value[n] ~ /1/) {
+                checks = checks (checks ? "," : "") substr(n, 7)
+            }
+            print (checks ? "FAILS " checks : "DIFFERS " list)
         }
     ' "$base.replay.vcd" 2> /dev/null)
 
     if [ -z "$verdict" ] || [ "$verdict" = none ]; then
         echo "UNDECIDED sim did not confirm the bmc3 trace of $length steps"
     else
-        echo "DIFFERS $verdict at step $length (sim replay)"
+        echo "$verdict at step $length (sim replay)"
     fi
 }
 
 # ============================================================================
 # One mutant
 # ============================================================================
+# line_name ID: the draw and number, or planted and the case
+line_name() {
+    case $1 in
+        top[0-9]*)  echo "top $((10#${1#top}))" ;;
+        lane[0-9]*) echo "lane $((10#${1#lane}))" ;;
+        ci[0-9]*)   echo "ci $((10#${1#ci}))" ;;
+        *)          echo "planted $1" ;;
+    esac
+}
+
 mutant_one() {
     local id=$1 dir=$out/$1
-    local level number verdict detail label result final
+    local name verdict detail entry label result final joint joint_verdict
 
-    case $id in
-        top*)  level=top;  number=$((10#${id#top})) ;;
-        lane*) level=lane; number=$((10#${id#lane})) ;;
-        ci*)   level=ci;   number=$((10#${id#ci})) ;;
-    esac
+    name=$(line_name "$id")
 
     if ! prepare "$id" 2> "$out/$id.prepare.log"; then
-        echo "EQUIV $level $number UNDECIDED mutated line not found in the RTL copy" > "$out/$id.line"
+        echo "EQUIV $name UNDECIDED mutated line not found in the RTL copy" > "$out/$id.line"
         return
     fi
 
     verdict=
     detail=
-    for label in $(runs_of "$id"); do
+    joint=
+    joint_verdict=
+    for entry in $(runs_of "$id"); do
+        label=${entry#+}
         run_one "$id" "$label"
         result=$(cat "$dir/$label.result")
         final=${result%% *}
@@ -433,10 +494,17 @@ mutant_one() {
             UNDECIDED) verdict=UNDECIDED ;;
             *) [ "$verdict" = UNDECIDED ] || verdict=$final ;;
         esac
+        if [ "$entry" != "$label" ]; then
+            joint=1
+            [ "$final" = PROVEN ] || [ -n "$joint_verdict" ] || joint_verdict=$final
+        fi
     done
+    if [ -n "$joint" ] && [ "$verdict" != UNDECIDED ]; then
+        verdict=${joint_verdict:-PROVEN}
+    fi
     detail=${detail#; }
     detail=$(echo "$detail" | sed 's/_tm\([01]\)/ (test_mode \1)/g')
-    echo "EQUIV $level $number $verdict $detail" > "$out/$id.line"
+    echo "EQUIV $name $verdict $detail" > "$out/$id.line"
 }
 
 # ============================================================================
@@ -459,11 +527,19 @@ for id in $selected; do
     if [ -f "$out/$id.line" ]; then
         cat "$out/$id.line"
     else
-        echo "EQUIV ${id%%[0-9]*} ${id##*[a-z]} UNDECIDED no result"
+        echo "EQUIV $(line_name "$id") UNDECIDED no result"
     fi
 done | tee "$out/mutant_equiv.txt"
 
 grep -q " UNDECIDED " "$out/mutant_equiv.txt" && status=1 || status=0
+
+# A planted case must fail its run
+for id in $selected; do
+    case " $planted " in
+        *" $id "*)
+            awk '{ print $4 }' "$out/$id.line" 2> /dev/null | grep -qx "DIFFERS\|FAILS" || status=1 ;;
+    esac
+done
 if [ $status -eq 0 ]; then
     echo "MUTANT_EQUIV PASS" | tee -a "$out/mutant_equiv.txt"
 else

@@ -34,3 +34,39 @@ flatten
 clk2fflogic
 opt -full
 opt_clean
+
+# ----------------------------------------------------------------------------
+# Probes of the link invariants
+# ----------------------------------------------------------------------------
+# Ties the probe wires of equiv_env_link to the flattened registers.
+probes:
+cd equiv_env_link
+connect -set probe_host_state u_mgmt.host_state
+connect -set probe_host_header u_mgmt.header
+connect -set probe_host_header_sent u_mgmt.host_header_sent
+connect -set probe_host_words u_mgmt.host_words
+connect -set probe_host_forward u_mgmt.host_forward
+connect -set probe_host_rsp_done u_mgmt.host_rsp_done
+connect -set probe_host_rsp_header u_mgmt.host_rsp_header
+connect -set probe_host_rsp_remaining u_mgmt.host_rsp_remaining
+connect -set probe_seq_busy u_mgmt.seq_busy
+connect -set probe_seq_lane u_mgmt.seq_lane
+connect -set probe_seq_sending u_mgmt.seq_sending
+connect -set probe_seq_count u_mgmt.seq_count
+connect -set probe_seq_read_slot u_mgmt.seq_read_slot
+connect -set probe_seq_queue u_mgmt.seq_queue
+connect -set probe_seq_rsp_done u_mgmt.seq_rsp_done
+connect -set probe_seq_rsp_header u_mgmt.seq_rsp_header
+connect -set probe_seq_rsp_remaining u_mgmt.seq_rsp_remaining
+connect -set probe_rsp_valid_q u_mgmt.rsp_valid_q
+connect -set probe_rsp_data_q u_mgmt.rsp_data_q
+connect -set probe_request_valid u_seq.request_valid
+connect -set probe_request_data u_seq.request_data
+connect -set probe_request_last u_seq.request_last
+connect -set probe_word_index u_seq.word_index
+connect -set probe_packet u_seq.packet
+connect -set probe_seq_state u_seq.state
+connect -set probe_request_lane u_seq.lane
+connect -set probe_cordic_pulse u_seq.cordic_pulse
+connect -set probe_cordic_finished u_seq.cordic_finished
+cd ..

@@ -1,12 +1,14 @@
 // ============================================================================
 // env_reset.v
-// Reset asserted from the start for at least 16 cycles
+// Reset asserted from the start for a minimum of cycles
 // ============================================================================
 
-// The solver picks the release, no earlier than 16 cycles after the first
-// edge. A later reset, again of at least 16 cycles, is taken only while
-// again is high.
-module equiv_reset_hold (
+// The solver picks the release, no earlier than CYCLES cycles after the
+// first edge. A later reset, again of at least CYCLES cycles, is taken only
+// while again is high.
+module equiv_reset_hold #(
+    parameter CYCLES = 16
+) (
     input  wire clk,
     input  wire request_n,
     input  wire again,
@@ -17,7 +19,7 @@ module equiv_reset_hold (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            if (count != 5'd16)
+            if (count != CYCLES)
                 count <= count + 5'd1;
             else if (request_n)
                 rst_n <= 1'b1;

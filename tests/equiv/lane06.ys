@@ -52,7 +52,7 @@ script tests/equiv/common.ys side
 rename -top gate
 design -stash gate
 script tests/equiv/common.ys miter
-read_verilog -formal tests/equiv/env_reset.v tests/equiv/env_cfg.v
+read_verilog -formal tests/equiv/env_reset.v tests/equiv/env_lane_model.v tests/equiv/env_cfg.v
 hierarchy -top equiv_env_cfg -chparam TEST_MODE 1
 script tests/equiv/common.ys model
 write_rtlil build/equiv/lane06/cfg_tm1.il
