@@ -11,6 +11,5 @@ hierarchy -top equiv_env_link -chparam CHECK 0 -chparam FACTS 0
 proc
 cutpoint top_mgmt/w:in_head
 script tests/equiv/common.ys side
-script tests/equiv/common.ys probes
 script tests/equiv/common.ys model
 write_rtlil build/equiv/seq_op4/ops.il
