@@ -361,3 +361,14 @@ has the same checksum as R41's. The run was stopped in the top's swap ECO
 and started again at 80354b9, where the lane's swap ECO, its views and the
 top's swap ECO and routed repair ran again by content. The routed repair
 was running at the time of this record, so R42 has no figures yet.
+
+13 Surviving mutants
+====================
+
+Record r23 gives equivalence and property runs of the three survivors of
+CI's top draw at cad85bb. Top 27 and top 10 of release 1.0.1 (survivors 28
+and 9) are proven to reach no port of the top, since every header that a
+lane takes has op 1 to 3 and no header ever waits on a link. Survivor 14
+inverts ``test_mode`` in the net that enables all 118 top gates, and it is
+proven invisible for the 32 SRAM gates. The 86 register-group gates that
+it also opens have no run.

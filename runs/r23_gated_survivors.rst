@@ -1,0 +1,262 @@
+.. ============================================================================
+.. r23_gated_survivors.rst
+.. Equivalence runs of the gated draw's survivors
+.. ============================================================================
+
+==============================================
+Equivalence Runs of the Gated Draw's Survivors
+==============================================
+
+1 Survivors
+===========
+
+The CI run at cad85bb drew the top's mutants from the gated RTL, which is
+unchanged up to ca2cd6f, and three of them survived. The changes below are
+read from that run's mutated netlist.
+
+========  ==========================================  =======================
+Survivor  Change in the mutated netlist               Release 1.0.1
+========  ==========================================  =======================
+9         bit 30 of lane 6's link word                top 10, the same bit of
+          (``cfg_data[222]``) set on every edge of    lane 4 on every edge
+          the link's gated clock without a load       without a load
+          (``top_mgmt.v:816``)                        (``top_mgmt.v:615``)
+14        ``test_mode`` inverted in rxfe_top's one    none
+          ``scan_en | test_mode``
+          (``rxfe_top.v:105``)
+28        lane 7's ``packet_op[2]`` read as 0         top 27
+          (``lane_cfg.v:137``)
+========  ==========================================  =======================
+
+The draw names survivor 14 after ``u_acc0.u_ram_a.u_gate_read.test_enable``,
+but in the netlist the inverted net feeds the enable of every top gate, 118
+of its 214 latches (the 32 SRAM gates and the 86 register-group gates). With
+the gates in, survivor 9 sets the bit only on edges where the link's gate is
+open, which top_mgmt opens while the host forwards to that lane or the
+sequencer's queue head is for it.
+
+2 Runs
+======
+
+``scripts/mutant_equiv.sh`` gained the runs below. Survivor 14 runs as
+``ci14``, since its number belongs to the cad85bb draw. Its copies of the
+RTL open one gate or all four by the line edit that the script uses for
+every mutant. Top 27 and top 10 keep their release 1.0.1 runs and add runs
+on the gated RTL, marked ``+`` in the script, which decide together.
+
+A miter whose two sides each keep a register file, or a link's packet state
+that no port shows for many cycles, does not close under sat's induction.
+ABC proves these runs instead, with ``dprove``, which first proves the
+registers of both sides equal, or with ``pdr`` after ABC's register merging
+and retiming. Either one runs before bmc3, and a run that neither proves nor
+fails is UNDECIDED as before.
+
+The top's link runs replace each lane by a model of its link. The model
+frames the words that a lane takes (a write header brings count + 1 data
+words, any other header none) and gives each complete packet one response,
+a header word and the words that top_mgmt's ``response_tail`` reads from
+it. Within the model ``cfg_ready`` and ``rsp_valid`` are free, and so is
+every response word. A lane run proves that lane_cfg keeps to the model
+whatever the top sends, and a top_cordic run proves that ``done`` comes only
+between a ``start`` and the ``done`` that ends that run. The top's runs
+also prove a set of link invariants, which tie the words that the host or
+the sequencer still has to load onto a link to the model's count, and the
+top's response count to the model's. Without them pdr had not closed after
+12 minutes.
+
+3 Assumptions
+=============
+
+The assumptions of the earlier record (Equivalence Runs of Surviving
+Mutants, section 2) hold, with the changes below.
+
+=====================  =====================================================
+Input                  Model
+=====================  =====================================================
+``scan_en``,           0 in every new run
+``test_mode``
+core reset             at least 2 cycles in the property runs, which covers
+                       the 16 cycles of the interface specification, section
+                       7.1, since these runs check safety alone
+lanes at the top       the link model, with ``rsp_ready`` high as rxfe_top
+                       ties it
+top_cordic ``done``    only during a run in the top's runs, with
+                       ``eig_small`` free in the top_cordic run
+host buffer            ``in_head`` free in the top's runs, which covers
+                       every buffer content
+other top modules      free, including top_cordic's reject, clamp and
+                       weights
+register file          a read of the word written on the same edge is X in
+                       the model, and both sides read it as 0
+=====================  =====================================================
+
+4 Results
+=========
+
+``scripts/mutant_equiv.sh`` ran with two jobs in three parts and printed
+the lines below. Top 27 and top 10 ran at ca18e0c in 10 minutes 49
+seconds, and at ef24966 the planted cases with survivor 14 took 3 minutes
+9 seconds and the earlier survivors 3 minutes 12 seconds. Between the two
+commits only the planted link cases changed. The earlier survivors give
+the lines of the earlier record unchanged. The runs were made in a clone
+of ca2cd6f whose commits carry the same RTL, scripts and tests as ca18e0c
+and ef24966 of main.
+
+::
+
+    EQUIV top 27 PROVEN lane_cfg (test_mode 0): DIFFERS rsp_data at step 42; rxfe_lane (test_mode 0): DIFFERS rsp_data at step 44 (sim replay); lane_cfg link model: PROVEN pdr; top_cordic done: PROVEN pdr; top_seq and top_mgmt, header ops: PROVEN pdr; lane_cfg, header op bit 2 at 0 (test_mode 0): PROVEN dprove
+    EQUIV top 10 PROVEN top_mgmt: DIFFERS cfg_data at step 2; lane_cfg link model: PROVEN pdr; top_cordic done: PROVEN pdr; top_seq and top_mgmt, headers to idle lanes: PROVEN pdr; lane_cfg, bit 30 of data words (test_mode 0): PROVEN pdr
+    MUTANT_EQUIV PASS
+
+    EQUIV lane 23 DIFFERS rxfe_lane (test_mode 0): DIFFERS stat_toggle at step 76
+    EQUIV planted seq_op4 FAILS top_seq and top_mgmt, header ops: FAILS header_op at step 14
+    EQUIV planted host_early FAILS top_seq and top_mgmt, headers to idle lanes: FAILS header_idle at step 24
+    EQUIV planted lane_any FAILS lane_cfg link model: FAILS header_wait at step 10
+    EQUIV planted lane_early FAILS lane_cfg link model: FAILS idle_answer at step 18
+    EQUIV planted cordic_early FAILS top_cordic done: FAILS done_unasked at step 156
+    EQUIV ci 14 PROVEN rxfe_ram_32x46 (test_mode 0): PROVEN dprove; top_acc (test_mode 0): PROVEN dprove; top_acc, every gate (test_mode 0): PROVEN dprove
+    MUTANT_EQUIV PASS
+
+    EQUIV top 6 DIFFERS lane_clk (test_mode 0): DIFFERS half_phase at step 38; rxfe_lane (test_mode 0): DIFFERS stat_toggle,stat_first at step 72
+    EQUIV top 94 DIFFERS lane_clk (test_mode 0): PROVEN induction length 9; lane_clk (test_mode 1): DIFFERS half_rst_n at step 1; rxfe_lane (test_mode 1): DIFFERS stat_toggle,stat_first at step 44
+    EQUIV top 108 DIFFERS lane_stat: DIFFERS stat_prod at step 302 (sim replay); rxfe_lane (test_mode 0): DIFFERS stat_prod at step 372 (sim replay)
+    EQUIV top 113 DIFFERS lane_clk (test_mode 0): DIFFERS clk_half,half_phase at step 38; rxfe_lane (test_mode 0): DIFFERS stat_toggle,stat_first at step 72
+    EQUIV lane 6 DIFFERS rxfe_clock_gate (test_mode 0): PROVEN induction length 1; rxfe_clock_gate (test_mode 1): DIFFERS gclk at step 2; lane_cfg (test_mode 1): DIFFERS fir_i_coef at step 8; rxfe_lane (test_mode 1): DIFFERS rsp_data at step 10
+    EQUIV lane 110 DIFFERS lane_stat: DIFFERS stat_toggle,stat_first at step 49; rxfe_lane (test_mode 0): DIFFERS stat_toggle,stat_first at step 72
+    MUTANT_EQUIV PASS
+
+The runs and their times are below. A step is half a clk_core period.
+
+====================================================  ========  ==========
+Run                                                   Verdict   Proof time
+====================================================  ========  ==========
+rxfe_ram_32x46, read gate open                        PROVEN    under 1 s
+top_acc, u_ram_a's read gate open                     PROVEN    39 s
+top_acc, all four gates open                          PROVEN    67 s
+lane_cfg link model                                   PROVEN    3 s
+top_cordic done                                       PROVEN    1 s
+top_seq and top_mgmt, header ops                      PROVEN    400 s
+top_seq and top_mgmt, headers to idle lanes           PROVEN    459 s
+lane_cfg, header op bit 2 at 0 (top 27)               PROVEN    120 s
+lane_cfg, bit 30 of data words (top 10)               PROVEN    37 s
+====================================================  ========  ==========
+
+5 Survivors
+===========
+
+5.1 Survivor 14
+---------------
+
+An open read gate adds read clock edges only in cycles where ``ren`` is
+low, and fakeregfile_32x46 holds ``rdata_out`` on such an edge. The wrapper
+and top_acc are therefore equivalent with one gate open or all four, and
+since every ``u_accN`` is the same top_acc on the same ``test_enable``, this
+covers the 32 SRAM gates that the inverted net reaches.
+
+It does not cover the 86 register-group gates. An open gate makes the
+registers that the gate table marks as loaded (Top Clock Gates, section 2)
+take their input on every edge. These are ``rsp_data_q``, ``word_q``,
+``word``, ``high_diff``, ``remainder`` and ``status_clear_mask``. Whether
+those loads reach a port needs runs of top_mgmt, top_seq, top_est and
+top_cordic, with the lane's rule that ``rsp_data`` changes only while
+``rsp_valid`` stays high, and none was made. Survivor 14 is proven for its
+SRAM part alone.
+
+5.2 Top 27, CI survivor 28
+--------------------------
+
+The lane takes a header in the fields below. Bit 30 is op bit 2.
+
+========  ========  =====================================================
+Bits      Field     Source at the top
+========  ========  =====================================================
+31:28     op        1, 2 or 3 from top_seq, or the host's op, forwarded
+                    only when ``request_error`` is false
+27:24     target    ``{0, lane}`` from top_seq, or the host's target
+23:20     count     data words less one, for a write
+19:8      unused    0 from top_seq, not read in a header
+7:0       address   first register
+========  ========  =====================================================
+
+The header run proves that every word that a lane takes as a header has op
+1 to 3, from the sequencer and from the host alike. The lane run with op
+bit 2 at 0 in every header proves the mutant equivalent to the original at
+all of lane_cfg's ports. With the link model and top_cordic runs, no port of
+the top can show top 27 or survivor 28. The lane bench catches it with ops
+4 to 15 (record r15), which the top's draw does not count.
+
+5.3 Top 10, CI survivor 9
+-------------------------
+
+The lane alone does not take every header in its first cycle. lane_cfg
+drops ``cfg_ready`` on the edge that takes a header and raises it only when
+the response is out, so a header sent in that time waits. In the planted
+trace the link keeps a second header on the lane right after it took the
+first, and that header waits while the lane decodes the first.
+
+lane_cfg does take at once every header that meets it idle and a cycle out
+of reset (link model run), and the top sends a header only to such a lane
+(idle-lane run). So a word stays on a link over an edge only as a data
+word, and the run with bit 30 changed in any data word finds no difference
+at lane_cfg's ports.
+
+Top 10 and survivor 9 change only the hold value of bit 30 of one link
+register, and every load writes the whole word, so the lane meets the
+changed bit only in a word held over an edge. Neither can be caught at the
+top's ports, and no host request sequence makes a top test see them.
+
+5.4 Sequencer framing
+---------------------
+
+In an earlier form of the header run, with top_cordic's ``done`` free,
+bmc3 found a trace on lane 5 at step 58. ``done`` came before the sum
+read's response and start_burst queued the FIR_I header. The late response
+then ended FIR_I as ``next_packet``, so top_seq loaded the FIR_Q header over
+FIR_I's data words and the lane would have taken a data word as a header.
+top_seq starts a packet without checking ``request_valid`` and relies on
+top_cordic's ``done`` following its ``start``, which only the top_cordic
+run shows.
+
+6 Checks of the check
+=====================
+
+Each planted case must fail its run, or the script fails. Lane mutant 23
+still comes out DIFFERS. The new cases are below, and each failed as the
+lines of section 4 show.
+
+================  =====================================================
+Case              Change
+================  =====================================================
+``seq_op4``       top_seq sends its sum read with op 4 (``top_seq.v:283``)
+``host_early``    a host request leaves HOST_RESPONSE without the lane's
+                  response (``top_mgmt.v:621``)
+``lane_any``      the lane must take a header at any time after its first
+                  cycle out of reset
+``lane_early``    lane_cfg answers a write one data word early
+                  (``lane_cfg.v:191``)
+``cordic_early``  top_cordic raises ``done`` after SUMS
+                  (``top_cordic.v:472``)
+================  =====================================================
+
+Before the planted link cases were built without the invariants,
+``seq_op4`` and ``host_early`` came out UNDECIDED and the script failed.
+
+A run that cannot decide still fails the script. With ``--frames 20
+--steps 2 top94`` the lines of the earlier record (section 5) come out
+again, and with ``--frames 20 --seconds 120 top10`` the idle-lane run gives
+``UNDECIDED nothing found in 20 frames, pdr open``. Both end in
+``MUTANT_EQUIV FAIL`` with exit status 1.
+
+7 Not checked
+=============
+
+* The 86 register-group gates of survivor 14, and a power check of its
+  SRAM gates, the only place where the mutant shows.
+* Release 1.0.1's top_mgmt and top_seq under the link runs. The runs are on
+  the gated RTL, and release 1.0.1 differs there at least in the gates, the
+  buffers held as vectors and the refusal of lane writes, which release 1.2
+  lifts for a manual lane.
+* The SRAM macro itself on a read clock edge with ``ren`` low. The runs
+  rest on the behavioral model, which holds its read data.
+* Any port of the top other than the lane links in the link runs. top_est,
+  top_acc and the sequencer's bank reads are free there.
