@@ -77,7 +77,6 @@ Done so far:
 - Flat hold (f15beaf): the routed repair keeps 12 ps of hold at FF on
   paths launched in a lane, since R38's flat timing read one 8.0 ps worse
   than the top's sign-off.
-
 - Surviving mutants of the gated draw (record r23, ef24966): runs of
   the top's link show that top 27 and top 10 of release 1.0.1 (CI
   survivors 28 and 9) reach no port of the top, and survivor 14 is proven
@@ -106,7 +105,7 @@ SIGNOFF FAIL on slew, so no figure of R41 is signed off.
 | Slew at SS | 320 ps | passed | 330.4 ps at 6 pins (fails) | S31, S34 |
 | Gating checks, both modes | no negative slack | no gates | timed in both modes with every other setup and hold check of S34, none negative | S34 |
 | Static IR drop | 1.5% | 1.09% (estimate) | 1.44% (estimate) | S31, S34 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20 (S34 and CI at cad85bb; survivors 9, 14, 28 and control 94, 96) | S31, S34, CI |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20, of which 16 by the locked bench alone (S34 and CI at cad85bb; survivors 9, 14, 28 and control 94, 96) | S31, S34, CI |
 
 Open: R42, the build from an empty folder with the fixes above, was in
 the routed repair when these figures were written (record r22, section
