@@ -11,6 +11,7 @@ usage() {
     echo "usage: scripts/mutant_equiv.sh [--planted] [--frames N] [--steps N]"
     echo "       [--seconds N] [--jobs N] [MUTANT...]"
     echo "mutants: top06 top10 top27 top94 top108 top113 lane06 lane110 ci14"
+    echo "         ci14_registers"
     echo "planted: lane23 seq_op4 host_early lane_any lane_early cordic_early"
     exit 1
 }
@@ -23,7 +24,7 @@ fail() {
 # ============================================================================
 # Arguments
 # ============================================================================
-survivors="top06 top10 top27 top94 top108 top113 lane06 lane110 ci14"
+survivors="top06 top10 top27 top94 top108 top113 lane06 lane110 ci14 ci14_registers"
 planted="lane23 seq_op4 host_early lane_any lane_early cordic_early"
 frames=400
 steps=12
@@ -149,6 +150,23 @@ prepare() {
             copy_rtl "$dir/all" &&
             edit "$dir/all/top_acc.v" 94 ".test_enable (test_enable)" ".test_enable (~test_enable)" &&
             edit "$dir/all/top_acc.v" 105 ".test_enable (test_enable)" ".test_enable (~test_enable)" ;;
+        ci14_registers)
+            # The same net at the 86 register-group gates, which are the
+            # gate instances of these four units. A unit whose gates moved
+            # stops the run, since a gate left out would pass unseen.
+            copy_rtl "$dir/rtl" || return 1
+            local unit line
+            for unit in top_mgmt:155,236,278,303,352,547,660,667,674,713,737,798 \
+                        top_seq:240,372,419,426,434,532,587,616 \
+                        top_est:76,138,145,152,159,166,173,180,187 \
+                        top_cordic:189,197,204; do
+                for line in $(echo "${unit#*:}" | tr , ' '); do
+                    edit "$dir/rtl/${unit%%:*}.v" "$line" ".test_enable (test_enable)," \
+                        ".test_enable (~test_enable)," || return 1
+                done
+                grep -q "\.test_enable (test_enable)" "$dir/rtl/${unit%%:*}.v" && return 1
+            done
+            true ;;
         lane23)
             copy_rtl "$dir/rtl" &&
             edit "$dir/rtl/lane_stat.v" 307 "stat_toggle <= ~stat_toggle;" "stat_toggle <= 1'b1;" ;;
@@ -185,6 +203,8 @@ runs_of() {
         lane06)       echo "gate_tm0 gate_tm1 cfg_tm1 lane_tm1" ;;
         lane110)      echo "stat lane_tm0" ;;
         ci14)         echo "ram_tm0 acc_tm0 accall_tm0" ;;
+        ci14_registers)
+            echo "mgmtall_tm0 +mgmtlane_tm0 seqall_tm0 +seqread_tm0 +estword_tm0 +cordicall_tm0" ;;
         lane23)       echo "lane_tm0" ;;
         seq_op4)      echo "ops" ;;
         host_early)   echo "idle" ;;
@@ -205,6 +225,12 @@ level_name() {
         ram)      echo rxfe_ram_32x46 ;;
         acc)      echo top_acc ;;
         accall)   echo "top_acc, every gate" ;;
+        mgmtall)  echo "top_mgmt, every gate" ;;
+        mgmtlane) echo "top_mgmt, lane response rule" ;;
+        seqall)   echo "top_seq, every gate" ;;
+        seqread)  echo "top_seq, words as read" ;;
+        estword)  echo "top_est, any word while not valid" ;;
+        cordicall) echo "top_cordic, every gate" ;;
         contract) echo "lane_cfg link model" ;;
         cordic)   echo "top_cordic done" ;;
         ops)      echo "top_seq and top_mgmt, header ops" ;;
@@ -223,7 +249,7 @@ level_name() {
 # invariant over the link state, which ABC's pdr finds.
 prover_of() {
     case $1/$2 in
-        ci14/*|*/cfgop_tm0)                           echo dprove ;;
+        ci14*/*|*/cfgop_tm0)                          echo dprove ;;
         */contract|*/cordic|*/ops|*/idle|*/flip_tm0)  echo pdr ;;
         *)                                            echo sat ;;
     esac
@@ -265,6 +291,11 @@ run_one() {
     if [ "$prover" != sat ]; then
         local recipe="dprove -T $seconds"
         [ "$prover" = pdr ] && recipe="strash; scorr; dretime; scorr; pdr -T $seconds"
+
+        # dprove's interpolation spent 280 s on the top_mgmt lane run and
+        # left it open, and its pdr then closed in 15 s, so the register
+        # gate runs go from signal correspondence straight to pdr.
+        [ "$id" = ci14_registers ] && recipe="dprove -j -T $seconds"
         timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; $recipe" \
             > "$base.proof.log" 2>&1
         if grep -q "Networks are equivalent\|Property proved" "$base.proof.log"; then
@@ -464,6 +495,7 @@ line_name() {
     case $1 in
         top[0-9]*)  echo "top $((10#${1#top}))" ;;
         lane[0-9]*) echo "lane $((10#${1#lane}))" ;;
+        ci14_registers) echo "ci 14 registers" ;;
         ci[0-9]*)   echo "ci $((10#${1#ci}))" ;;
         *)          echo "planted $1" ;;
     esac
