@@ -370,5 +370,7 @@ CI's top draw at cad85bb. Top 27 and top 10 of release 1.0.1 (survivors 28
 and 9) are proven to reach no port of the top, since every header that a
 lane takes has op 1 to 3 and no header ever waits on a link. Survivor 14
 inverts ``test_mode`` in the net that enables all 118 top gates, and it is
-proven invisible for the 32 SRAM gates. The 86 register-group gates that
-it also opens have no run.
+proven invisible for the 32 SRAM gates. Of the 86 register-group gates
+that it also opens, the runs of top_mgmt, top_seq and top_cordic are
+proven under read windows taken from the neighbouring units' RTL, and the
+run of top_est is undecided.

@@ -260,3 +260,154 @@ again, and with ``--frames 20 --seconds 120 top10`` the idle-lane run gives
   rest on the behavioral model, which holds its read data.
 * Any port of the top other than the lane links in the link runs. top_est,
   top_acc and the sequencer's bank reads are free there.
+
+8 Register-group gates of survivor 14
+=====================================
+
+8.1 Runs
+--------
+
+``scripts/mutant_equiv.sh`` gained the entry ``ci14_registers``. Its copy
+of the RTL inverts the test enable of every gate instance in top_mgmt,
+top_seq, top_est and top_cordic. These are the 86 register-group gates of
+the gate table (Top Clock Gates, section 2), and with ``scan_en`` and
+``test_mode`` at 0 every one of them is open. The script refuses the copy
+if one of the 32 instance lines has moved or a gate in these units is left
+unedited. The runs keep the core reset of the other top runs, at least 16
+cycles, and the gold side is the unchanged RTL.
+
+Each unit runs first at its own ports with every input free. Where that
+run differs, a second run adds only what the unit on the other side of the
+port gives or reads. The runs marked ``+`` in the script decide the entry
+together.
+
+==============  ==========  ===============================================
+Run             Unit        Environment
+==============  ==========  ===============================================
+``mgmtall``     top_mgmt    every input free
+``mgmtlane``    top_mgmt    lane response rule, ``status_clear_mask``
+                            compared only where top_seq reads it
+``seqall``      top_seq     every input free
+``seqread``     top_seq     ``est_word`` compared only while
+                            ``est_word_valid`` is high, and any
+                            ``status_clear_mask`` on the gate side where
+                            top_seq does not read it
+``estword``     top_est     any ``word`` on the gate side while
+                            ``word_valid`` is low
+``cordicall``   top_cordic  every input free
+==============  ==========  ===============================================
+
+8.2 Constraints
+---------------
+
+The constraints below are the only ones added, and each comes from the RTL
+of the neighbouring unit.
+
+========================  =================================================
+Constraint                Source in the RTL
+========================  =================================================
+lane response rule        lane_cfg drives ``rsp_valid`` and ``rsp_data``
+                          from flops on ``clk`` and loads ``rsp_data`` only
+                          on an edge that leaves ``rsp_valid`` high. Its
+                          ``rsp_data`` has no reset and starts at 0, as
+                          every flop of these runs does.
+mask read window          top_seq reads ``status_clear_mask`` only while
+                          ``control_written`` or ``status_clear`` is high.
+word read window          top_est loads ``word`` into ``word_q`` only on an
+                          edge with ``word_valid`` high.
+========================  =================================================
+
+The two windows do not restrict top_mgmt or top_seq. The run of the unit
+that reads the port takes any value outside the window on its gate side,
+so each pair of runs covers whatever the open gate of the writing unit
+puts there.
+
+8.3 Results
+-----------
+
+``scripts/mutant_equiv.sh --jobs 2 ci14`` and ``scripts/mutant_equiv.sh
+--jobs 2 --seconds 240 ci14_registers`` ran side by side and printed the
+lines below, in a clone whose RTL, scripts and tests equal those of b2b277a
+of main. The first took 126 seconds and the second 610 seconds. With
+the default of 900 seconds the undecided top_est run alone would need
+about 30 minutes, longer than a job may take on the shared machine.
+
+::
+
+    EQUIV ci 14 PROVEN rxfe_ram_32x46 (test_mode 0): PROVEN dprove; top_acc (test_mode 0): PROVEN dprove; top_acc, every gate (test_mode 0): PROVEN dprove
+    MUTANT_EQUIV PASS
+
+    EQUIV ci 14 registers UNDECIDED top_mgmt, every gate (test_mode 0): DIFFERS seq_rsp_data at step 2; top_mgmt, lane response rule (test_mode 0): PROVEN dprove; top_seq, every gate (test_mode 0): DIFFERS est_word at step 2; top_seq, words as read (test_mode 0): PROVEN dprove; top_est, any word while not valid (test_mode 0): UNDECIDED nothing found in 75 frames, dprove open; top_cordic, every gate (test_mode 0): PROVEN dprove
+    MUTANT_EQUIV FAIL
+
+=============================  ==========  ==================  ========
+Run                            Verdict     Trace               Time
+=============================  ==========  ==================  ========
+top_mgmt, every gate           DIFFERS     step 2              14 s
+top_mgmt, lane response rule   PROVEN                          76 s
+top_seq, every gate            DIFFERS     step 2              4 s
+top_seq, words as read         PROVEN                          7 s
+top_est, any word              UNDECIDED   none in 75 frames   495 s
+top_cordic, every gate         PROVEN                          14 s
+=============================  ==========  ==================  ========
+
+These runs use ``dprove`` without its interpolation step. With it, the
+top_mgmt lane run spent 280 seconds in interpolation, left the miter open,
+and was then proven by pdr in 15 seconds.
+
+8.4 Units
+---------
+
+top_mgmt differs at its own ports only on inputs that no lane gives. In
+the trace lane 0 changes ``rsp_data`` while its ``rsp_valid`` stays low,
+and the open gate of ``rsp_data_q`` puts the new word on ``seq_rsp_data``
+in the second step of the reset. The open gate of ``status_clear_mask``
+also passes every host word to that port. Under the lane response rule,
+with the mask compared where top_seq reads it, top_mgmt is proven
+equivalent at all its other ports.
+
+top_seq differs at ``est_word`` in step 2, because ``word`` takes the bank
+word on every edge while ``est_word_valid`` is low. With ``est_word``
+compared where top_est reads it, and with any mask outside top_seq's own
+reads, top_seq is proven equivalent at every other port, including
+``seq_req_data``, ``reg_rdata`` and the cordic sums.
+
+top_cordic keeps a write condition behind each of its three gates and is
+proven equivalent with every input free.
+
+top_est is not decided. Its open gates make ``word_q``, ``high_diff`` and
+``remainder`` load on every edge. The RTL reads ``word_q`` only with
+``valid_q`` high, ``high_diff`` only in CURVE, which top_est enters only
+from NEAR on the edge that loads ``high_diff``, and ``remainder`` only in
+DIVIDE, which it enters only from CURVE. Each of these is a condition on
+the state rather than an equality of the two sides, so signal
+correspondence cannot merge the registers and leaves them to pdr.
+
+Trial runs outside the script narrowed this down. With one loaded gate of
+top_est open at a time, the ``word_q`` gate was proven in 7 seconds and the
+``high_diff`` gate in 3. The ``remainder`` gate alone was still open after
+120 seconds of dprove, and pdr after ABC's register merging was stopped at
+frame 18 after 460 seconds, as was pdr with phase abstraction at frame 4.
+On the full run, pdr reached frame 24 in 460 seconds and k-induction (ABC
+``ind``) was stopped at 36 frames. A first estimate needs about 120 steps
+from reset, so the 75 frames of bmc3 in the script do not reach a single
+``done``, and neither did 95 frames of bmc3 alone in 800 seconds.
+
+8.5 Status
+----------
+
+Survivor 14 is proven invisible for its 32 SRAM gates and for the 77
+register-group gates of top_mgmt, top_seq and top_cordic, given that
+top_est is equivalent with its 9 gates open. That last run is open, so
+the register-group part of survivor 14 is not proven.
+
+8.6 Not checked
+---------------
+
+* top_est with its ``remainder`` gate open. The entry prints UNDECIDED and
+  the script fails until that run closes.
+* rxfe_top as a whole. The runs compose only through the ports between
+  the units, each read window being covered by the run of the unit that
+  reads it.
+* Power and clock activity of the open gates, the one place where the
+  register-group part of survivor 14 is certain to show.
