@@ -68,8 +68,7 @@ R39    rxfe_top   (n)     clock tree   n/a          n/a      0.100     n/a  n/a 
 R40    rxfe_top   ce5e614 detailed     n/a          n/a      0.100     2    5,100      r22
                           route
 R41    rxfe_top   (o)     GDS          +10.8        0        0.100     0    4,979      r22
-R42    both       (p)     routed       n/a          n/a      0.100     0    n/a        r22
-                          repair
+R42    both       (p)     GDS          +10.5        0        0.100     0    4,983      r22
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -137,8 +136,9 @@ section 11).
 started at ca2cd6f and stopped in the top's swap ECO, then started again
 at 80354b9, from which only the swap ECO and the routed repair differ.
 Its lane and its top up to detailed routing equal R41's by content (the
-routed databases have the same checksum). The routed repair was running
-when this table was written.
+routed databases have the same checksum). It reached GDS at 17:26 (four
+rounds of the routed repair, the last finding nothing), and its sign-off
+was running when this table was written.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

@@ -359,8 +359,27 @@ checks, the lock check not applicable because the clone had no lock
 beside it) and the top up to detailed routing. The top's routed database
 has the same checksum as R41's. The run was stopped in the top's swap ECO
 and started again at 80354b9, where the lane's swap ECO, its views and the
-top's swap ECO and routed repair ran again by content. The routed repair
-was running at the time of this record, so R42 has no figures yet.
+top's swap ECO and routed repair ran again by content. Its lane sign-off
+gave SIGNOFF PASS with 27 checks, the lock check included. The swap ECO
+ended at -8.0 ps with 120 swaps and no clock cell. The routed repair's
+rounds are listed below.
+
+=====  =====  ==================================================  =======
+Round  Items  Changes                                             Cells
+=====  =====  ==================================================  =======
+1      92     setup -8.0 ps at SS on extraction, +10.3 ps after   122
+              10 resizes; 64 hold buffers (41 func, 23 from the
+              shift finder on ``u_acc2``'s lane 2 inputs); 6
+              slew drivers sized (5 logic cells, R41's three
+              among them), 41 split buffers
+2      31     31 hold buffers (16 shift, 15 func)                 31
+3      2      2 hold buffers                                      2
+4      0      none                                                0
+=====  =====  ==================================================  =======
+
+R42 reached GDS at 17:26 with setup +10.5 ps at SS in the flow's final
+report. Its top sign-off, views and project checks were running at the
+time of this record, so R42 has no sign-off figures yet.
 
 13 Surviving mutants
 ====================

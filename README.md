@@ -109,9 +109,10 @@ SIGNOFF FAIL on slew, so no figure of R41 is signed off.
 | Static IR drop | 1.5% | 1.09% (estimate) | 1.44% (estimate) | S31, S34 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20, of which 16 by the locked bench alone (S34 and CI at cad85bb; survivors 9, 14, 28 and control 94, 96) | S31, S34, CI |
 
-Open: R42, the build from an empty folder with the fixes above, was in
-the routed repair when these figures were written (record r22, section
-12). No release run and no tag `v1.2`. Listed in
+Open: R42, the build from an empty folder with the fixes above, reached
+GDS (setup +10.5 ps at SS in the flow's final report, lane sign-off PASS)
+and its top sign-off was running when these figures were written (record
+r22, section 12). No release run and no tag `v1.2`. Listed in
 [signoff/pending](signoff/pending).
 
 ## Release 1.0.1
