@@ -602,10 +602,12 @@ flat endpoints under +3 ps there were lane 1's response words into
 ``u_mgmt.rsp_data_q`` (+1.5 and +2.5 ps).
 
 In shift the hold finder also reads the lane-launched paths at FF, on a
-shift view of the lane, and keeps 18 ps there. The func view's clk_half
-arcs run through the divider, which shift bypasses, and on R41 the shift
-view read ``u_acc2.prod_in[11]`` at +14.1 ps where flat timing read
--1.5 ps. The swap ECO leaves every cell that drives a clock net in its
+shift view of the lane, and keeps 20 ps there. The func view's clk_half
+arcs run through the divider, which shift bypasses. The shift view's
+early clock-to-output arc is still longer than the lane's fastest path,
+and flat timing read the u_acc2 inputs from lane 2 15.2 to 16.0 ps worse
+than the view on R42 (``u_acc2.prod_in[22]`` +18.0 ps on the view and
++2.1 ps flat), so 20 ps leaves the flat +3 ps. The swap ECO leaves every cell that drives a clock net in its
 flavour. A faster clock cell moves its whole subtree, and on R41 the
 register tree's delay buffers in SLVT clocked the top 40 ps ahead of the
 lanes (record r22, section 11).

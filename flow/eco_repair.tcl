@@ -240,12 +240,15 @@ if {$part in {clock hold hold_shift slew setup}} {
         set found [slew_drivers]
     } elseif {$part eq "hold_shift"} {
         # Paths launched in a lane at FF in shift, on the lane's shift view,
-        # keep 18 ps. In shift the lane's clk_half registers take the scan
+        # keep 20 ps. In shift the lane's clk_half registers take the scan
         # clock ahead of the divider, 26 ps earlier than the func view's
-        # arc at u_lane2/stat_prod[11]. R41's flat timing read that port to
-        # u_acc2.prod_in[11] at -1.5 ps and the shift view at +14.1 ps,
-        # 15.6 ps apart, so 18 ps leaves the flat +3 ps.
-        foreach end [find_timing_paths -path_delay min -slack_max 18.0 -group_path_count 100000 \
+        # arc at u_lane2/stat_prod[11]. The view's early clock-to-output
+        # arc is also longer than the lane's own fastest path (R42 at
+        # u_lane2/stat_prod[22], 188.6 ps here and 172.3 ps from the lane's
+        # clock pin in flat timing), so flat timing reads these paths 15.2
+        # to 16.0 ps worse than the view (u_acc2.prod_in[22] +18.0 ps here,
+        # +2.1 ps flat), and 20 ps leaves the flat +3 ps with 1 ps to spare.
+        foreach end [find_timing_paths -path_delay min -slack_max 20.0 -group_path_count 100000 \
                          -endpoint_path_count 1] {
             set pin [$end pin]
             if {[get_property $pin direction] ne "input"} { continue }
