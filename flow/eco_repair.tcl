@@ -16,7 +16,7 @@ source flow/route_cuts.tcl
 # find and repair until a round finds nothing (flow/route.mk).
 #
 # ECO_PART: extract, clock (TT), hold (FF: hold and slew), hold_shift (FF),
-# slew (SS), setup (SS), apply
+# slew (SS), setup (SS), skew (SS), apply
 # (edits, legalization, incremental global route, written as the round's
 # pre-route database), route (detailed route of that database; make runs it
 # again with more nets routed again when the router stops, see
@@ -209,7 +209,25 @@ if {$part eq "route"} {
     exit
 }
 
-if {$part in {clock hold hold_shift slew setup}} {
+# Clock cells by flavour, slowest first
+set flavours {R L SL}
+
+proc flavour_step {master step} {
+    if {![regexp {^((?:BUF|INV|ICG)\S*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+        return ""
+    }
+    set name $base[lindex $::flavours $index]
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    return $name
+}
+
+if {$part in {clock hold hold_shift slew setup skew}} {
     if {$part eq "hold_shift"} {
         read_cell_libs FF
         read_liberty $lib_dir/fakeregfile_32x46.lib
@@ -218,7 +236,7 @@ if {$part in {clock hold hold_shift slew setup}} {
         set ::clock_tree_built 1
         read_sdc_strict constraints/rxfe_$::env(LEVEL)_shift.sdc
     } else {
-        read_level_libs [dict get {clock TT hold FF slew SS setup SS} $part]
+        read_level_libs [dict get {clock TT hold FF slew SS setup SS skew SS} $part]
         read_db $::env(IN_DB)
         read_level_sdc
     }
@@ -257,6 +275,56 @@ if {$part in {clock hold hold_shift slew setup}} {
             lappend found [get_full_name $pin]
             puts [format "%s: shift hold %s %.1f ps" $stage [get_full_name $pin] \
                 [sta::time_sta_ui [$end slack]]]
+        }
+    } elseif {$part eq "skew"} {
+        # clk_core skew at SS kept within 75 ps, 5 ps below the limit. The
+        # tree is balanced on estimated clock wires, and extraction read
+        # R42's register clock pins from 24 ps earlier to 30 ps later than
+        # the estimate did (87.0 ps of skew against 70.4). The cell that
+        # drives an early sink takes the next slower flavour and the cell
+        # that drives a late one the next faster, which keeps every
+        # footprint and wire, so no clock net is routed again.
+        set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+        set times {}
+        dict for {pin corners} $latencies {
+            foreach seconds [dict values $corners] {
+                lappend times [list [sta::time_sta_ui $seconds] $pin]
+            }
+        }
+        set times [lsort -real -index 0 $times]
+        set low  [lindex $times 0 0]
+        set high [lindex $times end 0]
+        puts [format "%s: clk_core skew %.1f ps at SS (%.1f to %.1f ps)" $stage \
+            [expr {$high - $low}] $low $high]
+        if {$high - $low > 75.0} {
+            set steps {}
+            foreach entry $times {
+                lassign $entry time pin
+                set step 0
+                if {$time < $high - 75.0} { set step -1 }
+                if {$time > $low + 75.0}  { set step 1 }
+                if {$step == 0} { continue }
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} { continue }
+                    set name [[$iterm getInst] getName]
+                    if {[dict exists $steps $name] && [dict get $steps $name] != $step} {
+                        dict set steps $name 0
+                    } else {
+                        dict set steps $name $step
+                    }
+                }
+            }
+            dict for {name step} $steps {
+                set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+                set target [expr {$step == 0 ? "" : [flavour_step $master $step]}]
+                if {$target eq ""} {
+                    puts "$stage: skew driver $name ($master) left as it is"
+                    continue
+                }
+                lappend found "$name\t$target"
+                puts "$stage: skew driver $name from $master to $target"
+            }
         }
     } elseif {$part eq "setup"} {
         # Setup endpoints within the repair margin at SS. Placement estimates
@@ -306,6 +374,20 @@ set_level_layers
 set_flow_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+
+# Skew flavours first, so that their cells count as unchanged and no net of
+# theirs is routed again
+set skew_swaps 0
+foreach entry [read_list $lists.skew] {
+    lassign [split $entry "\t"] name target
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "$stage: no skew driver $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr skew_swaps
+}
+puts "$stage: $skew_swaps clock cells in another flavour for skew"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -567,6 +649,6 @@ puts "$stage: $added cells added, [dict size $touched] nets routed again"
 
 global_route -end_incremental
 write_db $::env(OUT_DB)
-write_list $lists.apply_counts [list "setup_resized $setup_resized" "clock_buffers $index" "hold_buffers $hold_count" \
+write_list $lists.apply_counts [list "skew_swaps $skew_swaps" "setup_resized $setup_resized" "clock_buffers $index" "hold_buffers $hold_count" \
     "slew_resized $resized" "slew_split_buffers $split_buffers" "slew_repeaters $repeaters" \
     "cells_added $added" "nets_rerouted [dict size $touched]" "nets_cut_on_gcell_lines $line_nets"]

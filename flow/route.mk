@@ -24,8 +24,9 @@ endef
 # swap ECO's database. Each round extracts the round's database, finds
 # register clock pins over the slew limit at TT, hold misses and slew at FF
 # (lane-launched hold in shift as well)
-# and slew and setup within ECO_SETUP_MARGIN at SS, one corner a session,
-# and repairs them at SS, where only the touched nets are routed again.
+# and slew, setup within ECO_SETUP_MARGIN and clk_core skew at SS, one
+# corner a session, and repairs them at SS, where only the touched nets are
+# routed again. Skew is repaired by flavour alone, which routes nothing.
 # The rounds end when a round finds nothing or its repair changes nothing,
 # and after four repairs at most. What the last round still finds is
 # printed and left to sign-off.
@@ -39,13 +40,14 @@ define eco_repair_pass
 	    LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb ECO_PART=extract \
 	    $(OPENROAD) flow/eco_repair.tcl > $(2)/5_3_eco_repair_extract_$$round.log 2>&1 \
 	        || { tail -20 $(2)/5_3_eco_repair_extract_$$round.log; exit 1; }; \
-	    for part in clock hold hold_shift slew setup; do \
+	    for part in clock hold hold_shift slew setup skew; do \
 	        LEVEL=$(1) LEVEL_DIR=$(2) IN_DB=$(2)/5_3_eco_repair.odb ECO_PART=$$part \
 	        $(OPENROAD) flow/eco_repair.tcl > $(2)/5_3_eco_repair_$${part}_$$round.log 2>&1 \
 	            || { tail -20 $(2)/5_3_eco_repair_$${part}_$$round.log; exit 1; }; \
 	    done; \
 	    found=$$(cat $(2)/5_3_eco_repair.clock $(2)/5_3_eco_repair.hold $(2)/5_3_eco_repair.hold_shift \
-	        $(2)/5_3_eco_repair.slew $(2)/5_3_eco_repair.slew_FF $(2)/5_3_eco_repair.setup | grep -c . || true); \
+	        $(2)/5_3_eco_repair.slew $(2)/5_3_eco_repair.slew_FF $(2)/5_3_eco_repair.setup \
+	        $(2)/5_3_eco_repair.skew | grep -c . || true); \
 	    echo "round $$round: $$found items found" | tee -a $(2)/5_3_eco_repair.rounds; \
 	    grep -h "^5_3_eco_repair: " $(2)/5_3_eco_repair_*_$$round.log | tee -a $(2)/5_3_eco_repair.rounds; \
 	    if [ "$$found" -eq 0 ]; then break; fi; \
@@ -56,10 +58,15 @@ define eco_repair_pass
 	        || { tail -20 $(2)/5_3_eco_repair_apply_$$round.log; exit 1; }; \
 	    grep "^5_3_eco_repair: " $(2)/5_3_eco_repair_apply_$$round.log | tee -a $(2)/5_3_eco_repair.rounds; \
 	    if grep -qx "nets_rerouted 0" $(2)/5_3_eco_repair.apply_counts; then \
-	        echo "round $$round: the repair changed nothing" | tee -a $(2)/5_3_eco_repair.rounds; \
-	        rm -f $(2)/5_3_eco_repair_pre.odb; break; fi; \
-	    sh flow/eco_repair_route.sh $(1) $(2) $$round 8 | tee -a $(2)/5_3_eco_repair.rounds || exit 1; \
-	    rm -f $(2)/5_3_eco_repair_pre.odb; \
+	        if grep -qx "skew_swaps 0" $(2)/5_3_eco_repair.apply_counts; then \
+	            echo "round $$round: the repair changed nothing" | tee -a $(2)/5_3_eco_repair.rounds; \
+	            rm -f $(2)/5_3_eco_repair_pre.odb; break; fi; \
+	        echo "round $$round: flavours only, nothing routed" | tee -a $(2)/5_3_eco_repair.rounds; \
+	        mv $(2)/5_3_eco_repair_pre.odb $(2)/5_3_eco_repair.odb; \
+	    else \
+	        sh flow/eco_repair_route.sh $(1) $(2) $$round 8 | tee -a $(2)/5_3_eco_repair.rounds || exit 1; \
+	        rm -f $(2)/5_3_eco_repair_pre.odb; \
+	    fi; \
 	done
 	mv $(2)/5_3_eco_repair.odb $(2)/5_3_eco.odb
 endef
