@@ -392,4 +392,5 @@ inverts ``test_mode`` in the net that enables all 118 top gates, and it is
 proven invisible for the 32 SRAM gates. Of the 86 register-group gates
 that it also opens, the runs of top_mgmt, top_seq and top_cordic are
 proven under read windows taken from the neighbouring units' RTL, and the
-run of top_est is undecided.
+run of top_est is proven with invariants that relate the registers of its
+two sides.

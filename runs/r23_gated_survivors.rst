@@ -399,7 +399,7 @@ from reset, so the 75 frames of bmc3 in the script do not reach a single
 Survivor 14 is proven invisible for its 32 SRAM gates and for the 77
 register-group gates of top_mgmt, top_seq and top_cordic, given that
 top_est is equivalent with its 9 gates open. That last run is open, so
-the register-group part of survivor 14 is not proven.
+the register-group part of survivor 14 is not proven. Section 9 closes it.
 
 8.6 Not checked
 ---------------
@@ -411,3 +411,218 @@ the register-group part of survivor 14 is not proven.
   reads it.
 * Power and clock activity of the open gates, the one place where the
   register-group part of survivor 14 is certain to show.
+
+9 Read-window facts of top_est
+==============================
+
+9.1 Facts
+---------
+
+The entry ``ci14_registers`` now runs top_est as ``estfacts`` in place of
+``estword``. The miter, the gate side's free word while ``word_valid`` is
+low and the core reset of at least 16 cycles are those of section 8.2, and
+no input constraint was added. The trigger of ``estfacts`` also rises on
+any step where one of the checks below is broken, so a proof covers the
+checks and the ports together. The checks read the registers of both sides
+through probes tied to the flattened miter. They are lemmas that the run
+proves, and nothing assumes them.
+
+Each check below is broken on a step where the registers it names differ.
+
+==============  =========================================================
+Check           Registers equal on both sides
+==============  =========================================================
+``control``     ``state``, ``count``, ``start_q`` and ``valid_q``
+``data``        ``ymin``, ``ymax``, ``low_diff``, ``curve``,
+                ``negative``, ``quotient`` and ``flat``
+``word_q``      ``word_q`` while ``valid_q`` is high
+``high_diff``   ``high_diff`` in CURVE
+``remainder``   ``remainder`` in DIVIDE
+==============  =========================================================
+
+The output registers are compared as ports. The last three checks follow
+the reads of section 8.4. top_est enters CURVE only on the edge that loads
+``high_diff`` from ``word_q`` and ``ymin`` with ``valid_q`` high. It
+enters DIVIDE only from CURVE, whose edge loads ``remainder`` on both
+sides from ``low_diff`` and ``high_diff``, or from DIVIDE, whose edge
+shifts equal remainders against equal curves. With the checks in its
+trigger the miter is inductive, and sat's temporal induction proves it
+with a length of one step (section 9.5).
+
+9.2 Planted case
+----------------
+
+The planted case ``remainder_hold`` takes the copy of top_est that
+``ci14_registers`` makes, with all 9 gates open, and changes its remainder
+register alone. The changes are below.
+
+=================  ====================================================
+Line               Change
+=================  ====================================================
+``top_est.v:172``  the remainder gate is enabled by ``high_take`` or
+                   DIVIDE, in place of CURVE or DIVIDE
+``top_est.v:228``  ``remainder`` loads on ``high_take``, the edge into
+                   CURVE, in place of the edge out of it
+``top_est.v:229``  the load takes ``near_diff`` in place of
+                   ``high_diff``, which loads on the same edge
+=================  ====================================================
+
+With its gate closed, the copy holds the value through CURVE, and DIVIDE
+reads the remainder that the RTL reads (trial 4 of section 9.5). With the
+gate open, the CURVE edge shifts it once more, so DIVIDE reads it one edge
+after it was valid. The case has the two runs below, and it fails only if
+both fail.
+
+================  =====================================================
+Run               Model
+================  =====================================================
+``estprime``      the miter of the ports alone, on a guided trace
+``estfacts``      the survivor's run with its checks
+================  =====================================================
+
+The guided trace releases the reset after 16 cycles, raises ``start`` in
+cycle 18 alone, holds ``word_valid`` high and ``flat_floor`` at 0. Its 32
+scan words fall to 0 at lag 16 and rise again, and the solver sets only
+the three words that follow. A curve then reaches SKEW at step 124, deeper
+than bmc3 gets on the plain miter without guidance (trial 8). A guided run
+can report a trace but never a proof.
+
+9.3 Script
+----------
+
+Two rules of ``scripts/mutant_equiv.sh`` changed. A planted case now
+fails only if each of its runs reports DIFFERS or FAILS, where before
+only the verdict of its entry counted, which a passing first run could
+leave unseen. A survivor whose entry reports FAILS now fails the script,
+since a broken check of its own proof shows nothing at a port. Before,
+such an entry passed like one that DIFFERS. No survivor of section 4
+reports FAILS. The model build of ``estfacts`` stops if any wire is left
+undriven, since a probe that misses its register would only weaken the
+checks.
+
+9.4 Results
+-----------
+
+The commands below ran one after the other, with the RTL, scripts and
+tests of the commit that adds this section.
+
+::
+
+    nice -n 10 scripts/mutant_equiv.sh --jobs 2 ci14_registers
+    nice -n 10 scripts/mutant_equiv.sh --jobs 2 --planted ci14
+    nice -n 10 scripts/mutant_equiv.sh --jobs 2
+
+Their times and exit statuses are below.
+
+====================  ===========  ===========
+Command               Time         Exit status
+====================  ===========  ===========
+``ci14_registers``    2 min 26 s   0
+``--planted ci14``    3 min 8 s    0
+every survivor        13 min 55 s  0
+====================  ===========  ===========
+
+The first two printed the lines below.
+
+::
+
+    EQUIV ci 14 registers PROVEN top_mgmt, every gate (test_mode 0): DIFFERS seq_rsp_data at step 2; top_mgmt, lane response rule (test_mode 0): PROVEN dprove; top_seq, every gate (test_mode 0): DIFFERS est_word at step 2; top_seq, words as read (test_mode 0): PROVEN dprove; top_est, read-window facts (test_mode 0): PROVEN dprove; top_cordic, every gate (test_mode 0): PROVEN dprove
+    MUTANT_EQUIV PASS
+
+    EQUIV lane 23 DIFFERS rxfe_lane (test_mode 0): DIFFERS stat_toggle at step 76
+    EQUIV planted seq_op4 FAILS top_seq and top_mgmt, header ops: FAILS header_op at step 14
+    EQUIV planted host_early FAILS top_seq and top_mgmt, headers to idle lanes: FAILS header_idle at step 24
+    EQUIV planted lane_any FAILS lane_cfg link model: FAILS header_wait at step 10
+    EQUIV planted lane_early FAILS lane_cfg link model: FAILS idle_answer at step 18
+    EQUIV planted cordic_early FAILS top_cordic done: FAILS done_unasked at step 156
+    EQUIV planted remainder_hold FAILS top_est, guided curve (test_mode 0): DIFFERS skew at step 124; top_est, read-window facts (test_mode 0): FAILS remainder at step 108
+    EQUIV ci 14 PROVEN rxfe_ram_32x46 (test_mode 0): PROVEN dprove; top_acc (test_mode 0): PROVEN dprove; top_acc, every gate (test_mode 0): PROVEN dprove
+    MUTANT_EQUIV PASS
+
+The run of every survivor printed the ``ci14_registers`` line above, the
+lines of section 4 for the other survivors unchanged, and
+``MUTANT_EQUIV PASS``.
+
+The runs of the two entries are below. The times of ``ci14_registers``
+are from the run of every survivor and those of ``remainder_hold`` from
+the planted run, each from the model build to the verdict.
+
+=================================  =========  =================  ======
+Run                                Verdict    Trace              Time
+=================================  =========  =================  ======
+top_mgmt, every gate               DIFFERS    step 2             15 s
+top_mgmt, lane response rule       PROVEN                        84 s
+top_seq, every gate                DIFFERS    step 2             4 s
+top_seq, words as read             PROVEN                        7 s
+top_est, read-window facts         PROVEN                        24 s
+top_cordic, every gate             PROVEN                        16 s
+remainder_hold, guided curve       DIFFERS    ``skew``, step     39 s
+                                              124
+remainder_hold, read-window facts  FAILS      ``remainder``      100 s
+                                              check, step 108
+=================================  =========  =================  ======
+
+dprove proved the top_est run in 21 seconds. In the planted run with
+checks it found the miter not equivalent in 15 seconds, bmc3 then found
+the same frame 107 in 50 seconds, and the replay in sat confirmed it. In
+the guided trace the gold side ends with ``skew`` 0 and the gate side
+with ``skew`` 1, both with ``reason`` 0.
+
+9.5 Trials
+----------
+
+The trials below ran outside the script on the models that it builds.
+Trials 1, 3 and 4 used ``sat -tempinduct -prove trigger 0
+-set-init-zero`` with ``-maxsteps 8``, or 12 for trial 3.
+
+=====  ==========================================  =================  ======
+Trial  Model and prover                            Result             Time
+=====  ==========================================  =================  ======
+1      ``estfacts``, sat's temporal induction      PROVEN, length 1   3 s
+2      ``estfacts``, ABC ``strash; pdr``           proved             24 s
+3      ``estfacts`` with the remainder check       open at every      352 s
+       moved to the unused state 7, sat's          length up to 12
+       induction
+4      ``remainder_hold``'s copy with its gates    PROVEN, length 3   14 s
+       left closed, against the RTL, with the
+       checks, sat's induction
+5      the pair of trial 4 on the plain miter,     open when stopped  412 s
+       ``dprove -j``
+6      ``ci14_registers`` with the ``high_diff``   FAILS              128 s
+       check widened to every state, the script    ``high_diff`` at
+                                                   step 4, status 1
+7      ``ci14_registers`` with ``--seconds 10``,   UNDECIDED in       149 s
+       the script                                  top_mgmt's lane
+                                                   run, status 1
+8      ``remainder_hold``'s plain miter without    no trace in 99     840 s
+       guidance, bmc3                              frames
+=====  ==========================================  =================  ======
+
+The remainder check carries the proof, since without it sat's induction
+does not close up to length 12. The planted copy differs only through its
+open gate, since with the gate closed it is proven equal to the RTL. The
+widened check shows that a survivor's broken check fails the script.
+
+ABC's ``ind`` reported ``Networks are equivalent`` on a first build of
+``estfacts`` whose trigger was tied to 1 by a probe fault, while bmc3
+found the trigger set in frame 0. The script does not use ``ind``.
+
+9.6 Status
+----------
+
+With ``estfacts`` proven, every run marked ``+`` in ``ci14_registers`` is
+proven and the entry prints PROVEN. Survivor 14 is proven invisible for
+its 32 SRAM gates and its 86 register-group gates, at the ports of
+top_acc, top_mgmt, top_seq, top_est and top_cordic, with the read windows
+of section 8.2.
+
+9.7 Not checked
+---------------
+
+* rxfe_top as a whole, as in section 8.6.
+* Power and clock activity of the open gates.
+* The planted run with checks fails on the remainder check at step 108,
+  before any port differs. The port difference of the same copy is shown
+  only on the guided trace.
+* The checks and the proof rest on clk2fflogic's model of the gate
+  latches, as every run of this record does.

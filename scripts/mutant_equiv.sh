@@ -13,6 +13,7 @@ usage() {
     echo "mutants: top06 top10 top27 top94 top108 top113 lane06 lane110 ci14"
     echo "         ci14_registers"
     echo "planted: lane23 seq_op4 host_early lane_any lane_early cordic_early"
+    echo "         remainder_hold"
     exit 1
 }
 
@@ -25,7 +26,7 @@ fail() {
 # Arguments
 # ============================================================================
 survivors="top06 top10 top27 top94 top108 top113 lane06 lane110 ci14 ci14_registers"
-planted="lane23 seq_op4 host_early lane_any lane_early cordic_early"
+planted="lane23 seq_op4 host_early lane_any lane_early cordic_early remainder_hold"
 frames=400
 steps=12
 seconds=900
@@ -185,6 +186,22 @@ prepare() {
             copy_rtl "$dir/rtl" &&
             edit "$dir/rtl/top_cordic.v" 472 "SUMS:        state <= TURN;" \
                 "SUMS:        begin state <= TURN; done <= 1'b1; end" ;;
+        remainder_hold)
+            # top_est with its gates open as in ci14_registers, loading
+            # remainder on the edge into CURVE. Only a closed remainder gate
+            # would hold it through CURVE for DIVIDE.
+            copy_rtl "$dir/rtl" || return 1
+            local line
+            for line in 76 138 145 152 159 166 173 180 187; do
+                edit "$dir/rtl/top_est.v" "$line" ".test_enable (test_enable)," \
+                    ".test_enable (~test_enable)," || return 1
+            done
+            edit "$dir/rtl/top_est.v" 172 "((state == CURVE) | (state == DIVIDE))" \
+                "(high_take | (state == DIVIDE))" &&
+            edit "$dir/rtl/top_est.v" 228 "if (state == CURVE) begin" "if (high_take) begin" &&
+            edit "$dir/rtl/top_est.v" 229 \
+                "remainder <= low_minus_high[40] ? {2'b00, high_minus_low} : {2'b00, low_minus_high[39:0]};" \
+                "remainder <= (low_diff < near_diff) ? {2'b00, near_diff - low_diff} : {2'b00, low_diff - near_diff};" ;;
         *)
             return 1 ;;
     esac
@@ -204,13 +221,15 @@ runs_of() {
         lane110)      echo "stat lane_tm0" ;;
         ci14)         echo "ram_tm0 acc_tm0 accall_tm0" ;;
         ci14_registers)
-            echo "mgmtall_tm0 +mgmtlane_tm0 seqall_tm0 +seqread_tm0 +estword_tm0 +cordicall_tm0" ;;
+            echo "mgmtall_tm0 +mgmtlane_tm0 seqall_tm0 +seqread_tm0 +estfacts_tm0 +cordicall_tm0" ;;
         lane23)       echo "lane_tm0" ;;
         seq_op4)      echo "ops" ;;
         host_early)   echo "idle" ;;
         lane_any)     echo "contract" ;;
         lane_early)   echo "contract" ;;
         cordic_early) echo "cordic" ;;
+        remainder_hold)
+            echo "estprime_tm0 estfacts_tm0" ;;
     esac
 }
 
@@ -230,6 +249,8 @@ level_name() {
         seqall)   echo "top_seq, every gate" ;;
         seqread)  echo "top_seq, words as read" ;;
         estword)  echo "top_est, any word while not valid" ;;
+        estfacts) echo "top_est, read-window facts" ;;
+        estprime) echo "top_est, guided curve" ;;
         cordicall) echo "top_cordic, every gate" ;;
         contract) echo "lane_cfg link model" ;;
         cordic)   echo "top_cordic done" ;;
@@ -250,6 +271,7 @@ level_name() {
 prover_of() {
     case $1/$2 in
         ci14*/*|*/cfgop_tm0)                          echo dprove ;;
+        remainder_hold/estfacts_tm0)                  echo dprove ;;
         */contract|*/cordic|*/ops|*/idle|*/flip_tm0)  echo pdr ;;
         *)                                            echo sat ;;
     esac
@@ -295,7 +317,9 @@ run_one() {
         # dprove's interpolation spent 280 s on the top_mgmt lane run and
         # left it open, and its pdr then closed in 15 s, so the register
         # gate runs go from signal correspondence straight to pdr.
-        [ "$id" = ci14_registers ] && recipe="dprove -j -T $seconds"
+        case $id in
+            ci14_registers|remainder_hold) recipe="dprove -j -T $seconds" ;;
+        esac
         timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; $recipe" \
             > "$base.proof.log" 2>&1
         if grep -q "Networks are equivalent\|Property proved" "$base.proof.log"; then
@@ -503,12 +527,13 @@ line_name() {
 
 mutant_one() {
     local id=$1 dir=$out/$1
-    local name verdict detail entry label result final joint joint_verdict
+    local name verdict detail entry label result final joint joint_verdict held
 
     name=$(line_name "$id")
 
     if ! prepare "$id" 2> "$out/$id.prepare.log"; then
         echo "EQUIV $name UNDECIDED mutated line not found in the RTL copy" > "$out/$id.line"
+        echo UNDECIDED > "$out/$id.verdict"
         return
     fi
 
@@ -516,6 +541,7 @@ mutant_one() {
     detail=
     joint=
     joint_verdict=
+    held=
     for entry in $(runs_of "$id"); do
         label=${entry#+}
         run_one "$id" "$label"
@@ -530,13 +556,23 @@ mutant_one() {
             joint=1
             [ "$final" = PROVEN ] || [ -n "$joint_verdict" ] || joint_verdict=$final
         fi
+        case $final in
+            DIFFERS|FAILS) ;;
+            *) [ -n "$held" ] || held=$final ;;
+        esac
     done
     if [ -n "$joint" ] && [ "$verdict" != UNDECIDED ]; then
         verdict=${joint_verdict:-PROVEN}
     fi
+
+    # A planted case fails only if each of its runs fails
+    case " $planted " in
+        *" $id "*) [ -z "$held" ] || [ "$verdict" = UNDECIDED ] || verdict=$held ;;
+    esac
     detail=${detail#; }
     detail=$(echo "$detail" | sed 's/_tm\([01]\)/ (test_mode \1)/g')
     echo "EQUIV $name $verdict $detail" > "$out/$id.line"
+    echo "$verdict" > "$out/$id.verdict"
 }
 
 # ============================================================================
@@ -544,7 +580,7 @@ mutant_one() {
 # ============================================================================
 for id in $selected; do
     runs_of "$id" | grep -q . || fail "unknown mutant $id"
-    rm -f "$out/$id.line"
+    rm -f "$out/$id.line" "$out/$id.verdict"
 done
 
 for id in $selected; do
@@ -565,11 +601,13 @@ done | tee "$out/mutant_equiv.txt"
 
 grep -q " UNDECIDED " "$out/mutant_equiv.txt" && status=1 || status=0
 
-# A planted case must fail its run
+# A planted case must fail its runs. A survivor that FAILS has broken an
+# invariant or a property of its own proof, which shows nothing at a port.
 for id in $selected; do
+    verdict=$(cat "$out/$id.verdict" 2> /dev/null)
     case " $planted " in
-        *" $id "*)
-            awk '{ print $4 }' "$out/$id.line" 2> /dev/null | grep -qx "DIFFERS\|FAILS" || status=1 ;;
+        *" $id "*) echo "$verdict" | grep -qx "DIFFERS\|FAILS" || status=1 ;;
+        *)         echo "$verdict" | grep -qx "PROVEN\|DIFFERS" || status=1 ;;
     esac
 done
 if [ $status -eq 0 ]; then

@@ -84,8 +84,10 @@ script tests/equiv/common.ys model
 write_rtlil build/equiv/ci14_registers/seqread_tm0.il
 
 # The gate side takes any word while word_valid is low, which covers the
-# run with every input free.
-estword_tm0:
+# run with every input free. Its open gates leave word_q, high_diff and
+# remainder equal to the gold side's only where the RTL reads them, so the
+# run proves the read-window facts with the ports.
+estfacts_tm0:
 design -reset
 read_verilog -formal -I rtl rtl/rxfe_clock_gate.v rtl/top_coef_rom.v rtl/top_est.v tests/equiv/env_gates.v
 hierarchy -top equiv_est_view
@@ -98,10 +100,12 @@ script tests/equiv/common.ys side
 rename -top gate
 design -stash gate
 script tests/equiv/common.ys miter
-read_verilog -formal -I rtl tests/equiv/env_reset.v tests/equiv/env_gates.v
-hierarchy -top equiv_env_est_gates -chparam TEST_MODE 0
+read_verilog -formal -I rtl tests/equiv/env_reset.v tests/equiv/env_est_facts.v tests/equiv/env_gates.v
+hierarchy -top equiv_env_est_gates -chparam TEST_MODE 0 -chparam FACTS 1
+script tests/equiv/common.ys side
+script tests/equiv/common.ys est_probes
 script tests/equiv/common.ys model
-write_rtlil build/equiv/ci14_registers/estword_tm0.il
+write_rtlil build/equiv/ci14_registers/estfacts_tm0.il
 
 cordicall_tm0:
 design -reset

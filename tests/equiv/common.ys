@@ -70,3 +70,45 @@ connect -set probe_request_lane u_seq.lane
 connect -set probe_cordic_pulse u_seq.cordic_pulse
 connect -set probe_cordic_finished u_seq.cordic_finished
 cd ..
+
+# ----------------------------------------------------------------------------
+# Probes of top_est's read-window invariants
+# ----------------------------------------------------------------------------
+# Ties the probe wires of equiv_env_est_gates to the registers of both sides
+# of the flattened miter.
+est_probes:
+cd equiv_env_est_gates
+connect -set probe_gold_state m.gold.u_est.state
+connect -set probe_gold_count m.gold.u_est.count
+connect -set probe_gold_start_q m.gold.u_est.start_q
+connect -set probe_gold_valid_q m.gold.u_est.valid_q
+connect -set probe_gold_word_q m.gold.u_est.word_q
+connect -set probe_gold_ymin m.gold.u_est.ymin
+connect -set probe_gold_ymax m.gold.u_est.ymax
+connect -set probe_gold_low_diff m.gold.u_est.low_diff
+connect -set probe_gold_high_diff m.gold.u_est.high_diff
+connect -set probe_gold_curve m.gold.u_est.curve
+connect -set probe_gold_negative m.gold.u_est.negative
+connect -set probe_gold_remainder m.gold.u_est.remainder
+connect -set probe_gold_quotient m.gold.u_est.quotient
+connect -set probe_gold_flat m.gold.u_est.flat
+connect -set probe_gate_state m.gate.u_est.state
+connect -set probe_gate_count m.gate.u_est.count
+connect -set probe_gate_start_q m.gate.u_est.start_q
+connect -set probe_gate_valid_q m.gate.u_est.valid_q
+connect -set probe_gate_word_q m.gate.u_est.word_q
+connect -set probe_gate_ymin m.gate.u_est.ymin
+connect -set probe_gate_ymax m.gate.u_est.ymax
+connect -set probe_gate_low_diff m.gate.u_est.low_diff
+connect -set probe_gate_high_diff m.gate.u_est.high_diff
+connect -set probe_gate_curve m.gate.u_est.curve
+connect -set probe_gate_negative m.gate.u_est.negative
+connect -set probe_gate_remainder m.gate.u_est.remainder
+connect -set probe_gate_quotient m.gate.u_est.quotient
+connect -set probe_gate_flat m.gate.u_est.flat
+
+# Tied before opt_clean, a probe loses its link to the flattened ports of
+# u_facts, whose facts then read undriven wires, so any undriven wire stops
+# the build.
+check -assert
+cd ..

@@ -444,7 +444,9 @@ module equiv_env_seq_gates #(
 endmodule
 
 module equiv_env_est_gates #(
-    parameter TEST_MODE = 1'b0
+    parameter TEST_MODE = 1'b0,
+    parameter FACTS     = 0,
+    parameter PRIME     = 0
 ) (
     input  wire        core_rst_request_n,
     input  wire        start,
@@ -461,24 +463,129 @@ module equiv_env_est_gates #(
     always @($global_clock)
         clk <= !clk;
 
+    // Guided trace
+    // With PRIME set, the reset is released after 16 cycles, start comes in
+    // cycle PRIME alone, word_valid is high in every cycle and flat_floor is
+    // 0. The 32 scan words fall to 0 at lag 16 and rise again, and the
+    // solver sets only the three words that follow. The curve then reaches
+    // SKEW some 124 steps after the first edge, deeper than an open search
+    // of the plain miter gets.
+    reg  [6:0] cycles;
+
+    always @(posedge clk)
+        if (cycles != 7'd127)
+            cycles <= cycles + 7'd1;
+
+    wire        primed   = (PRIME != 0);
+    wire [6:0]  lag      = cycles - PRIME;
+    wire [4:0]  distance = (lag < 7'd16) ? 5'd16 - lag[4:0] : lag[4:0] - 5'd16;
+    wire        scan     = (cycles >= PRIME) & (lag < 7'd32);
+    wire [39:0] pattern  = {29'd0, distance, 6'd0};
+
     equiv_reset_hold u_core_hold (
         .clk       (clk),
-        .request_n (core_rst_request_n),
+        .request_n (primed | core_rst_request_n),
         .again     (1'b0),
         .rst_n     (env_core_rst_n)
     );
+
+    wire ports_differ;
 
     miter m (
         .in_clk         (clk),
         .in_rst_n       (env_core_rst_n | TEST_MODE),
         .in_test_enable (TEST_MODE),
-        .in_start       (start),
-        .in_word_valid  (word_valid),
-        .in_word        (word),
+        .in_start       (primed ? (cycles == PRIME) : start),
+        .in_word_valid  (primed | word_valid),
+        .in_word        ((primed & scan) ? pattern : word),
         .in_word_other  (word_other),
-        .in_flat_floor  (flat_floor),
-        .trigger        (trigger)
+        .in_flat_floor  (primed ? 32'd0 : flat_floor),
+        .trigger        (ports_differ)
     );
+
+    // Read-window invariants
+    // The probes stay undriven here and are tied to the registers of both
+    // sides after flatten.
+    wire [2:0]  probe_gold_state;
+    wire [4:0]  probe_gold_count;
+    wire        probe_gold_start_q;
+    wire        probe_gold_valid_q;
+    wire [39:0] probe_gold_word_q;
+    wire [39:0] probe_gold_ymin;
+    wire [39:0] probe_gold_ymax;
+    wire [39:0] probe_gold_low_diff;
+    wire [39:0] probe_gold_high_diff;
+    wire [40:0] probe_gold_curve;
+    wire        probe_gold_negative;
+    wire [41:0] probe_gold_remainder;
+    wire [5:0]  probe_gold_quotient;
+    wire        probe_gold_flat;
+    wire [2:0]  probe_gate_state;
+    wire [4:0]  probe_gate_count;
+    wire        probe_gate_start_q;
+    wire        probe_gate_valid_q;
+    wire [39:0] probe_gate_word_q;
+    wire [39:0] probe_gate_ymin;
+    wire [39:0] probe_gate_ymax;
+    wire [39:0] probe_gate_low_diff;
+    wire [39:0] probe_gate_high_diff;
+    wire [40:0] probe_gate_curve;
+    wire        probe_gate_negative;
+    wire [41:0] probe_gate_remainder;
+    wire [5:0]  probe_gate_quotient;
+    wire        probe_gate_flat;
+
+    wire check_control;
+    wire check_data;
+    wire check_word_q;
+    wire check_high_diff;
+    wire check_remainder;
+
+    generate
+        if (FACTS != 0) begin : g_facts
+            equiv_est_facts u_facts (
+                .gold_state      (probe_gold_state),
+                .gold_count      (probe_gold_count),
+                .gold_start_q    (probe_gold_start_q),
+                .gold_valid_q    (probe_gold_valid_q),
+                .gold_word_q     (probe_gold_word_q),
+                .gold_ymin       (probe_gold_ymin),
+                .gold_ymax       (probe_gold_ymax),
+                .gold_low_diff   (probe_gold_low_diff),
+                .gold_high_diff  (probe_gold_high_diff),
+                .gold_curve      (probe_gold_curve),
+                .gold_negative   (probe_gold_negative),
+                .gold_remainder  (probe_gold_remainder),
+                .gold_quotient   (probe_gold_quotient),
+                .gold_flat       (probe_gold_flat),
+                .gate_state      (probe_gate_state),
+                .gate_count      (probe_gate_count),
+                .gate_start_q    (probe_gate_start_q),
+                .gate_valid_q    (probe_gate_valid_q),
+                .gate_word_q     (probe_gate_word_q),
+                .gate_ymin       (probe_gate_ymin),
+                .gate_ymax       (probe_gate_ymax),
+                .gate_low_diff   (probe_gate_low_diff),
+                .gate_high_diff  (probe_gate_high_diff),
+                .gate_curve      (probe_gate_curve),
+                .gate_negative   (probe_gate_negative),
+                .gate_remainder  (probe_gate_remainder),
+                .gate_quotient   (probe_gate_quotient),
+                .gate_flat       (probe_gate_flat),
+                .check_control   (check_control),
+                .check_data      (check_data),
+                .check_word_q    (check_word_q),
+                .check_high_diff (check_high_diff),
+                .check_remainder (check_remainder)
+            );
+
+            assign trigger = ports_differ
+                           | check_control | check_data | check_word_q
+                           | check_high_diff | check_remainder;
+        end else begin : g_ports
+            assign trigger = ports_differ;
+        end
+    endgenerate
 
 endmodule
 

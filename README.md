@@ -80,10 +80,10 @@ Done so far:
 - Surviving mutants of the gated draw (record r23, ef24966): runs of
   the top's link show that top 27 and top 10 of release 1.0.1 (CI
   survivors 28 and 9) reach no port of the top, and survivor 14 is proven
-  invisible for the SRAM gates that it opens. For the 86 register-group
-  gates that it also opens, the runs of top_mgmt, top_seq and top_cordic
-  are proven and top_est's is undecided, so that part is open (the entry
-  `ci14_registers` fails).
+  invisible for the SRAM gates that it opens. It is also proven invisible
+  for the 86 register-group gates that it opens. There top_est's run
+  proves invariants that tie the registers of its two sides together
+  where the RTL reads them (record r23, section 9).
 - Routed ECO and repair (28e0983, 80354b9): R41's sign-off showed three
   flow faults. The swap ECO had given SLVT to 21 cells of the register
   tree, which clocked the top's registers 40 ps ahead of the lanes, so the
