@@ -18,8 +18,8 @@ to r13, S09 to S12 (the runs of ``make signoff`` and the release runs of
 release 1.0) in record r16, S13 and S15 (the lane's runs for release
 1.0.1) in record r17, S16 to S19 (release 1.0.1) and S20 (the release 1.1 ECO) in record r19,
 S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2),
-S32 (the lane's run in R40), S33 and S34 (``make signoff`` on R41) in
-record r22, and
+S32 (the lane's run in R40), S33 and S34 (``make signoff`` on R41), S35
+to S37 (R42, the lane's release run among them) in record r22, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -69,6 +69,10 @@ R40    rxfe_top   ce5e614 detailed     n/a          n/a      0.100     2    5,10
                           route
 R41    rxfe_top   (o)     GDS          +10.8        0        0.100     0    4,979      r22
 R42    both       (p)     GDS          +10.5        0        0.100     0    4,983      r22
+R43    rxfe_top   (q)     routed       n/a          n/a      0.100     n/a  n/a        r22
+                          repair
+R44    both       (q)     routed       n/a          n/a      0.100     n/a  n/a        r22
+                          repair
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -137,8 +141,15 @@ started at ca2cd6f and stopped in the top's swap ECO, then started again
 at 80354b9, from which only the swap ECO and the routed repair differ.
 Its lane and its top up to detailed routing equal R41's by content (the
 routed databases have the same checksum). It reached GDS at 17:26 (four
-rounds of the routed repair, the last finding nothing), and its sign-off
-was running when this table was written.
+rounds of the routed repair, the last finding nothing). Its top
+sign-off S36 and project checks ran in the same folder at 43315f6 after
+the session that started them had ended (record r22, sections 12 and 14).
+
+(q) R43 is ``make signoff`` in a copy of R42's folder at e3866a4, stopped
+in its first round of the routed repair. R44 is the same folder at
+99f45dc, where the top's swap ECO, routed repair and later stages run
+again and the lane is R42's by content. R44 was running when this table
+was written.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

@@ -378,8 +378,11 @@ Round  Items  Changes                                             Cells
 =====  =====  ==================================================  =======
 
 R42 reached GDS at 17:26 with setup +10.5 ps at SS in the flow's final
-report. Its top sign-off, views and project checks were running at the
-time of this record, so R42 has no sign-off figures yet.
+report. The session that ran it ended during the top's sign-off, and the
+rest of the ``signoff`` recipe (the views were already written) ran again
+in the same folder at 43315f6, whose changes since 80354b9 touch only
+records, the equivalence runs and the pending list: the top's sign-off
+with ``make -k project-checks`` beside it. Section 14 gives the results.
 
 13 Surviving mutants
 ====================
@@ -394,3 +397,72 @@ that it also opens, the runs of top_mgmt, top_seq and top_cordic are
 proven under read windows taken from the neighbouring units' RTL, and the
 run of top_est is proven with invariants that relate the registers of its
 two sides.
+
+14 Sign-off of R42
+==================
+
+The top's S36 gave SIGNOFF PASS with 29 checks, the lane's S35 (section
+12) SIGNOFF PASS with 27, and the lane's release run S37 SIGNOFF PASS with
+28, nothing open. Two project checks failed: the top's clock report and,
+against the +3 ps target, flat hold in shift at FF. The table below gives
+R42's figures with R41's.
+
+================================  ==============  ==============  ==============  ==========
+Figure                            Target          R41             R42             Source
+================================  ==============  ==============  ==============  ==========
+Power, bench workload             181.3 mW        178.07 mW       178.03 mW       S34, S36
+                                                  (estimate)      (estimate)
+Setup at SS, top                  +4 ps           +5.2 ps         +5.8 ps         S34, S36
+Hold at FF, top                   +3 ps           +3.3 ps         +3.2 ps         S34, S36
+Slew at SS                        320 ps          330.4 ps        passed          S34, S36
+Static IR drop                    1.5%            1.44%           1.44%           S34, S36
+                                                  (estimate)      (estimate)
+Setup at SS, flat                 +4 ps           -21.7 ps        +10.5 ps        flat
+Hold at FF, flat, func            +3 ps           +3.3 ps         +3.2 ps         flat
+Hold at FF, flat, shift           +3 ps           -1.5 ps         +2.1 ps         flat
+clk_core skew across levels       100 ps          103.6 ps        87.0 ps         flat
+clk_core skew at the top          80 ps           81.1 ps         87.0 ps         clock
+                                                                                  report
+Hold-buffer area at the top       214.1 um2       150.3 um2       154.7 um2       final
+                                                                                  checks
+================================  ==============  ==============  ==============  ==========
+
+Both misses have a cause in the flow, and each has its fix.
+
+* Flat hold in shift. The worst endpoints are the lane 2 statistic inputs
+  of ``u_acc2`` again: ``prod_in[22]`` +2.1 ps, ``lag_in[1]`` +2.9 ps, every
+  other endpoint at +3.2 ps or more. The routed repair's shift finder read
+  them on the lane's shift view at +18.0 and +18.2 ps, just above its
+  18 ps margin. On the view the lane's arc from ``clk_core`` to
+  ``stat_prod[22]`` is 188.6 ps after the early derate, while flat timing
+  takes 172.3 ps from the lane's clock pin to the same port, so the view
+  reads these paths 15.2 to 16.0 ps kinder than flat timing (the 20 worst
+  flat paths compared with the view on R42's final database). The 18 ps
+  margin had been set from R41's single gap of 15.6 ps and left 2.4 ps,
+  short of the target. The finder now keeps 20 ps (e3866a4).
+* Skew at the top. The top's own sinks spread from 482.3 ps
+  (``clkbuf_leaf_30_clk_regs``, 8 sinks) to 569.3 ps
+  (``scan_lockup_3_lane`` on ``clkbuf_leaf_213_clk_regs``) at SS. On the
+  placement estimate of clock wires the same routed database reads 70.4 ps
+  (495.2 to 565.6 ps), and after the tree stage 68.6 ps. Extraction moves
+  single leaves from 24 ps earlier (``clkbuf_leaf_39``) to 30 ps later
+  (``clkbuf_leaf_190``, the slow route of section 11) than the estimate, and
+  the tree, which is balanced on the estimate, cannot see it. The routed
+  repair now reads clk_core skew at SS on each round's extraction and,
+  above 75 ps, gives the cell that drives each sink earlier than the
+  latest less 75 ps the next slower flavour, and the cell that drives each
+  sink later than the earliest plus 75 ps the next faster one (99f45dc).
+  Flavours share footprints and pins, so nothing is routed again. On R42's
+  final database the finder lists 22 cells (17 to the R flavour, 5 to
+  SLVT), and the clock report on that database with R42's parasitics gives
+  74.8 ps (489.2 to 564.0 ps).
+
+In S36 the clocks check read the port-register skew of clk_core at FF as
+41.5 ps against its 44.4 ps limit, at ``u_mgmt.rsp_data_q[79]``, whose gate
+copy ``u_mgmt.u_gate_rsp_link[2].u_icg_copy_148`` is one of the five cells
+that the skew repair makes faster.
+
+R43, ``make signoff`` in a copy of R42's folder at e3866a4, was stopped in
+its first repair round once the skew miss was found. R44 is the same
+folder at 99f45dc with both fixes, where only the top's swap ECO, routed
+repair and later stages run again.

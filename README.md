@@ -90,30 +90,37 @@ Done so far:
   ECO now leaves clock cells alone. The routed repair now sizes logic
   drivers over 300 ps of slew, and it finds hold in shift on lane-launched
   paths on a shift view of the lane (record r22, section 11).
+- Flat hold and skew (e3866a4, 99f45dc): R42's sign-off passed at both
+  levels, and two project checks missed. The routed repair's shift hold
+  finder now keeps 20 ps, since the lane's shift view reads lane 2's
+  statistic paths 15.2 to 16.0 ps kinder than flat timing. The routed
+  repair also keeps clk_core skew at the top within 75 ps by changing the
+  flavour of the cells that drive the earliest and latest sinks, since
+  extraction moves single leaves up to 30 ps from the estimate that the
+  tree is balanced on (record r22, section 14).
 
 The targets of release 1.2 (plan, section 13.4) are shown below with the
 ungated reference R38 (sign-off S31 and the flat timing of its `make
-signoff`, a57397c) and the gated build R41 (sign-off S34 and the project
-checks of its `make signoff` at ca2cd6f, record r22, section 11). S34 is
-SIGNOFF FAIL on slew, so no figure of R41 is signed off.
+signoff`, a57397c) and the gated build R42 (`make signoff` from an empty
+build folder, sign-offs S35 and S36 and the project checks of the same
+run at 43315f6, record r22, section 14). R42's project checks failed on
+skew and flat hold in shift, so R42 is not signed off.
 
-| Target | Limit | Ungated R38 | Gated R41 | Run |
+| Target | Limit | Ungated R38 | Gated R42 | Run |
 |---|---|---|---|---|
-| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | 178.07 mW (estimate, same basis) | S31, S34 |
-| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | top +5.2 ps; flat -21.7 ps (10 endpoints from `mgmt_out_ready`) | S31, S34, flat |
-| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | top +3.3 ps; flat +3.3 ps in func, -1.5 ps in shift (FF) | S31, S34, flat |
-| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 150.3 um2, 3.02% (2,062 buffers), final check passed | R38, R41 |
-| Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | top 81.1 ps (clock report, fails), 103.6 ps across levels (flat, fails); insertion 426 to 530 ps at SS | S34, flat |
-| Slew at SS | 320 ps | passed | 330.4 ps at 6 pins (fails) | S31, S34 |
-| Gating checks, both modes | no negative slack | no gates | timed in both modes with every other setup and hold check of S34, none negative | S34 |
-| Static IR drop | 1.5% | 1.09% (estimate) | 1.44% (estimate) | S31, S34 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20, of which 16 by the locked bench alone (S34 and CI at cad85bb; survivors 9, 14, 28 and control 94, 96) | S31, S34, CI |
+| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | 178.03 mW (estimate, same basis) | S31, S36 |
+| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | top +5.8 ps; flat +10.5 ps | S31, S36, flat |
+| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | top +3.2 ps; flat +3.2 ps in func, +2.1 ps in shift (FF, misses) | S31, S36, flat |
+| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 154.7 um2, 3.10% (2,122 buffers) | R38, R42 |
+| Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | top 87.0 ps (clock report, misses), 87.0 ps across levels (flat); insertion 482 to 569 ps at SS | S36, flat |
+| Slew at SS | 320 ps | passed | passed | S31, S36 |
+| Gating checks, both modes | no negative slack | no gates | timed in both modes with every other setup and hold check of S36, none negative | S36 |
+| Static IR drop | 1.5% | 1.09% (estimate) | 1.44% (estimate) | S31, S36 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20, of which 16 by the locked bench alone (S36; survivors 9, 14, 28 and control 94, 96) | S31, S36 |
 
-Open: R42, the build from an empty folder with the fixes above, reached
-GDS (setup +10.5 ps at SS in the flow's final report, lane sign-off PASS)
-and its top sign-off was running when these figures were written (record
-r22, section 12). No release run and no tag `v1.2`. Listed in
-[signoff/pending](signoff/pending).
+Open: R44, `make signoff` with both fixes in R42's folder, was running
+when these figures were written. The top's release run and the tag
+`v1.2` wait for it. Listed in [signoff/pending](signoff/pending).
 
 ## Release 1.0.1
 
