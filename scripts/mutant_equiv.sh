@@ -11,9 +11,9 @@ usage() {
     echo "usage: scripts/mutant_equiv.sh [--planted] [--frames N] [--steps N]"
     echo "       [--seconds N] [--jobs N] [MUTANT...]"
     echo "mutants: top06 top10 top27 top94 top108 top113 lane06 lane110 ci14"
-    echo "         ci14_registers"
+    echo "         ci14_registers ctl96"
     echo "planted: lane23 seq_op4 host_early lane_any lane_early cordic_early"
-    echo "         remainder_hold"
+    echo "         remainder_hold cordic_addend"
     exit 1
 }
 
@@ -25,8 +25,8 @@ fail() {
 # ============================================================================
 # Arguments
 # ============================================================================
-survivors="top06 top10 top27 top94 top108 top113 lane06 lane110 ci14 ci14_registers"
-planted="lane23 seq_op4 host_early lane_any lane_early cordic_early remainder_hold"
+survivors="top06 top10 top27 top94 top108 top113 lane06 lane110 ci14 ci14_registers ctl96"
+planted="lane23 seq_op4 host_early lane_any lane_early cordic_early remainder_hold cordic_addend"
 frames=400
 steps=12
 seconds=900
@@ -168,6 +168,14 @@ prepare() {
                 grep -q "\.test_enable (test_enable)" "$dir/rtl/${unit%%:*}.v" && return 1
             done
             true ;;
+        ctl96)
+            # The sign-off holds the HALF match of the state case at 0 in
+            # y_carry's logic alone. Of that arm's steps only step 1 writes
+            # y_carry, so the mutant keeps its value there. Line 287 is
+            # checked as well, since the sign-off names the mutant by it.
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/top_cordic.v" 287 "case (count[1:0])" "case (count[1:0])" &&
+            edit "$dir/rtl/top_cordic.v" 305 "y_carry  <= 1'b0;" "y_carry  <= y_carry;" ;;
         lane23)
             copy_rtl "$dir/rtl" &&
             edit "$dir/rtl/lane_stat.v" 307 "stat_toggle <= ~stat_toggle;" "stat_toggle <= 1'b1;" ;;
@@ -202,6 +210,9 @@ prepare() {
             edit "$dir/rtl/top_est.v" 229 \
                 "remainder <= low_minus_high[40] ? {2'b00, high_minus_low} : {2'b00, low_minus_high[39:0]};" \
                 "remainder <= (low_diff < near_diff) ? {2'b00, near_diff - low_diff} : {2'b00, low_diff - near_diff};" ;;
+        cordic_addend)
+            copy_rtl "$dir/rtl" &&
+            edit "$dir/rtl/top_cordic.v" 304 "y_addend <= x;" "y_addend <= y_addend;" ;;
         *)
             return 1 ;;
     esac
@@ -222,6 +233,7 @@ runs_of() {
         ci14)         echo "ram_tm0 acc_tm0 accall_tm0" ;;
         ci14_registers)
             echo "mgmtall_tm0 +mgmtlane_tm0 seqall_tm0 +seqread_tm0 +estfacts_tm0 +cordicall_tm0" ;;
+        ctl96)        echo "cordicfree" ;;
         lane23)       echo "lane_tm0" ;;
         seq_op4)      echo "ops" ;;
         host_early)   echo "idle" ;;
@@ -230,6 +242,7 @@ runs_of() {
         cordic_early) echo "cordic" ;;
         remainder_hold)
             echo "estprime_tm0 estfacts_tm0" ;;
+        cordic_addend) echo "cordicprime_tm0" ;;
     esac
 }
 
@@ -252,6 +265,8 @@ level_name() {
         estfacts) echo "top_est, read-window facts" ;;
         estprime) echo "top_est, guided curve" ;;
         cordicall) echo "top_cordic, every gate" ;;
+        cordicfree) echo "top_cordic, every input free" ;;
+        cordicprime) echo "top_cordic, one estimate" ;;
         contract) echo "lane_cfg link model" ;;
         cordic)   echo "top_cordic done" ;;
         ops)      echo "top_seq and top_mgmt, header ops" ;;
@@ -270,7 +285,7 @@ level_name() {
 # invariant over the link state, which ABC's pdr finds.
 prover_of() {
     case $1/$2 in
-        ci14*/*|*/cfgop_tm0)                          echo dprove ;;
+        ci14*/*|*/cfgop_tm0|*/cordic[fp]*)            echo dprove ;;
         remainder_hold/estfacts_tm0)                  echo dprove ;;
         */contract|*/cordic|*/ops|*/idle|*/flip_tm0)  echo pdr ;;
         *)                                            echo sat ;;
@@ -320,6 +335,14 @@ run_one() {
         case $id in
             ci14_registers|remainder_hold) recipe="dprove -j -T $seconds" ;;
         esac
+
+        # The carry runs close in dprove's induction once the gold side's
+        # carry check is in the trigger. Phase abstraction folds the two
+        # steps of a clk_core period, and without it a trial with the test
+        # enable tied to 1 stayed open at induction depth 8. Interpolation
+        # and pdr are left out, since on a miter that differs they spend
+        # the whole limit before bmc3 starts.
+        case $label in cordic[fp]*) recipe="dprove -a -j -p -T $seconds" ;; esac
         timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; $recipe" \
             > "$base.proof.log" 2>&1
         if grep -q "Networks are equivalent\|Property proved" "$base.proof.log"; then
@@ -328,8 +351,11 @@ run_one() {
         fi
     fi
 
-    # Bounded search
-    timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; bmc3 -F $frames -T $seconds;
+    # Bounded search. The guided estimate of top_cordic gives its weights
+    # in step 562, beyond the default depth.
+    local depth=$frames
+    case $label in cordicprime*) [ "$depth" -ge 600 ] || depth=600 ;; esac
+    timeout "$((seconds + 60))" yosys-abc -c "read_aiger $base.aig; bmc3 -F $depth -T $seconds;
         write_cex -a -m $base.aiw" > "$base.abc.log" 2>&1
     local frame
     frame=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' "$base.abc.log" | head -n 1)
@@ -343,7 +369,7 @@ run_one() {
     # A guided run fixes part of the inputs, so it can show a difference
     # but never prove its absence.
     if sed -n "/^$label:/,/^\$/p" "tests/equiv/$id.ys" | grep -q "PRIME"; then
-        echo "UNDECIDED no difference in the guided search of $frames frames" > "$result"
+        echo "UNDECIDED no difference in the guided search of $depth frames" > "$result"
         return
     fi
 
@@ -521,6 +547,7 @@ line_name() {
         lane[0-9]*) echo "lane $((10#${1#lane}))" ;;
         ci14_registers) echo "ci 14 registers" ;;
         ci[0-9]*)   echo "ci $((10#${1#ci}))" ;;
+        ctl[0-9]*)  echo "control $((10#${1#ctl}))" ;;
         *)          echo "planted $1" ;;
     esac
 }

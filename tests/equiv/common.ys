@@ -112,3 +112,16 @@ connect -set probe_gate_flat m.gate.u_est.flat
 # the build.
 check -assert
 cd ..
+
+# ----------------------------------------------------------------------------
+# Probes of the gold side's carry
+# ----------------------------------------------------------------------------
+# Ties the probe wires of equiv_env_carry to the gold side of the miter.
+carry_probes:
+proc
+flatten
+cd equiv_env_carry
+connect -set probe_state m.gold.state
+connect -set probe_count m.gold.count
+connect -set probe_y_carry m.gold.y_carry
+cd ..
