@@ -626,3 +626,201 @@ of section 8.2.
   only on the guided trace.
 * The checks and the proof rest on clk2fflogic's model of the gate
   latches, as every run of this record does.
+
+10 Control survivor 96
+======================
+
+10.1 Mutant
+-----------
+
+The top's mutant check of S34 drew control mutant 96, and no bench caught
+it. The sign-off names it after ``top_cordic.v:287`` as the case match of
+``case (count[1:0])`` stuck at 0 in the logic of ``u_cordic.y_carry``. In
+the mutated netlist the forced term is not a compare of ``count``. It is
+the ``state == HALF`` select of y_carry's multiplexer for the state case,
+which Yosys marks with the source of the HALF arm's body, the count case
+that begins on line 287. The terms below are from the check's mutated
+netlist (``mutated.v``).
+
+=====================================  =======================================
+Netlist term                           Meaning
+=====================================  =======================================
+``_09769_ = state == 11``              HALF select of y_carry's state case
+``_01796_ = _09769_ & ~on[96]``        the same select under mutant 96
+``_09675_``                            HALF arm's value, 0 when
+                                       ``count[1:0]`` is 1, else y_carry
+``_00764_``                            the arm of SUMS, TURN, VECTOR, SPLIT,
+                                       ROTATE and FINAL, else y_carry
+=====================================  =======================================
+
+With the select at 0, y_carry takes the hold of the state case in all four
+cycles of HALF, while the compare of ``count[1:0]`` with 1 is untouched. Of
+those cycles only count 1 writes y_carry, with 0, so the mutant is the RTL
+with ``y_carry <= y_carry`` on line 305. The entry's copy makes that change
+and is refused if line 287 no longer holds the count case or line 305 the
+write of 0.
+
+10.2 y_carry on entry to HALF
+-----------------------------
+
+HALF is reached along one path. Only DIVIDE with ``second`` set enters it,
+DIVIDE is entered only from ROOT, and ROOT from CHECK or from DIVIDE with
+``second`` clear. CHECK is entered only from SPLIT and clears ``second`` as
+it leaves. A start moves any state to SUMS and a reset moves it to IDLE,
+which only a start leaves, so every entry into HALF follows SPLIT's two
+cycles after the last start. The table below gives what each state on that
+path does to y_carry.
+
+=============  ======  =======================================================
+State          Cycles  y_carry
+=============  ======  =======================================================
+SPLIT          2       count 0 takes ``clockwise``, which is 0 outside TURN,
+                       VECTOR and ROTATE, and count 1 adds
+CHECK          1       not written
+ROOT           21      not written
+DIVIDE         33      not written
+ROOT, DIVIDE   54      not written, second pass
+HALF           4       count 1 writes 0, the mutant holds
+=============  ======  =======================================================
+
+The adder gate is closed from CHECK to DIVIDE in function mode. In test
+mode it is open, but the state case has no arm there that writes y_carry.
+y_carry is therefore 0 whenever HALF begins, and the RTL writes at count 1
+the value that the mutant keeps. y_carry has no reset, and its value after
+power-up is overwritten in SPLIT before any HALF. The two designs have the
+same next state in every reachable state, so no port of top_cordic can
+show the mutant, and top_cordic reaches the top's ports only through its
+own.
+
+10.3 Runs
+---------
+
+``scripts/mutant_equiv.sh`` gained the entry ``ctl96`` with one run,
+``cordicfree``. It compares the RTL (gold) with the mutated copy (gate) in
+a miter of top_cordic whose inputs are all free in every step, the core
+reset and the test enable included. One run thus covers function mode,
+test mode and a high ``scan_en``. No constraint from a neighbouring unit
+is added.
+
+Signal correspondence does not close the miter alone. Its candidate that
+the two copies of y_carry are equal fails its induction step at count 1 of
+HALF in any state where y_carry is 1, which no reachable state has, and
+every register fed by ``y_sum`` then fails with it. The environment therefore
+adds ``check_carry_clear``, which fires if the gold side's y_carry is 1 at
+count 1 of SPLIT or in CHECK, ROOT, DIVIDE or HALF. The check is in the
+trigger with the miter, so PROVEN covers both and assumes nothing. dprove
+runs with phase abstraction and without interpolation and pdr (``dprove
+-a -j -p``).
+
+The planted case ``cordic_addend`` applies the same mutation to the
+neighbouring register of the same cycle. The HALF select of y_addend's
+logic is held at 0, written as ``y_addend <= y_addend`` on line 304, so
+y_addend keeps SPLIT's term S in place of the first quotient, which HALF
+loads at count 1. A port sees this only at the weights of a whole
+estimate, 562 steps after the first edge. Its run (``cordicprime``) is guided by parameter
+``PRIME`` of the same environment, which releases the reset after 16
+cycles, raises start on cycle 18 alone and holds the inputs below.
+
+===============  ==============
+Input            Value
+===============  ==============
+``sum_ii``       0xc0000000
+``sum_qq``       0x80000000
+``sum_iq``       0x10000000
+``code``         0
+``target``       512
+``eig_floor``    0
+``test_enable``  0
+===============  ==============
+
+10.4 Results
+------------
+
+At 374cfae, ``nice -n 10 scripts/mutant_equiv.sh --jobs 2 ctl96 --planted``
+ran in 2 minutes 34 seconds and printed the lines below.
+
+::
+
+    EQUIV control 96 PROVEN top_cordic, every input free: PROVEN dprove
+    EQUIV lane 23 DIFFERS rxfe_lane (test_mode 0): DIFFERS stat_toggle at step 76
+    EQUIV planted seq_op4 FAILS top_seq and top_mgmt, header ops: FAILS header_op at step 14
+    EQUIV planted host_early FAILS top_seq and top_mgmt, headers to idle lanes: FAILS header_idle at step 24
+    EQUIV planted lane_any FAILS lane_cfg link model: FAILS header_wait at step 10
+    EQUIV planted lane_early FAILS lane_cfg link model: FAILS idle_answer at step 18
+    EQUIV planted cordic_early FAILS top_cordic done: FAILS done_unasked at step 156
+    EQUIV planted cordic_addend DIFFERS top_cordic, one estimate (test_mode 0): DIFFERS w11,w22,clamp at step 562 (sim replay)
+    MUTANT_EQUIV PASS
+
+The two new runs took the times below.
+
+=================  ================  =======  ====================  ====
+Entry              top_cordic run    Verdict  Trace                 Time
+=================  ================  =======  ====================  ====
+``ctl96``          every input free  PROVEN                         14 s
+``cordic_addend``  one estimate      DIFFERS  step 562, sim replay  93 s
+=================  ================  =======  ====================  ====
+
+dprove took 7 seconds of the first run. In the second it reported the
+miter not equivalent after 85 seconds, bmc3 found the trace in frame 561
+in under a second, and the simulator replayed it. At the OUTPUT edge the
+RTL gives ``w11`` 0x129, ``w22`` 0x16c and ``clamp`` 0, and the planted
+copy gives 0x7ff, 0x7ff and 1.
+
+A run that cannot finish still fails. ``nice -n 10 scripts/mutant_equiv.sh
+--jobs 1 --seconds 4 --frames 20 ctl96`` printed ``EQUIV control 96
+UNDECIDED top_cordic, every input free: UNDECIDED AIGER export failed`` and
+``MUTANT_EQUIV FAIL`` with exit status 1 after 5 seconds.
+
+10.5 Trials
+-----------
+
+Runs outside the script, on the same miter, chose the check and the
+recipe. Each is listed below with its outcome and time. The first two were
+stopped at the time shown, and the others ended by themselves.
+
+=============================  =====================  =======================
+Model                          Engine                 Outcome
+=============================  =====================  =======================
+miter, test mode 0             dprove                 open after 300 s
+miter, test mode 0             scorr and pdr          open at frame 61, 330 s
+miter, test mode 0             ``dprove -a -j -p``    open at depth 4, 68 s
+miter, test mode 1             ``dprove -a -j -p``    open at depth 4, 61 s
+miter and check, test mode 0   dprove                 PROVEN at depth 4, 55 s
+miter and check, test mode 1   ``dprove -j -p``       open at depth 4, 83 s
+miter and check, test mode 1   ``dprove -j -p -F 8``  open at depth 8, 266 s
+miter and check, test mode 0   ``dprove -a -j -p``    PROVEN at depth 1, 9 s
+miter and check, test mode 1   ``dprove -a -j -p``    PROVEN at depth 1, 6 s
+miter and check, inputs free   ``dprove -j -p``       PROVEN at depth 4, 86 s
+gold side's check, both modes  ``scorr -F 4``         PROVEN in both
+=============================  =====================  =======================
+
+An earlier form of the entry ran test mode 0 and 1 as two runs without
+phase abstraction. The script printed ``UNDECIDED nothing found in 149
+frames, dprove open`` for test mode 1 and ``MUTANT_EQUIV FAIL`` after 18
+minutes.
+
+The planted case could not be searched unguided. With every input free,
+bmc3 had reached frame 182, near the step of CHECK, when it was stopped
+after 11 minutes. With only the reset and start fixed, it reached frame 561
+in 54 seconds and left that frame undecided for the remaining 787 seconds
+of a 14-minute limit.
+
+10.6 Status
+-----------
+
+Control survivor 96 is proven invisible at every port of top_cordic for
+every input sequence, in function mode and in test mode, and therefore at
+the top's ports. No test of the top can catch it, and no bench was
+changed.
+
+10.7 Not checked
+----------------
+
+* The unguided search for the planted case. The guided run shows that the
+  model and its compare reach the weights from count 1 of HALF, not that
+  bmc3 would find the trace with the sums free. dprove's verdict on the planted
+  miter was "not equivalent", not PROVEN.
+* Power-up values other than 0. The model starts every register of both
+  sides at 0.
+* A formal comparison of the mutated netlist with the entry's RTL copy.
+  The change was read from the netlist terms of section 10.1.

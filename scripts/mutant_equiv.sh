@@ -170,7 +170,7 @@ prepare() {
             true ;;
         ctl96)
             # The sign-off holds the HALF match of the state case at 0 in
-            # y_carry's logic alone. Of that arm's steps only step 1 writes
+            # y_carry's logic alone. In that arm only count 1 writes
             # y_carry, so the mutant keeps its value there. Line 287 is
             # checked as well, since the sign-off names the mutant by it.
             copy_rtl "$dir/rtl" &&

@@ -83,8 +83,8 @@ module equiv_env_carry #(
     wire [5:0] probe_count;
     wire       probe_y_carry;
 
-    // SPLIT's term step sets y_carry to 0 and nothing writes it again until
-    // HALF step 1. The check is proven with the miter and adds no
+    // SPLIT sets y_carry to 0 at count 0 and nothing writes it again until
+    // HALF's count 1. The check is proven with the miter and adds no
     // assumption, but signal correspondence needs it to tie the two sides'
     // y_carry, which part only where this fact fails.
     wire       carry_window = ((probe_state == SPLIT) & (probe_count == 6'd1))

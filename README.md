@@ -84,6 +84,10 @@ Done so far:
   for the 86 register-group gates that it opens. There top_est's run
   proves invariants that tie the registers of its two sides together
   where the RTL reads them (record r23, section 9).
+  Control survivor 96 of S34 holds y_carry through top_cordic's HALF,
+  where it is already 0, and is proven invisible at every port of
+  top_cordic with every input free (entry `ctl96`, record r23, section
+  10).
 - Routed ECO and repair (28e0983, 80354b9): R41's sign-off showed three
   flow faults. The swap ECO had given SLVT to 21 cells of the register
   tree, which clocked the top's registers 40 ps ahead of the lanes, so the
