@@ -71,8 +71,7 @@ R41    rxfe_top   (o)     GDS          +10.8        0        0.100     0    4,97
 R42    both       (p)     GDS          +10.5        0        0.100     0    4,983      r22
 R43    rxfe_top   (q)     routed       n/a          n/a      0.100     n/a  n/a        r22
                           repair
-R44    both       (q)     routed       n/a          n/a      0.100     n/a  n/a        r22
-                          repair
+R44    both       (q)     GDS          +10.5        0        0.100     0    4,983      r22
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -148,8 +147,8 @@ the session that started them had ended (record r22, sections 12 and 14).
 (q) R43 is ``make signoff`` in a copy of R42's folder at e3866a4, stopped
 in its first round of the routed repair. R44 is the same folder at
 99f45dc, where the top's swap ECO, routed repair and later stages run
-again and the lane is R42's by content. R44 was running when this table
-was written.
+again and the lane is R42's by content. It reached GDS at 22:14, and its
+sign-off was running when this table was written.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

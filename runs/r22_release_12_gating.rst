@@ -466,3 +466,32 @@ R43, ``make signoff`` in a copy of R42's folder at e3866a4, was stopped in
 its first repair round once the skew miss was found. R44 is the same
 folder at 99f45dc with both fixes, where only the top's swap ECO, routed
 repair and later stages run again.
+
+15 Build R44
+============
+
+R44 ran ``make signoff`` at 99f45dc in R43's folder, a copy of R42's, from
+19:52. The lane and the top up to detailed routing were up to date by
+content, and the lane's sign-off ran again beside the top's stages and
+gave SIGNOFF PASS with 27 checks. The swap ECO ended at -8.0 ps with 120
+swaps, as in R42. The routed repair's rounds are listed below.
+
+=====  =====  ==================================================  =======
+Round  Items  Changes                                             Cells
+=====  =====  ==================================================  =======
+1      118    22 clock cells to another flavour for skew (17 to   126
+              R, 5 to SLVT), setup -8.1 ps at SS, +10.3 ps after
+              10 resizes; 68 hold buffers (41 func, 27 from the
+              shift finder); 6 slew drivers sized, 41 split
+              buffers
+2      30     30 hold buffers (19 shift, 11 func); skew 74.8 ps   30
+3      3      3 hold buffers                                      3
+4      0      none                                                0
+=====  =====  ==================================================  =======
+
+The first route of round 1 left one short between ``eq6_data[33]`` and
+VSS on M4 at the east edge, a net that the round had not touched. The
+second attempt routed that net again and ended clean. R44 reached GDS at
+22:14 with setup +10.5 ps at SS in the flow's final report and 4,983.3
+um2 of cells. Its top sign-off and project checks were running at the
+time of this record.
