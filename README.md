@@ -18,7 +18,9 @@ The picture shows the routed top of run R36, which equals release 1.0.1's
 the spine between them with the SRAM pairs beside each lane's inner edge,
 the PLL keep-out at the middle of the west edge, and the rows of ADC port
 buffers in the north and south insets. The routed lane of run R23 is in
-[runs/rxfe_lane_route.png](runs/rxfe_lane_route.png).
+[runs/rxfe_lane_route.png](runs/rxfe_lane_route.png), and the final
+database of release 1.2's build R44, with the top's cells coloured by unit
+(`flow/picture.py`), in [runs/rxfe_top_r44.png](runs/rxfe_top_r44.png).
 
 Three releases stand: 1.0 (tag `v1.0`), 1.0.1 (tag `v1.0.1`) and 1.1 (tag
 `v1.1`, an ECO on 1.0.1's routed top). Each builds from its tag, and each
