@@ -37,6 +37,13 @@ pins, PLL keep-out, port-buffer rows and supply straps are those of R24
 and its clock trees have R24's roots, lane trunks and buffer levels.
 Figures of R24 on these stand for R36 too.
 
+A figure that names R44 or S40 comes from release 1.2, whose top adds
+clock gates and was placed, given its clock trees and routed anew from
+the same floorplan. Its die, pins, PLL keep-out, supply straps and lane
+are release 1.0.1's. Release 1.2's power, IR drop and insertion delay are
+given in sections 4.2 and 7, and every other figure of this sheet is
+release 1.0.1's or earlier as named.
+
 2 Operation
 ===========
 
@@ -265,7 +272,24 @@ clk_half     3,056 in the lanes      590.9 to 610.2    438.7 to 455.2    353.1 t
 clk_adc      2,448 in the lanes      148.8 to 160.9    105.8 to 112.7    81.6 to 87.9      R36
 ===========  ======================  ================  ================  ================  ======
 
-The same flat timing passed setup and hold at every corner in both modes,
+Release 1.2 adds clock gates to the top and moves its tree. Flat timing
+of its build R44 gives the insertion shown below, with a clk_core skew of
+74.8 ps at SS, and the top's clock report gives its 5,119 clk_core sinks
+489.2 to 564.0 ps at SS (mean 522.2 ps). The lane is release 1.0.1's,
+and its clk_half sinks move with the arrival at its clock pin. The same
+run passed setup and hold at every corner in both modes, with 53,702
+endpoints in functional mode and 54,181 in shift, none of them untimed,
++10.5 ps of setup at SS and +3.2 ps of hold at FF in both modes.
+
+===========  ======================  ================  ================  ================  ======
+Clock        Register sinks          SS (ps)           TT (ps)           FF (ps)           Run
+===========  ======================  ================  ================  ================  ======
+clk_core     20,551 of both levels   489.2 to 564.0    361.6 to 426.2    287.5 to 353.8    R44
+clk_half     3,056 in the lanes      604.2 to 627.9    446.3 to 466.2    357.7 to 376.1    R44
+clk_adc      2,448 in the lanes      148.8 to 160.9    105.8 to 112.7    81.6 to 87.9      R44
+===========  ======================  ================  ================  ================  ======
+
+The flat timing of R36 passed setup and hold at every corner in both modes,
 with 53,301 endpoints in functional mode and 53,397 in shift, none of them
 untimed. Its worst setup slack (+0.1 ps at SS) and worst hold slack
 (+3.2 ps at FF) lie on SRAM write-data pins and are estimates (section 11).
@@ -382,6 +406,8 @@ Grid                       VDD          VSS          Run
 =========================  ===========  ===========  ======
 Top, from its M7 pins      1.39% (9.74  1.08% (7.57  S29
                            mV)          mV)
+Top of release 1.2         1.44% (10.1  1.43% (9.98  S40
+                           mV)          mV)
 Lane, from its M6 pins     0.42% (2.96  0.44% (3.10  S11
                            mV)          mV)
 =========================  ===========  ===========  ======
@@ -390,8 +416,10 @@ The SRAM model has no power data, so each SRAM is taken as 1.2 mW (19.2 mW
 for the 16). The lane alone draws 14.81 mW at TT on the bench's workload
 (S11, and S22 of release 1.0.1), and the block 256.69 mW with its lanes
 and SRAMs (S29, release 1.0.1's release run on R37, whose top equals
-R36's). Both the block's power and the top's drop rest on the assumed SRAM
-figure (section 11).
+R36's). Release 1.2 gates the top's registers and SRAM ports, and its
+block draws 178.04 mW on the same workload (S40, on R44). Both the block's
+power and the top's drop rest on the assumed SRAM figure and the SRAM
+view (section 11), so they are estimates.
 
 8 Scan
 ======

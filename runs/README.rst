@@ -19,7 +19,8 @@ release 1.0) in record r16, S13 and S15 (the lane's runs for release
 1.0.1) in record r17, S16 to S19 (release 1.0.1) and S20 (the release 1.1 ECO) in record r19,
 S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2),
 S32 (the lane's run in R40), S33 and S34 (``make signoff`` on R41), S35
-to S37 (R42, the lane's release run among them) in record r22, and
+to S37 (R42, the lane's release run among them) and S38 to S41 (R44, the
+build of release 1.2, with its release runs) in record r22, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -148,7 +149,7 @@ the session that started them had ended (record r22, sections 12 and 14).
 in its first round of the routed repair. R44 is the same folder at
 99f45dc, where the top's swap ECO, routed repair and later stages run
 again and the lane is R42's by content. It reached GDS at 22:14, and its
-sign-off was running when this table was written.
+``make signoff`` ended with exit 0 at 23:46 (record r22, section 15).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

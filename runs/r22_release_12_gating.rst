@@ -493,5 +493,40 @@ The first route of round 1 left one short between ``eq6_data[33]`` and
 VSS on M4 at the east edge, a net that the round had not touched. The
 second attempt routed that net again and ended clean. R44 reached GDS at
 22:14 with setup +10.5 ps at SS in the flow's final report and 4,983.3
-um2 of cells. Its top sign-off and project checks were running at the
-time of this record.
+um2 of cells.
+
+``make signoff`` ended with exit 0 at 23:46. Its lane sign-off S38 gave
+SIGNOFF PASS with 27 checks, its top sign-off S40 SIGNOFF PASS with 29,
+and every project check passed. The lane's release run S39 ran in the same
+folder after S38 and gave SIGNOFF PASS with 28 checks, nothing open. The
+table below gives R44's figures against the targets with R42's.
+
+================================  ==============  ==============  ==============  ==========
+Figure                            Target          R42             R44             Source
+================================  ==============  ==============  ==============  ==========
+Power, bench workload             181.3 mW        178.03 mW       178.04 mW       S36, S40
+                                                  (estimate)      (estimate)
+Setup at SS, top                  +4 ps           +5.8 ps         +6.8 ps         S36, S40
+Hold at FF, top                   +3 ps           +3.2 ps         +3.2 ps         S36, S40
+                                                                  (estimate)
+Static IR drop, VDD               1.5%            1.44%           1.44%           S36, S40
+                                                  (estimate)      (estimate)
+Port-register skew at FF          44.4 ps         41.5 ps         37.3 ps         S36, S40
+Setup at SS, flat                 +4 ps           +10.5 ps        +10.5 ps        flat
+Hold at FF, flat, func            +3 ps           +3.2 ps         +3.2 ps         flat
+Hold at FF, flat, shift           +3 ps           +2.1 ps         +3.2 ps         flat
+clk_core skew across levels       100 ps          87.0 ps         74.8 ps         flat
+clk_core skew at the top          80 ps           87.0 ps         74.8 ps         clock
+                                                                                  report
+Hold-buffer area at the top       214.1 um2       154.7 um2       155.0 um2       final
+                                                                                  checks
+================================  ==============  ==============  ==============  ==========
+
+The worst top hold at FF lies on an SRAM write-data pin
+(``u_acc6.write_first`` to ``u_acc6.u_ram_b.u_mem/wdata_in[15]``), so it
+rests on the typical-only SRAM view and is an estimate. The worst flat hold
+in shift, +3.2 ps, lies on the same SRAM pin, and the worst of the lane 2
+statistic inputs of ``u_acc2`` among the 20 worst flat paths is
+``prod_in[24]`` at +5.6 ps. S40's mutants are those of S36 (27 of 30 and 18 of 20,
+survivors 9, 14 and 28 and control 94 and 96, all with runs in record
+r23).
