@@ -105,28 +105,34 @@ Done so far:
   extraction moves single leaves up to 30 ps from the estimate that the
   tree is balanced on (record r22, section 14).
 
+- Build R44 (99f45dc): `make signoff` with both fixes in R42's folder, in
+  which only the top's swap ECO, routed repair and later stages ran again,
+  ended with exit 0. Lane S38 and top S40 gave SIGNOFF PASS and every
+  project check passed, and the lane's release run S39 gave SIGNOFF PASS
+  with nothing open (record r22, section 15).
+
 The targets of release 1.2 (plan, section 13.4) are shown below with the
 ungated reference R38 (sign-off S31 and the flat timing of its `make
-signoff`, a57397c) and the gated build R42 (`make signoff` from an empty
-build folder, sign-offs S35 and S36 and the project checks of the same
-run at 43315f6, record r22, section 14). R42's project checks failed on
-skew and flat hold in shift, so R42 is not signed off.
+signoff`, a57397c) and the gated build R44 (`make signoff` at 99f45dc,
+sign-offs S38 and S40 and the project checks of the same run, record r22,
+section 15). R42, from which R44 continued, started from an empty build
+folder.
 
-| Target | Limit | Ungated R38 | Gated R42 | Run |
+| Target | Limit | Ungated R38 | Gated R44 | Run |
 |---|---|---|---|---|
-| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | 178.03 mW (estimate, same basis) | S31, S36 |
-| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | top +5.8 ps; flat +10.5 ps | S31, S36, flat |
-| Hold at SS, TT and FF | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | top +3.2 ps; flat +3.2 ps in func, +2.1 ps in shift (FF, misses) | S31, S36, flat |
-| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 154.7 um2, 3.10% (2,122 buffers) | R38, R42 |
-| Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | top 87.0 ps (clock report, misses), 87.0 ps across levels (flat); insertion 482 to 569 ps at SS | S36, flat |
-| Slew at SS | 320 ps | passed | passed | S31, S36 |
-| Gating checks, both modes | no negative slack | no gates | timed in both modes with every other setup and hold check of S36, none negative | S36 |
-| Static IR drop | 1.5% | 1.09% (estimate) | 1.44% (estimate) | S31, S36 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20, of which 16 by the locked bench alone (S36; survivors 9, 14, 28 and control 94, 96) | S31, S36 |
+| Power, bench workload (`power_mw`) | at most 181.3 mW (256.66 less 75.3), and 245 mW | 256.66 mW (estimate, SRAM power from the typical view and the limits) | 178.04 mW (estimate, same basis) | S31, S40 |
+| Setup at SS with OCV, both modes | never negative, at least +4 ps at the top and flat | top +12.9 ps; flat +12.9 ps | top +6.8 ps; flat +10.5 ps | S31, S40, flat |
+| Hold at SS, TT and FF, both modes | at least +3 ps at FF, top and flat | top +3.1 ps; flat +1.5 ps (FF) | top +3.2 ps (SRAM write data, estimate); flat +3.2 ps in func and in shift (FF) | S31, S40, flat |
+| Hold-buffer area at the top | no larger than R38's, within 10% | 214.1 um2, 4.34% (2,934 buffers) | 155.0 um2, 3.11% (2,126 buffers) | R38, R44 |
+| Skew and insertion | 80 ps a domain, 100 ps across levels; clk_core 600 ps | skew 65.7 ps (S31), 65.0 ps flat; insertion 481 to 546 ps at SS | top 74.8 ps (clock report), 74.8 ps across levels (flat); insertion 489 to 564 ps at SS | R44, flat |
+| Slew at SS | 320 ps | passed | passed | S31, S40 |
+| Gating checks, both modes | no negative slack | no gates | timed in both modes with every other setup and hold check of S40, none negative | S40 |
+| Static IR drop | 1.5% | 1.09% (estimate) | 1.44% (estimate) | S31, S40 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20, of which 16 by the locked bench alone (survivors 9, 14, 28 and control 94, 96, each with an equivalence run in record r23) | S31, S40 |
 
-Open: R44, `make signoff` with both fixes in R42's folder, was running
-when these figures were written. The top's release run and the tag
-`v1.2` wait for it. Listed in [signoff/pending](signoff/pending).
+Open: the top's release run S41 was running on R44 when these figures
+were written, and the tag `v1.2` waits for it. Listed in
+[signoff/pending](signoff/pending).
 
 ## Release 1.0.1
 
