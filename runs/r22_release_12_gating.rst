@@ -489,6 +489,21 @@ Round  Items  Changes                                             Cells
 4      0      none                                                0
 =====  =====  ==================================================  =======
 
+The wall times of these stages, with the lane's sign-off and a CI run
+beside them for most of round 1, are shown below.
+
+==============================  ===============  ========
+Stage                           From the logs    Minutes
+==============================  ===============  ========
+Swap ECO                        19:51 to 19:53   2
+Round 1, find and repair        19:53 to 19:59   6
+Round 1, route, two attempts    19:59 to 21:22   83
+Round 2, find, repair, route    21:22 to 21:44   22
+Round 3, find, repair, route    21:44 to 22:07   23
+Round 4, find                   22:07 to 22:12   5
+Final report and GDS            22:12 to 22:15   3
+==============================  ===============  ========
+
 The first route of round 1 left one short between ``eq6_data[33]`` and
 VSS on M4 at the east edge, a net that the round had not touched. The
 second attempt routed that net again and ended clean. R44 reached GDS at
