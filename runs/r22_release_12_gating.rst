@@ -545,3 +545,8 @@ statistic inputs of ``u_acc2`` among the 20 worst flat paths is
 ``prod_in[24]`` at +5.6 ps. S40's mutants are those of S36 (27 of 30 and 18 of 20,
 survivors 9, 14 and 28 and control 94 and 96, all with runs in record
 r23).
+
+The top's release run S41 ran after S40 in the same folder, whose
+``runs/signoff.csv`` then held S40's figures, and gave SIGNOFF PASS with
+30 checks, nothing open, the record compared. With the lane's S39, both
+levels of release 1.2 are signed off on R44 at 99f45dc.

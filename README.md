@@ -22,14 +22,18 @@ buffers in the north and south insets. The routed lane of run R23 is in
 database of release 1.2's build R44, with the top's cells coloured by unit
 (`flow/picture.py`), in [runs/rxfe_top_r44.png](runs/rxfe_top_r44.png).
 
-Three releases stand: 1.0 (tag `v1.0`), 1.0.1 (tag `v1.0.1`) and 1.1 (tag
-`v1.1`, an ECO on 1.0.1's routed top). Each builds from its tag, and each
-section below names the runs and commits behind its figures. Main now
-builds release 1.2, power recovery at the top, which is in progress.
+Four releases stand: 1.0 (tag `v1.0`), 1.0.1 (tag `v1.0.1`), 1.1 (tag
+`v1.1`, an ECO on 1.0.1's routed top) and 1.2 (tag `v1.2`, power recovery
+at the top on release 1.1's function). Each builds from its tag, and each
+section below names the runs and commits behind its figures. Main builds
+release 1.2.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 is power recovery at the top, on release 1.1's function. The
+Release 1.2 is **signed off** at both levels on build R44 (release runs
+S39 and S41, nothing open), with its power goal met: 178.04 mW on the
+workload against the ungated 256.66 mW (estimates on the typical-only
+SRAM view). It is power recovery at the top, on release 1.1's function. The
 ECO's RTL, model and testbench changes are folded into `rtl/`, `model/`,
 `tb/` and `design.json` (a57397c), and the testbench and vectors are those
 locked for release 1.2, which are release 1.1's. The ECO's stage,
@@ -38,7 +42,7 @@ configuration, frozen table and patches left main with the fold; release
 the measures and the targets, `doc/gating.rst` lists the clock gates, and
 the record is [runs/r22_release_12_gating.rst](runs/r22_release_12_gating.rst).
 
-Done so far:
+The work of the release:
 
 - Measurement. Release 1.0.1's sign-off power (S29) was split by class
   with `scripts/power_breakdown.py`: of the top's 119 mW without lanes,
@@ -130,9 +134,19 @@ folder.
 | Static IR drop | 1.5% | 1.09% (estimate) | 1.44% (estimate) | S31, S40 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30 and 18 of 20, of which 16 by the locked bench alone (survivors 9, 14, 28 and control 94, 96, each with an equivalence run in record r23) | S31, S40 |
 
-Open: the top's release run S41 was running on R44 when these figures
-were written, and the tag `v1.2` waits for it. Listed in
-[signoff/pending](signoff/pending).
+Release runs on R44 at 99f45dc: the lane's S39 and the top's S41 gave
+SIGNOFF PASS with nothing open. Tag `v1.2` marks the commit that adds this
+paragraph, whose flow, RTL, constraints and sign-off configuration equal
+99f45dc's. R42 started `make signoff` from an empty build folder in a
+fresh clone. It was stopped by a session end and by the two flow fixes
+above, and R43 and R44 continued it in a copy of its folder, where make
+ran again only the stages whose inputs had changed by content (the top's
+swap ECO, routed repair, final report, GDS, views and the sign-offs). No
+single uninterrupted `make signoff` from an empty folder was run at
+99f45dc. Open items that stand with the release are listed in
+[signoff/pending](signoff/pending): the slow clock route to
+`clkbuf_leaf_190_clk_regs`, the main bench's run time, and top mutants 6,
+94 and 113, which are caught as drawn or at lane level only.
 
 ## Release 1.0.1
 
