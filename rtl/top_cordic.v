@@ -69,6 +69,7 @@ module top_cordic (
     reg  [32:0]        result;
     reg  [20:0]        divisor;
     reg  [32:0]        half_sum;
+    reg  [9:0]         target_held;
 
     // ------------------------------------------------------------------------
     // Shared adders
@@ -156,7 +157,8 @@ module top_cordic (
     wire        odd_n        = (code == 2'd1);
     wire [41:0] radicand_1   = odd_n ? {y[41:1], 1'b0} : y[42:1];
     wire [41:0] radicand_2   = odd_n ? {x[41:1], 1'b0} : x[42:1];
-    wire [41:0] numerator    = code[1] ? {1'b0, target, 31'd0} : {target, 32'd0};
+    // TARGET as taken at start, so that t1 and t2 share one value
+    wire [41:0] numerator    = code[1] ? {1'b0, target_held, 31'd0} : {target_held, 32'd0};
 
     // rule 4 on x = S - r
     wire        eig_small    = x[43] || (x[42:1] == 42'd0) || (x[42:9] < {2'b00, eig_floor});
@@ -211,9 +213,10 @@ module top_cordic (
 
     always @(posedge adder_clk) begin
         if (start) begin
-            x <= {{4{sum_ii[39]}}, sum_ii};
-            y <= {{4{sum_qq[39]}}, sum_qq};
-            z <= 24'sd0;
+            x           <= {{4{sum_ii[39]}}, sum_ii};
+            y           <= {{4{sum_qq[39]}}, sum_qq};
+            z           <= 24'sd0;
+            target_held <= target;
         end else begin
             case (state)
                 // steps through the shared adders
