@@ -123,6 +123,8 @@ plusargs = [
 # update_order: all eight lanes take the same clock, resets and words, so
 # their windows end together and the ESTIMATE done bits must rise in lane
 # order, with the ADC resets released 8 and 9 cycles after the core reset.
+# target_write: TARGET moves from 100 to 180 while equal lanes are estimated,
+# in 6-cycle steps over one estimate, and no lane may hold a mixed matrix.
 [[extra_bench]]
 top      = "rxfe_mutant_tb"
 files    = ["tb/rxfe_mutant_tb.v"]
@@ -132,6 +134,9 @@ plusargs = [
   "+test=flat_curve +seed=2 +verilator+rand+reset+2 +verilator+seed+31",
   "+test=update_order +seed=3",
   "+test=update_order +seed=4 +verilator+rand+reset+2 +verilator+seed+32",
+  "+test=target_write +seed=5 +offset=700 +step=18 +rounds=19",
+  "+test=target_write +seed=6 +offset=1031 +step=18 +rounds=19 +verilator+rand+reset+2 +verilator+seed+33",
+  "+test=target_write +seed=7 +offset=1362 +step=18 +rounds=19",
 ]
 
 # ============================================================================

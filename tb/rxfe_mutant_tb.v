@@ -20,14 +20,19 @@ module rxfe_mutant_tb;
 
   localparam [1:0] DONE = 2'd0;
 
-  localparam [7:0] FLAT_FLOOR = 8'h01;
-  localparam [7:0] STATUS     = 8'h04;
-  localparam [7:0] REJECTS    = 8'h08;
-  localparam [7:0] ESTIMATE   = 8'h10;
-  localparam [7:0] SUM_INFO   = 8'h4E;
+  localparam [7:0] FLAT_FLOOR    = 8'h01;
+  localparam [7:0] TARGET        = 8'h03;
+  localparam [7:0] STATUS        = 8'h04;
+  localparam [7:0] UPDATE_CYCLES = 8'h05;
+  localparam [7:0] REJECTS       = 8'h08;
+  localparam [7:0] ESTIMATE      = 8'h10;
+  localparam [7:0] WHITEN_ACTIVE = 8'h30;
+  localparam [7:0] WINDOW        = 8'h40;
+  localparam [7:0] SUM_INFO      = 8'h4E;
 
   // Window 0 always runs at code 0
   localparam integer WINDOW0_WORDS = 32768;
+  localparam integer WINDOW2_WORDS = 8192;
   localparam integer UPDATE_LIMIT  = 8192;
 
   // Rejection codes
@@ -164,12 +169,47 @@ module rxfe_mutant_tb;
     end
   endfunction
 
+  // Imbalanced words for target_write. A level bit drawn for each sample
+  // sets I to 64 or 16, and Q takes the level bit of the sample
+  // QUADRATURE_DELAY earlier, giving 16 or 48. Q has I's sign except in one
+  // sample of eight, so I and Q are correlated and of unequal power. Each I
+  // meets the Q of its own level bit at one lag, whose products all lie far
+  // below the curve's mean, so the minimum sits QUADRATURE_DELAY lags off
+  // centre in every window and the skew always clamps.
+  localparam integer QUADRATURE_DELAY = 3;
+
+  reg         imbalanced;
+  reg  [7:0]  level_history;
+
+  function automatic [15:0] imbalanced_sample(input bit level, input bit delayed_level,
+                                              input bit negative, input [2:0] flip);
+    reg [7:0] in_phase;
+    reg [7:0] quadrature;
+    begin
+      in_phase   = level ? 8'd64 : 8'd16;
+      quadrature = delayed_level ? 8'd16 : 8'd48;
+      if (negative)
+        in_phase = ~in_phase + 8'd1;
+      if (negative ^ (flip == 3'd0))
+        quadrature = ~quadrature + 8'd1;
+      imbalanced_sample = {quadrature, in_phase};
+    end
+  endfunction
+
   always @(negedge clk_adc[2]) begin
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
-    adc_word = {signed_amplitude(random_state[3]), signed_amplitude(random_state[2]),
-                signed_amplitude(random_state[1]), signed_amplitude(random_state[0])};
+    if (imbalanced) begin
+      level_history = {level_history[5:0], random_state[5], random_state[0]};
+      adc_word = {imbalanced_sample(level_history[0], level_history[QUADRATURE_DELAY],
+                                    random_state[6], random_state[9:7]),
+                  imbalanced_sample(level_history[1], level_history[QUADRATURE_DELAY + 1],
+                                    random_state[1], random_state[4:2])};
+    end else begin
+      adc_word = {signed_amplitude(random_state[3]), signed_amplitude(random_state[2]),
+                  signed_amplitude(random_state[1]), signed_amplitude(random_state[0])};
+    end
     for (adc_lane = 0; adc_lane < LANES; adc_lane = adc_lane + 1)
       adc_data[adc_lane] = adc_word;
   end
@@ -427,6 +467,174 @@ module rxfe_mutant_tb;
   endtask
 
   // ==========================================================================
+  // TARGET written during a round of estimates
+  // ==========================================================================
+
+  // All lanes take the same clock, resets and words, so their windows end
+  // together and every lane has the same sums in a round. TARGET is
+  // TARGET_OLD at each window end and is written to TARGET_NEW at a swept
+  // offset after it, later than lane 0's estimate and earlier than lane 7's.
+  // Every lane must then hold lane 0's matrix or lane 7's, never one built
+  // from both values. Offsets count from lane 0's first output word plus the
+  // window's words, which falls close to the window end.
+  //
+  // Round 1 is not checked. Round 0's FIR commits reach the lanes at
+  // different points of window 1 and leave its sums unequal. Because the
+  // skew clamps in every window, the bursts from round 1 on rewrite the
+  // active FIR set and later rounds have equal sums again.
+  localparam [9:0]   TARGET_OLD  = 10'd100;
+  localparam [9:0]   TARGET_NEW  = 10'd180;
+  localparam integer SCALE_SLACK = 3;
+  localparam integer READ_MARGIN = 512;
+
+  reg [47:0] matrix [0:7];
+  integer    first_valid;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      first_valid = -1;
+    else if (first_valid < 0 && eq_valid[0] === 1'b1)
+      first_valid = cycle;
+  end
+
+  function automatic integer coefficient(input [47:0] packed_matrix, input integer index);
+    begin
+      coefficient = $signed(packed_matrix[12*index +: 12]);
+    end
+  endfunction
+
+  function automatic string matrix_text(input [47:0] packed_matrix);
+    begin
+      matrix_text = $sformatf("(%0d %0d %0d %0d)",
+                              coefficient(packed_matrix, 0), coefficient(packed_matrix, 1),
+                              coefficient(packed_matrix, 2), coefficient(packed_matrix, 3));
+    end
+  endfunction
+
+  task read_matrices;
+    integer lane;
+    integer index;
+    begin
+      for (lane = 0; lane < LANES; lane = lane + 1) begin
+        request(OP_READ, lane[3:0], 4'd3, WHITEN_ACTIVE, 0);
+        for (index = 0; index < 4; index = index + 1)
+          matrix[lane][12*index +: 12] = rx_word[1 + index][11:0];
+      end
+    end
+  endtask
+
+  task check_round(input integer round, input integer offset);
+    reg     [47:0] old_matrix;
+    reg     [47:0] new_matrix;
+    string         lanes;
+    string         problem;
+    integer        lane;
+    integer        index;
+    integer        first_new;
+    integer        scaled;
+    begin
+      old_matrix = matrix[0];
+      new_matrix = matrix[LANES - 1];
+      lanes = "";
+      problem = "";
+      first_new = LANES;
+
+      // Letters o, n and x mark lane 0's matrix, lane 7's and neither
+      for (lane = 0; lane < LANES; lane = lane + 1) begin
+        if (matrix[lane] == old_matrix) begin
+          lanes = {lanes, "o"};
+          if (first_new < lane)
+            problem = $sformatf("lane %0d holds lane 0's matrix after lane %0d held lane 7's",
+                                lane, first_new);
+        end else if (matrix[lane] == new_matrix) begin
+          lanes = {lanes, "n"};
+          if (first_new == LANES)
+            first_new = lane;
+        end else begin
+          lanes = {lanes, "x"};
+          problem = $sformatf("lane %0d holds %0s, neither lane 0's nor lane 7's", lane,
+                              matrix_text(matrix[lane]));
+        end
+      end
+
+      if (old_matrix == new_matrix)
+        problem = "lanes 0 and 7 hold one matrix, so the write missed the round";
+
+      // Every coefficient is proportional to TARGET, so lane 7's matrix must
+      // be lane 0's scaled to within the rounding of both.
+      for (index = 0; index < 4; index = index + 1) begin
+        scaled = coefficient(old_matrix, index) * integer'(TARGET_NEW) / integer'(TARGET_OLD);
+        if (coefficient(new_matrix, index) > scaled + SCALE_SLACK
+            || coefficient(new_matrix, index) < scaled - SCALE_SLACK)
+          problem = $sformatf("lane 7's %0s is not lane 0's %0s scaled by %0d/%0d",
+                              matrix_text(new_matrix), matrix_text(old_matrix),
+                              TARGET_NEW, TARGET_OLD);
+      end
+
+      $display("round %0d offset %0d: lanes %0s, old %0s, new %0s", round, offset, lanes,
+               matrix_text(old_matrix), matrix_text(new_matrix));
+      if (problem != "")
+        fail($sformatf("round %0d offset %0d (lanes %0s): %0s", round, offset, lanes, problem));
+    end
+  endtask
+
+  task test_target_write;
+    reg     [31:0] value;
+    integer        rounds;
+    integer        first_offset;
+    integer        step;
+    integer        round;
+    integer        lane;
+    integer        offset;
+    integer        sweep;
+    integer        window_end;
+    begin
+      if (!$value$plusargs("rounds=%d", rounds))
+        rounds = 4;
+      if (!$value$plusargs("offset=%d", first_offset))
+        first_offset = 1000;
+      if (!$value$plusargs("step=%d", step))
+        step = 4;
+      adc_period_ns = period_ns;
+      imbalanced = 1'b1;
+      watchdog(WINDOW0_WORDS + (rounds + 1) * WINDOW2_WORDS + 4000);
+
+      reset_all(8'hff, ORDER_ADC_DELAY);
+      wait_cycles(30);
+
+      // Code 2 from window 1 on
+      for (lane = 0; lane < LANES; lane = lane + 1)
+        write_register(lane[3:0], WINDOW, 32'd2);
+      write_register(TOP, TARGET, {22'd0, TARGET_OLD});
+      if (first_valid < 0)
+        fail("no output word from lane 0");
+
+      for (round = 0; round <= rounds; round = round + 1) begin
+        window_end = first_valid + WINDOW0_WORDS + round * WINDOW2_WORDS;
+        sweep = (round == 0) ? 0 : round - 1;
+        offset = first_offset + sweep * step;
+
+        if (round != 1) begin
+          wait_cycles(window_end + offset - cycle);
+          write_register(TOP, TARGET, {22'd0, TARGET_NEW});
+        end
+
+        // Matrices once the round's updates are over
+        wait_cycles(window_end + WINDOW2_WORDS - READ_MARGIN - cycle);
+        read_matrices;
+        write_register(TOP, TARGET, {22'd0, TARGET_OLD});
+        read_register(TOP, UPDATE_CYCLES, value);
+        if (value[15:0] > WINDOW2_WORDS - READ_MARGIN)
+          fail($sformatf("round %0d: UPDATE_CYCLES %0d leaves no time to read the lanes",
+                         round, value[15:0]));
+
+        if (round != 1)
+          check_round(round, offset);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -447,6 +655,8 @@ module rxfe_mutant_tb;
     rx_count = 0;
     slow_lane = 0;
     adc_running = 8'd0;
+    imbalanced = 1'b0;
+    level_history = 8'd0;
     rst_core_n = 1'b0;
     rst_adc_n = 8'd0;
     for (index = 0; index < 8; index = index + 1)
@@ -460,9 +670,10 @@ module rxfe_mutant_tb;
     $display("test %0s, seed %0d", test_name, seed);
 
     case (test_name)
-      "flat_curve":   test_flat_curve;
-      "update_order": test_update_order;
-      default:        fail($sformatf("unknown test %0s", test_name));
+      "flat_curve":    test_flat_curve;
+      "update_order":  test_update_order;
+      "target_write":  test_target_write;
+      default:         fail($sformatf("unknown test %0s", test_name));
     endcase
 
     if (errors == 0)
