@@ -160,7 +160,7 @@ prepare() {
             for unit in top_mgmt:155,236,278,303,352,547,660,667,674,713,737,798 \
                         top_seq:240,372,419,426,434,532,587,616 \
                         top_est:76,138,145,152,159,166,173,180,187 \
-                        top_cordic:189,197,204; do
+                        top_cordic:191,199,206; do
                 for line in $(echo "${unit#*:}" | tr , ' '); do
                     edit "$dir/rtl/${unit%%:*}.v" "$line" ".test_enable (test_enable)," \
                         ".test_enable (~test_enable)," || return 1
@@ -171,11 +171,11 @@ prepare() {
         ctl96)
             # The sign-off holds the HALF match of the state case at 0 in
             # y_carry's logic alone. In that arm only count 1 writes
-            # y_carry, so the mutant keeps its value there. Line 287 is
+            # y_carry, so the mutant keeps its value there. Line 290 is
             # checked as well, since the sign-off names the mutant by it.
             copy_rtl "$dir/rtl" &&
-            edit "$dir/rtl/top_cordic.v" 287 "case (count[1:0])" "case (count[1:0])" &&
-            edit "$dir/rtl/top_cordic.v" 305 "y_carry  <= 1'b0;" "y_carry  <= y_carry;" ;;
+            edit "$dir/rtl/top_cordic.v" 290 "case (count[1:0])" "case (count[1:0])" &&
+            edit "$dir/rtl/top_cordic.v" 308 "y_carry  <= 1'b0;" "y_carry  <= y_carry;" ;;
         lane23)
             copy_rtl "$dir/rtl" &&
             edit "$dir/rtl/lane_stat.v" 307 "stat_toggle <= ~stat_toggle;" "stat_toggle <= 1'b1;" ;;
@@ -192,7 +192,7 @@ prepare() {
             edit "$dir/rtl/lane_cfg.v" 191 "if (words_left == 4'd0)" "if (words_left == 4'd1)" ;;
         cordic_early)
             copy_rtl "$dir/rtl" &&
-            edit "$dir/rtl/top_cordic.v" 472 "SUMS:        state <= TURN;" \
+            edit "$dir/rtl/top_cordic.v" 475 "SUMS:        state <= TURN;" \
                 "SUMS:        begin state <= TURN; done <= 1'b1; end" ;;
         remainder_hold)
             # top_est with its gates open as in ci14_registers, loading
@@ -212,7 +212,7 @@ prepare() {
                 "remainder <= (low_diff < near_diff) ? {2'b00, near_diff - low_diff} : {2'b00, low_diff - near_diff};" ;;
         cordic_addend)
             copy_rtl "$dir/rtl" &&
-            edit "$dir/rtl/top_cordic.v" 304 "y_addend <= x;" "y_addend <= y_addend;" ;;
+            edit "$dir/rtl/top_cordic.v" 307 "y_addend <= x;" "y_addend <= y_addend;" ;;
         *)
             return 1 ;;
     esac
