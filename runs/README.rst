@@ -20,7 +20,8 @@ release 1.0) in record r16, S13 and S15 (the lane's runs for release
 S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2),
 S32 (the lane's run in R40), S33 and S34 (``make signoff`` on R41), S35
 to S37 (R42, the lane's release run among them) and S38 to S41 (R44, the
-build of release 1.2, with its release runs) in record r22, and
+build of release 1.2, with its release runs) in record r22, S42 (the
+lane's run in R46) in record r24, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -73,6 +74,10 @@ R42    both       (p)     GDS          +10.5        0        0.100     0    4,98
 R43    rxfe_top   (q)     routed       n/a          n/a      0.100     n/a  n/a        r22
                           repair
 R44    both       (q)     GDS          +10.5        0        0.100     0    4,983      r22
+R45    both       (r)     routed       n/a          n/a      0.099     1    4,975      r24
+                          repair
+R46    both       9d12310 routed       n/a          n/a      0.099     1    4,975      r24
+                          repair
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -150,6 +155,14 @@ in its first round of the routed repair. R44 is the same folder at
 99f45dc, where the top's swap ECO, routed repair and later stages run
 again and the lane is R42's by content. It reached GDS at 22:14, and its
 ``make signoff`` ended with exit 0 at 23:46 (record r22, section 15).
+
+(r) R45 is ``make signoff`` of c90dd8a in a fresh clone with an empty
+build folder, brought to 1b32708 before its sign-off runs (no layout input
+changed). It was ended in the first round of the top's routed repair when
+its machine was replaced, which also took its build folder. The row gives
+its top after detailed routing (one router violation left to the repair
+pass). R46 is ``make signoff`` at 9d12310 in a fresh clone with an empty
+build folder, on the replacement machine (record r24, sections 5 and 6).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

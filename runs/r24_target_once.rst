@@ -1,0 +1,148 @@
+.. ============================================================================
+.. r24_target_once.rst
+.. TARGET taken once for each estimate, build R45
+.. ============================================================================
+
+=============================================
+TARGET Taken Once for Each Estimate, Build R45
+=============================================
+
+1 Fault
+=======
+
+Release 1.2's ``top_cordic`` formed the divider's numerator from the live
+``target`` input and loaded it at the end of each of the two square-root
+phases, once for t1 and once for t2, 54 cycles apart. A TARGET write that
+took effect between the two loads gave a whitening matrix whose two
+eigen-directions were scaled to different targets. FLAT_FLOOR (``top_est``,
+first cycle of DIVIDE) and EIG_FLOOR (``top_cordic``, CHECK) were each read
+in one cycle of an estimate, and the window code comes with the lane's sums.
+
+2 Fix
+=====
+
+``top_cordic`` loads ``target_held`` (10 flops on the adder's gated clock)
+with TARGET in the cycle of ``start``, together with the sums, and the
+numerator takes ``target_held`` (c90dd8a). Every value that one estimate
+uses is now taken once. The interface specification gives the rule in its
+table of section 8 (9b12fdc).
+
+Synthesis of the top at c90dd8a gave 5,113 flops, among them the 10 of
+``u_cordic.target_held``. The scan swap report reads 5,111 swapped and 0
+kept.
+
+3 Testbench run
+===============
+
+The top's extra bench ``rxfe_mutant_tb`` has a test ``target_write``
+(1b32708) with three runs. All eight lanes take the same clock, resets and
+words, with correlated I and Q of unequal power, so every lane has the same
+sums in a round and the lanes are estimated one after another. TARGET is
+100 at each window end and is written to 180 at an offset that moves by 18
+cycles a round. The three runs start 331 cycles apart, so together they
+step over one 325-cycle estimate in 6-cycle steps, 19 checked rounds each.
+Every lane's WHITEN_ACTIVE must equal lane 0's or lane 7's, lane 0's and
+lane 7's must differ, the change must come once in lane order, and lane
+7's matrix must be lane 0's scaled by 180/100 within 3 LSB.
+
+The table below gives the runs under the sign-off's coverage check, on the
+mended RTL and on a copy with release 1.2's ``top_cordic.v`` (49ef4a9).
+
+=====  ==========  ===========  ==============  ====================
+Seed   Offsets     Mended RTL   Release 1.2     Mixed matrices seen
+=====  ==========  ===========  ==============  ====================
+5      700-1024    BENCH PASS   BENCH FAIL      3 of 19 (lane 2)
+6      1031-1355   BENCH PASS   BENCH FAIL      3 of 19 (lane 3)
+7      1362-1686   BENCH PASS   BENCH FAIL      3 of 19 (lane 4)
+=====  ==========  ===========  ==============  ====================
+
+One of the failures on release 1.2's RTL (seed 5, round 5, offset 772):
+
+    ERROR cycle 81613: round 5 offset 772 (lanes ooxnnnnn): lane 2 holds
+    (214 -120 -120 385), neither lane 0's nor lane 7's
+
+Lane 0 held (172 -39 -39 228) and lane 7 (310 -71 -71 411). Each run takes
+3 to 4 s. The main bench is locked and unchanged, and passed 24 of 24 on
+the mended RTL (``make sim-top``).
+
+The weaknesses of the test are these. The offsets were chosen by probing
+the simulation, so a change of the sequencer's or the CORDIC's timing can
+move the sweep off the 54 cycles between the two loads, and the test would
+then pass without catching the fault. Only TARGET is written, only from
+100 to 180, and FLAT_FLOOR and EIG_FLOOR are not written during an
+estimate. A window of fewer than about 6 cycles can fall between two
+steps.
+
+4 Mutants and equivalence runs
+==============================
+
+The top's mutant check on the mended RTL, before ``target_write`` was
+added, drew the same survivors as release 1.2's S40: 9, 14 and 28 of all
+mutants and 94 and 96 of the control draw. The sign-off now names control
+survivor 96 after ``top_cordic.v:290``. ``scripts/mutant_equiv.sh``
+takes top_cordic's new line numbers (9d12310) and gave, with two jobs:
+
+    EQUIV control 96 PROVEN top_cordic, every input free: PROVEN dprove
+    EQUIV ci 14 registers PROVEN ... top_cordic, every gate (test_mode 0): PROVEN dprove
+    EQUIV planted cordic_addend DIFFERS top_cordic, one estimate (test_mode 0): DIFFERS w11,w22,clamp at step 562 (sim replay)
+    EQUIV planted cordic_early FAILS top_cordic done: FAILS done_unasked at step 156
+    MUTANT_EQUIV PASS
+
+5 Build R45
+===========
+
+R45 was the build of c90dd8a in a fresh clone with an empty build folder.
+The build cache of R44 was not on the machine, so the top was built again
+from synthesis, and the lane as well. The lane's stages, the top's
+synthesis and the top's placement ran as ``make lane-gds lane-views``,
+``make top-synth`` and ``make top-place`` side by side, and ``make
+signoff`` then ran in the same folder, in which those stages were up to
+date by content. The clone was brought to 1b32708 before the sign-off
+runs, whose changes since c90dd8a touch no input of the layout.
+
+``make top-place`` stopped after writing the placed database, at its
+strict constraint check in shift: 3,501 endpoints behind clock gates held
+open by SE (and the scan inputs and ports that they feed) are reported as
+unconstrained, because the top's check lacks the allowance that the lane's
+check has had since debd05f. ``make signoff`` does not run that check, and
+the sign-off times those registers. The item is listed in
+``signoff/pending``.
+
+R45 reached the first round of the top's routed repair. The machine it ran
+on was then replaced, which ended the run and took its build folder, so
+its lane sign-off, which had ended SIGNOFF PASS, is not counted here and
+no figure below rests on it. Its top stages up to the routed repair equal
+R46's, below, in every figure that both logs give.
+
+6 Build R46
+===========
+
+R46 is ``make signoff`` at 9d12310 in a fresh clone with an empty build
+folder, started at 20:22, with ``make top-synth`` beside it from the same
+minute. The commits since c90dd8a touch no input of the layout.
+
+The lane reached GDS at 20:56 and its sign-off S42 gave SIGNOFF PASS with
+26 checks passed. Its 15 figures equal release 1.2's in
+``runs/signoff.csv``. The top's synthesis gave 32,205 cells and 5,113
+flops, the 10 of ``u_cordic.target_held`` among them. The table below
+gives the top's stages.
+
+====================  =========  ========  ===========  =================
+Stage                 WNS (ps)   Overflow  Cells        Other
+====================  =========  ========  ===========  =================
+placement             -21.4      0.0993    33,501       4,647.0 um2
+clock tree, repaired  +11.6                35,509       1,419 hold
+                                                        buffers, 103.4 um2
+global route          +4.4                 35,569       63 repair cells
+detailed route                             36,317       4,975.2 um2, 1
+                                                        router violation
+swap ECO              +8.0                 36,317       126 swaps, from
+                                                        -56.4 ps
+====================  =========  ========  ===========  =================
+
+Detailed routing (17 rounds of the router's up to 24, 21:37 to 23:20, 98
+min) left one short, between ``net5374`` and VDD on M3 at (234.81,
+105.82). The stage's reroute of that net (``flow/droute_fix.tcl``, 23:20
+to 23:35) left it in violation, and the routed repair, whose route rounds
+route the touched nets again and check the result, started from there at
+23:37. The swap ECO's figures are its own report on the routed database.

@@ -25,8 +25,56 @@ database of release 1.2's build R44, with the top's cells coloured by unit
 Four releases stand: 1.0 (tag `v1.0`), 1.0.1 (tag `v1.0.1`), 1.1 (tag
 `v1.1`, an ECO on 1.0.1's routed top) and 1.2 (tag `v1.2`, power recovery
 at the top on release 1.1's function). Each builds from its tag, and each
-section below names the runs and commits behind its figures. Main builds
-release 1.2.
+section below names the runs and commits behind its figures. Main is
+release 1.2 with one fix to the top's RTL, a test for it and additions to
+the interface specification; it is not signed off yet (next section).
+
+## Main after release 1.2
+
+Main differs from release 1.2 in these commits. Record:
+[runs/r24_target_once.rst](runs/r24_target_once.rst).
+
+- Fault: release 1.2's `top_cordic` loaded the divider's numerator from the
+  live TARGET register at the end of each of its two square-root phases,
+  54 cycles apart. A TARGET write between the two loads gave a whitening
+  matrix whose t1 came from one value and t2 from the other.
+- Fix (c90dd8a): `top_cordic` takes TARGET into `target_held` with the
+  sums at the start of each estimate, and the numerator reads
+  `target_held`. FLAT_FLOOR and EIG_FLOOR were already read in one cycle
+  of an estimate. The interface specification's table of section 8 gives
+  the outcome of a write to any of the three while a lane is estimated.
+- Test (1b32708): the top's extra bench `rxfe_mutant_tb` has a test
+  `target_write`, with three runs in the top's sign-off configuration
+  that step a TARGET write over one estimate in 6-cycle steps and compare
+  every lane's WHITEN_ACTIVE with the matrix of one TARGET value. All
+  three pass on main, and all three fail on release 1.2's `top_cordic`
+  (3 of 19 rounds each). The main bench is locked and passed 24 of 24 on
+  the fixed RTL (`make sim-top`). The test's weaknesses are listed in the
+  record, section 3: its offsets were chosen by probing the simulation,
+  only TARGET is written, and a window under about 6 cycles can fall
+  between two steps.
+- Interface specification (9b12fdc): the lane write width, the ESTIMATE
+  done bit, a STATUS clear against an estimate, the UPDATE_CYCLES round,
+  the skew estimate's accuracy on the model's reference signal and its
+  bias under I/Q imbalance, the request format and a commit's fields, and
+  the ports before a core reset takes hold.
+- Mutant equivalence runs (9d12310): `scripts/mutant_equiv.sh` takes
+  `top_cordic`'s new line numbers; control survivor 96 and the 14 gated
+  registers are proven again, and both planted mutants fail (record,
+  section 4).
+
+Main's top is **not signed off**. Build R46, `make signoff` at 9d12310
+in a fresh clone with an empty build folder (record, section 6), gave the
+lane's sign-off S42, SIGNOFF PASS with 26 checks and figures equal to
+release 1.2's, and brought the top through detailed routing (one router
+violation left to the routed repair) and the swap ECO (+8.0 ps at SS).
+It was in the top's routed repair when this section was written, so the
+top's sign-off, flat timing and the project checks have not run on main's
+RTL, and release 1.2's figures below (R44) are not main's. The open items
+of release 1.2 in [signoff/pending](signoff/pending) stand, and one was
+found on R45's placement: `make top-place`'s strict constraint check of
+the top stops in shift on the gated registers, which the lane's check
+allows for and the top's does not. `make signoff` and CI do not run it.
 
 ## Release 1.2
 
@@ -365,9 +413,8 @@ and coverage on both levels and the mutants under `signoff`, the lane's
 flow through placement with scan stitching, the strict constraint check of
 both modes, the floorplan check and its planted faults, and the early
 sign-off of both levels. Its parts run six at a time and the mutants alone
-after them. A clean clone with an empty HOME passed it at commit eec10a5
-(04:00 to 04:46, 46 min, beside two layout runs and a sign-off run;
-about 16 min on a quiet machine before release 1.2's benches).
+after them. A clean clone with an empty HOME passed it at commit 9d12310
+(20:38 to 21:12 on 2026-12-28, 34 min, beside a layout run).
 
 `make signoff` builds both levels to GDS, writes the hand-off views of
 both, runs the sign-off command whole on the lane while the top is built
