@@ -76,7 +76,7 @@ R43    rxfe_top   (q)     routed       n/a          n/a      0.100     n/a  n/a 
 R44    both       (q)     GDS          +10.5        0        0.100     0    4,983      r22
 R45    both       (r)     routed       n/a          n/a      0.099     1    4,975      r24
                           repair
-R46    both       9d12310 routed       n/a          n/a      0.099     1    4,975      r24
+R46    both       9d12310 routed       n/a          n/a      0.099     2    4,975      r24
                           repair
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
@@ -162,7 +162,10 @@ changed). It was ended in the first round of the top's routed repair when
 its machine was replaced, which also took its build folder. The row gives
 its top after detailed routing (one router violation left to the repair
 pass). R46 is ``make signoff`` at 9d12310 in a fresh clone with an empty
-build folder, on the replacement machine (record r24, sections 5 and 6).
+build folder, on the replacement machine, whose routed repair's first
+round left two router violations in three attempts and was in its fourth
+when recorded (record r24, sections 5 and 6). The row gives the cell area
+after detailed routing.
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

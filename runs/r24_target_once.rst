@@ -146,3 +146,34 @@ min) left one short, between ``net5374`` and VDD on M3 at (234.81,
 to 23:35) left it in violation, and the routed repair, whose route rounds
 route the touched nets again and check the result, started from there at
 23:37. The swap ECO's figures are its own report on the routed database.
+
+The routed repair's first round (find and edits 23:37 to 23:44) found 168
+items. On extracted parasitics, clk_core skew at SS was 103.1 ps (482.2 to
+585.3 ps), and the round gave 125 clock cells another flavour (59 leaf
+buffers and 66 clock gates; 99 to R, 26 to SLVT), against 22 in R44's first
+round. Setup was +8.4 ps with 11 endpoints listed and +12.3 ps after one
+resize. The round added 18 hold buffers (the worst found was -2.4 ps at
+FF on ``u_acc2.u_ram_b.u_mem/wdata_in[30]``), made 3 slew drivers
+stronger and added 39 split buffers and 5 repeaters: 72 cells, 124 nets
+routed again.
+
+Its route left the same two violations in attempt 1 (23:44 to 00:49),
+attempt 2 (00:49 to 01:20) and attempt 3 (01:20 to 01:49): a metal spacing
+fault between ``net5366`` and VSS and a short between ``net5374`` and VDD,
+both on M3 at x = 234.7 to 234.8 um, y = 105.8 to 106.1 um. The short is
+the one that detailed routing and its reroute had left. The database read
+there shows the cause. There the rails of M1 and M2 meet the M5 straps of
+VSS (x = 234.60 to 234.72 um, rail at y = 106.11 um) and of VDD (x =
+234.79 to 234.91 um, rail at y = 105.84 um), and each meeting holds a
+stack of vias that takes M3 and M4. The M1 pin ``_44954_/B`` (OR5x1,
+``net5366``, x = 234.65 um) lies under the VSS stack, and ``_44950_/C``
+(OR5x1, ``net5374``, x = 234.76 um) in the gap between the two stacks, so
+the router finds no clean way up from them. The flow does not keep pins
+out from under a strap pair's via stacks, and that is a weakness of the
+flow that this build showed.
+
+Attempt 4, which destroys every signal wire of the round's pre-route
+database and routes again along the guides, started at 01:49 and was
+still running when this record was written (02:00). R46 had not reached
+the final database, so no sign-off of the top, flat timing or project
+check has run on main's RTL.

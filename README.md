@@ -63,18 +63,28 @@ Main differs from release 1.2 in these commits. Record:
   registers are proven again, and both planted mutants fail (record,
   section 4).
 
-Main's top is **not signed off**. Build R46, `make signoff` at 9d12310
-in a fresh clone with an empty build folder (record, section 6), gave the
+Main's top is **not signed off**. Build R46, `make signoff` at 9d12310 in
+a fresh clone with an empty build folder (record, section 6), gave the
 lane's sign-off S42, SIGNOFF PASS with 26 checks and figures equal to
-release 1.2's, and brought the top through detailed routing (one router
-violation left to the routed repair) and the swap ECO (+8.0 ps at SS).
-It was in the top's routed repair when this section was written, so the
-top's sign-off, flat timing and the project checks have not run on main's
-RTL, and release 1.2's figures below (R44) are not main's. The open items
-of release 1.2 in [signoff/pending](signoff/pending) stand, and one was
-found on R45's placement: `make top-place`'s strict constraint check of
+release 1.2's, and brought the top through detailed routing and the swap
+ECO (+8.0 ps at SS). The first round of the top's routed repair added 72
+cells (clk_core skew on extracted parasitics was 103.1 ps at SS before it
+gave 125 clock cells another flavour). Its route left a short and a
+spacing fault on M3 at two cell pins that lie under and between the via
+stacks of an M5 strap pair, which the flow does not keep pins away from.
+Three attempts left them, and the fourth, which routes every signal net
+again, was running when this was written. So the top's sign-off, flat
+timing and the project checks have not run on main's RTL, and release
+1.2's figures below (R44) are not main's.
+[runs/rxfe_top_r46_route.png](runs/rxfe_top_r46_route.png) shows R46's
+routed top after the swap ECO, cells coloured by unit (`flow/picture.py`).
+
+Open: the top's sign-off of main (R46 to be finished, or the via-stack
+gap kept free of pins and the top built again), the open items of
+release 1.2 in [signoff/pending](signoff/pending), and one found on R45's
+placement and listed there: `make top-place`'s strict constraint check of
 the top stops in shift on the gated registers, which the lane's check
-allows for and the top's does not. `make signoff` and CI do not run it.
+allows for and the top's does not (`make signoff` and CI do not run it).
 
 ## Release 1.2
 
