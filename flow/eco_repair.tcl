@@ -196,6 +196,22 @@ if {$part eq "route"} {
             puts "$stage: [$net getName] routed again after the router stopped on $kind $name"
         }
     }
+    # After an attempt that left a fault against a supply net, the cells
+    # with a signal pin under the strap pair next to it move clear of the
+    # pair, as in the apply part, and their nets are routed again.
+    if {[string match *_left_in.odb $::env(IN_DB)]} {
+        global_route -start_incremental
+        set moved_nets [move_off_strap_bands $block $lists.drc.rpt $stage]
+        foreach name $moved_nets {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend destroyed $name
+        }
+        global_route -end_incremental
+        check_placement -verbose
+    }
     detailed_route -output_drc $lists.drc.rpt -droute_end_iter 16 -verbose 1
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
@@ -606,7 +622,15 @@ puts "$stage: $resized slew drivers made stronger, $split_buffers split buffers,
 # ============================================================================
 # Legalization and routing of the touched nets
 # ============================================================================
+# Cells with a signal pin under an M5 strap pair next to a fault that the
+# detailed route left against a supply net move clear of the pair (see
+# flow/route_cuts.tcl); each round reads the route stage's report again and
+# finds them gone.
+set moved_nets [move_off_strap_bands $block $level_dir/5_2_route.drc.rpt $stage]
 set touched {}
+foreach net_name $moved_nets {
+    dict set touched $net_name 1
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -12,7 +12,9 @@
 # nets that it names go on DIR/5_3_eco_repair.reroute, and the route runs
 # again from the pre-route database with their wires destroyed too. When it
 # ends with violations, the next attempt starts from its database and
-# routes the nets that the violations name again. The fourth attempt, or a
+# routes the nets that the violations name again; there the cells with a
+# signal pin under an M5 strap pair next to a fault against a supply net
+# move clear of the pair first (flow/route_cuts.tcl). The fourth attempt, or a
 # stop on a net already listed, destroys every signal wire of the pre-route
 # database and keeps the guides. Any other failure stops the stage.
 set -u
