@@ -243,6 +243,133 @@ proc flavour_step {master step} {
     return $name
 }
 
+# clk_core arrivals at SS, earliest first: a list of {ps pin}
+proc skew_times {} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+    set times {}
+    dict for {pin corners} $latencies {
+        foreach seconds [dict values $corners] {
+            lappend times [list [sta::time_sta_ui $seconds] $pin]
+        }
+    }
+    return [lsort -real -index 0 $times]
+}
+
+# The clock cells from a register clock pin up to the root
+proc clock_chain {pin} {
+    set cells {}
+    set iterm [sta::sta_to_db_pin $pin]
+    while {[llength $cells] < 64} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { break }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { break }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} { break }
+        lappend cells $inst
+        set input ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+                set input $candidate
+            }
+        }
+        if {$input eq ""} { break }
+        set iterm $input
+    }
+    return $cells
+}
+
+# Register clock pins below a clock cell
+proc clock_sinks_below {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} { continue }
+            set below [$load getInst]
+            if {[regexp {^(BUF|INV|ICG)} [[$below getMaster] getName]]} {
+                incr count [clock_sinks_below $below]
+            } else {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# When no sink's own driver can step, R46's second round stood at 84.9 ps
+# with the early drivers all at R and the late ones all at SLVT, and a
+# stronger or weaker drive at those cells widened the spread (90.4 ps),
+# because their inputs load the branch above. The search tries each cell
+# on the chains of the sinks within 3 ps of either end, one flavour step
+# each way, and takes the step that brings the spread within the target
+# with the fewest sinks below it, or else the one that narrows it most,
+# until the spread is within the target or no step narrows it (six steps
+# at most). The steps keep every footprint.
+proc skew_search {target stage} {
+    set steps {}
+    for {set round 0} {$round < 6} {incr round} {
+        set times [skew_times]
+        set low  [lindex $times 0 0]
+        set high [lindex $times end 0]
+        if {$high - $low <= $target} { break }
+        set early {}
+        set late {}
+        foreach entry $times {
+            lassign $entry time pin
+            if {$time < $low + 3.0} {
+                foreach inst [clock_chain $pin] { dict set early $inst 1 }
+            }
+            if {$time > $high - 3.0} {
+                foreach inst [clock_chain $pin] { dict set late $inst 1 }
+            }
+        }
+        set candidates {}
+        foreach inst [dict keys $early] {
+            if {![dict exists $late $inst]} { lappend candidates $inst }
+        }
+        foreach inst [dict keys $late] {
+            if {![dict exists $early $inst]} { lappend candidates $inst }
+        }
+        set within {}
+        set narrowest {}
+        foreach inst $candidates {
+            set master [[$inst getMaster] getName]
+            foreach step {-1 1} {
+                set name [flavour_step $master $step]
+                if {$name eq ""} { continue }
+                $inst swapMaster [[ord::get_db] findMaster $name]
+                set trial [skew_times]
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                set spread [expr {[lindex $trial end 0] - [lindex $trial 0 0]}]
+                if {$spread >= $high - $low - 0.05} { continue }
+                set sinks [clock_sinks_below $inst]
+                set option [list $inst $name $spread $sinks]
+                if {$spread <= $target && ($within eq "" || $sinks < [lindex $within 3])} {
+                    set within $option
+                }
+                if {$narrowest eq "" || $spread < [lindex $narrowest 2]} {
+                    set narrowest $option
+                }
+            }
+        }
+        set choice [expr {$within ne "" ? $within : $narrowest}]
+        if {$choice eq ""} {
+            puts [format "%s: skew search found no step that narrows %.1f ps" $stage [expr {$high - $low}]]
+            break
+        }
+        lassign $choice inst name spread sinks
+        puts [format "%s: skew search step %s from %s to %s, %d sinks below, spread %.1f ps" $stage \
+            [$inst getName] [[$inst getMaster] getName] $name $sinks $spread]
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        dict set steps [$inst getName] $name
+    }
+    return $steps
+}
+
 if {$part in {clock hold hold_shift slew setup skew}} {
     if {$part eq "hold_shift"} {
         read_cell_libs FF
@@ -340,6 +467,11 @@ if {$part in {clock hold hold_shift slew setup skew}} {
                 }
                 lappend found "$name\t$target"
                 puts "$stage: skew driver $name from $master to $target"
+            }
+            if {[llength $found] == 0} {
+                dict for {name target} [skew_search 75.0 $stage] {
+                    lappend found "$name\t$target"
+                }
             }
         }
     } elseif {$part eq "setup"} {

@@ -32,6 +32,8 @@ endef
 # printed and left to sign-off.
 ECO_REPAIR_ROUNDS ?= 4
 ECO_SETUP_MARGIN  ?= 10
+# Threads of the repair's detailed route (results repeat at a fixed count)
+ECO_REPAIR_THREADS ?= 12
 export ECO_SETUP_MARGIN
 define eco_repair_pass
 	cp $(2)/5_3_eco.odb $(2)/5_3_eco_repair.odb
@@ -64,7 +66,7 @@ define eco_repair_pass
 	        echo "round $$round: flavours only, nothing routed" | tee -a $(2)/5_3_eco_repair.rounds; \
 	        mv $(2)/5_3_eco_repair_pre.odb $(2)/5_3_eco_repair.odb; \
 	    else \
-	        sh flow/eco_repair_route.sh $(1) $(2) $$round 8 | tee -a $(2)/5_3_eco_repair.rounds || exit 1; \
+	        sh flow/eco_repair_route.sh $(1) $(2) $$round $(ECO_REPAIR_THREADS) | tee -a $(2)/5_3_eco_repair.rounds || exit 1; \
 	        rm -f $(2)/5_3_eco_repair_pre.odb; \
 	    fi; \
 	done
@@ -103,7 +105,7 @@ $(2)/5_2_route.odb: $(2)/stamps/droute
 	openroad -no_splash -exit -threads $(5) flow/droute_fix.tcl 2>&1 | tee $(2)/5_2_route_fix.log
 
 $(2)/stamps/eco: $(2)/5_2_route.odb $(if $(8),$(ECO_REPAIR_INPUTS)) FORCE
-	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl flow/eco_repair_route.sh flow/route_cuts.tcl $(ECO_REPAIR_INPUTS)) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS) setup $(ECO_SETUP_MARGIN)))
+	$$(call content_stamp,$$< flow/eco.tcl $(if $(8),flow/eco_repair.tcl flow/eco_repair_route.sh flow/route_cuts.tcl $(ECO_REPAIR_INPUTS)) $(3) $(4) $(ROUTE_TCL),$(6)$(if $(8), rounds $(ECO_REPAIR_ROUNDS) setup $(ECO_SETUP_MARGIN) threads $(ECO_REPAIR_THREADS)))
 
 $(2)/5_3_eco.odb: $(2)/stamps/eco
 	$$(call eco_pass,$(1),$(2))
