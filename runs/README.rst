@@ -21,7 +21,7 @@ S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2),
 S32 (the lane's run in R40), S33 and S34 (``make signoff`` on R41), S35
 to S37 (R42, the lane's release run among them) and S38 to S41 (R44, the
 build of release 1.2, with its release runs) in record r22, S42 (the
-lane's run in R46) in record r24, and
+lane's run in R46) and S43 (the lane's run in R47) in record r24, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -77,6 +77,8 @@ R44    both       (q)     GDS          +10.5        0        0.100     0    4,98
 R45    both       (r)     routed       n/a          n/a      0.099     1    4,975      r24
                           repair
 R46    both       9d12310 routed       n/a          n/a      0.099     2    4,975      r24
+                          repair
+R47    both       20b50e7 routed       n/a          n/a      0.099     0    4,984      r24
                           repair
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
@@ -165,7 +167,10 @@ pass). R46 is ``make signoff`` at 9d12310 in a fresh clone with an empty
 build folder, on the replacement machine, whose routed repair's first
 round left two router violations in three attempts and was in its fourth
 when recorded (record r24, sections 5 and 6). The row gives the cell area
-after detailed routing.
+after detailed routing. R47 is ``make signoff`` at 20b50e7 in R46's
+folder, with the stages up to detailed routing R46's by content; it was
+stopped in the second round of the routed repair, and its row gives the
+first round's routed database (record r24, section 8).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

@@ -173,7 +173,82 @@ out from under a strap pair's via stacks, and that is a weakness of the
 flow that this build showed.
 
 Attempt 4, which destroys every signal wire of the round's pre-route
-database and routes again along the guides, started at 01:49 and was
-still running when this record was written (02:00). R46 had not reached
-the final database, so no sign-off of the top, flat timing or project
-check has run on main's RTL.
+database and routes again along the guides, started at 01:49 and ended
+unfinished when the session stopped at 02:05. R46 did not reach the final
+database, so no sign-off of the top, flat timing or project check ran on
+it.
+
+7 Routed repair: strap pairs and skew
+=====================================
+
+Two changes to the routed repair (``flow/eco_repair.tcl``,
+``flow/route_cuts.tcl``) came from R46 and R47.
+
+- Cells under a strap pair (20b50e7). The apply part reads the route
+  stage's report, and a route attempt after one that left violations reads
+  that attempt's report. For each fault between a signal net and a supply
+  net, every cell with a signal pin inside an M5 strap pair's band (the
+  pair's x range and 0.05 um each side) within 0.3 um of the fault moves
+  to the nearest free sites, within 10 um and four rows, where none of its
+  signal pins lies in any strap band; its nets are routed again. The
+  stage stops if no such sites are found or a moved cell's pin is still
+  in a band.
+- Skew search (d6edd4c). When clk_core skew at SS on extracted parasitics
+  is over 75 ps and no sink's own driver can step its flavour, the skew
+  part tries one flavour step each way at every clock cell on the chains
+  of the sinks within 3 ps of either end of the spread. It takes the step
+  that brings the spread within 75 ps with the fewest sinks below it, or
+  else the one that narrows the spread most, up to six steps. Flavour
+  steps keep the footprint, so no net is routed again.
+
+The repair's detailed route now runs at ``ECO_REPAIR_THREADS`` (12, the
+main route's count), which is part of the stage's stamp.
+
+8 Build R47
+===========
+
+R47 is ``make signoff`` at 20b50e7 in R46's folder, started at 02:53. The
+stages up to detailed routing are R46's by content. The swap ECO and the
+routed repair ran again, and the lane's sign-off ran again as S43:
+SIGNOFF PASS, 26 checks passed, ``runs/signoff.csv`` unchanged.
+
+The repair's first round found the same 168 items as R46's. Its apply
+part moved six cells off the strap pair at x = 234.6 to 234.9 um:
+
+    place5375 moved off a strap pair from (234.630 105.300) to (236.628 105.030) R0
+    _43239_ moved off a strap pair from (234.144 105.840) to (232.254 105.840) MX
+    _43258_ moved off a strap pair from (234.198 105.300) to (231.822 105.300) MX
+    _44950_ moved off a strap pair from (234.576 105.840) to (236.628 105.840) MX
+    _44954_ moved off a strap pair from (234.522 105.570) to (236.898 105.570) R0
+    u_cordic.y\[35\]$_DFFE_PP_ moved off a strap pair from (233.604 106.110) to (236.628 106.110) R0
+
+With 72 cells added, 150 nets were routed again (124 in R46). The route
+(03:00 to 03:53, 8 threads) ended at attempt 1 with no violation.
+
+The second round found 11 items: hold at FF down to -1.1 ps
+(``u_lane4/scan_in[1]``), setup at SS down to -0.5 ps
+(``u_acc3.u_ram_a.u_mem/wdata_in[32]``), one slew item, and clk_core skew
+of 84.9 ps at SS (490.8 to 575.7 ps), over the top clock check's 80 ps.
+The 18 drivers of the sinks outside the 75 ps band were all at R (early)
+or SLVT (late) after round 1, so the flavour step changed none. R47 was
+stopped in round 2's route at 04:08.
+
+Trials on round 2's database and parasitics, in a scratch session: a
+weaker drive at the early drivers (BUFx12f to BUFx10, ICGx4 to ICGx3) and
+a stronger one at the late drivers (ICGx4 to ICGx5) gave 90.4 ps (486.8
+to 577.2 ps). One flavour step at cells on the chains of the two ends
+gave, among others, 74.2 ps with ``clkbuf_5_16__f_clk_regs`` from L to
+SLVT (203 sinks below), 72.1 ps with ``clkbuf_1_0_0_clk_regs`` from L to R
+(the half of the tree with the early sinks), 76.8 and 77.5 ps with the
+branch buffers above the early leaves at R. The skew search of section 7
+takes the first of these.
+
+9 Build R48
+===========
+
+R48 is ``make signoff`` at d6edd4c in R46's folder, started at 04:20. The
+stages up to detailed routing are R46's by content, the swap ECO and the
+routed repair run again, and the lane's sign-off runs again beside them.
+The repair's first round found the same 168 items and moved the same six
+cells as R47's; its route started at 04:27 at 12 threads. R48 was running
+when this was written.

@@ -63,24 +63,34 @@ Main differs from release 1.2 in these commits. Record:
   registers are proven again, and both planted mutants fail (record,
   section 4).
 
-Main's top is **not signed off**. Build R46, `make signoff` at 9d12310 in
-a fresh clone with an empty build folder (record, section 6), gave the
-lane's sign-off S42, SIGNOFF PASS with 26 checks and figures equal to
-release 1.2's, and brought the top through detailed routing and the swap
-ECO (+8.0 ps at SS). The first round of the top's routed repair added 72
-cells (clk_core skew on extracted parasitics was 103.1 ps at SS before it
-gave 125 clock cells another flavour). Its route left a short and a
-spacing fault on M3 at two cell pins that lie under and between the via
-stacks of an M5 strap pair, which the flow does not keep pins away from.
-Three attempts left them, and the fourth, which routes every signal net
-again, was running when this was written. So the top's sign-off, flat
-timing and the project checks have not run on main's RTL, and release
-1.2's figures below (R44) are not main's.
+Main's top is **not signed off**. Record sections 6 to 9 give the builds.
+
+- R46, `make signoff` at 9d12310 in a fresh clone with an empty build
+  folder: the lane's sign-off S42 gave SIGNOFF PASS with 26 checks and
+  figures equal to release 1.2's. The top reached the routed repair, whose
+  route left a short and a spacing fault on M3 at two cell pins under and
+  between the via stacks of an M5 strap pair in three attempts.
+- Flow (20b50e7): the routed repair moves cells with a signal pin under a
+  strap pair next to a fault against a supply net to the nearest free
+  sites clear of every strap pair, and routes their nets again.
+- R47, `make signoff` at 20b50e7 in R46's folder (stages up to detailed
+  routing R46's by content): lane sign-off S43, SIGNOFF PASS. The repair
+  moved six cells, and its first round routed with no violation. Its
+  second round measured clk_core skew at 84.9 ps at SS on extracted
+  parasitics, over the top clock check's 80 ps, with no driver left whose
+  flavour could step, and R47 was stopped.
+- Flow (d6edd4c): the repair's skew part then searches flavour steps at
+  every clock cell on the chains of the earliest and latest sinks (74.2 ps
+  in a trial on R47's round-2 database), and its route runs at 12 threads.
+- R48, `make signoff` at d6edd4c in the same folder, was running when this
+  was written.
+
+So the top's sign-off, flat timing and the project checks have not run on
+main's RTL, and release 1.2's figures below (R44) are not main's.
 [runs/rxfe_top_r46_route.png](runs/rxfe_top_r46_route.png) shows R46's
 routed top after the swap ECO, cells coloured by unit (`flow/picture.py`).
 
-Open: the top's sign-off of main (R46 to be finished, or the via-stack
-gap kept free of pins and the top built again), the open items of
+Open: the top's sign-off of main (R48), the open items of
 release 1.2 in [signoff/pending](signoff/pending), and one found on R45's
 placement and listed there: `make top-place`'s strict constraint check of
 the top stops in shift on the gated registers, which the lane's check
