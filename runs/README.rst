@@ -21,7 +21,7 @@ S21 to S29 in record r20, S30 and S31 (the ungated build of release 1.2),
 S32 (the lane's run in R40), S33 and S34 (``make signoff`` on R41), S35
 to S37 (R42, the lane's release run among them) and S38 to S41 (R44, the
 build of release 1.2, with its release runs) in record r22, S42 (the
-lane's run in R46) and S43 (the lane's run in R47) in record r24, and
+lane's run in R46) and S43 (the lane's run in R47), S44 and S45 (R48) in record r24, and
 their figures in ``signoff.csv``. Area is the standard-cell
 area without taps, fill or macros.
 
@@ -80,6 +80,7 @@ R46    both       9d12310 routed       n/a          n/a      0.099     2    4,97
                           repair
 R47    both       20b50e7 routed       n/a          n/a      0.099     0    4,984      r24
                           repair
+R48    both       d6edd4c GDS          +11.9        0        0.099     0    4,985      r24
 =====  =========  ======= ===========  ===========  =======  ========  ===  =========  ============
 
 (g) R24 ran from commit 14063d6 with the shift check of debd05f and the
@@ -170,7 +171,9 @@ when recorded (record r24, sections 5 and 6). The row gives the cell area
 after detailed routing. R47 is ``make signoff`` at 20b50e7 in R46's
 folder, with the stages up to detailed routing R46's by content; it was
 stopped in the second round of the routed repair, and its row gives the
-first round's routed database (record r24, section 8).
+first round's routed database (record r24, section 8). R48 is ``make
+signoff`` at d6edd4c in the same folder, where the swap ECO, the routed
+repair and every later stage ran again (record r24, section 9).
 
 (a) R07 to R09 ran from the working copy before commit 8f7c4de, which
 holds the fixes they led to. (e) R19 and R20 ran in a scratch folder from

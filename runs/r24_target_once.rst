@@ -247,8 +247,43 @@ takes the first of these.
 ===========
 
 R48 is ``make signoff`` at d6edd4c in R46's folder, started at 04:20. The
-stages up to detailed routing are R46's by content, the swap ECO and the
-routed repair run again, and the lane's sign-off runs again beside them.
+stages up to detailed routing are R46's by content; the swap ECO, the
+routed repair and every later stage ran again, and the lane's sign-off ran
+again beside them as S44: SIGNOFF PASS, 26 checks passed,
+``runs/signoff.csv`` unchanged.
+
 The repair's first round found the same 168 items and moved the same six
-cells as R47's; its route started at 04:27 at 12 threads. R48 was running
-when this was written.
+cells as R47's, and its route (04:27 to 05:15, 12 threads) ended with no
+violation at attempt 1; the round's database equals R47's in cell count
+and area (36,389 cells, 4,984.2 um2). The later rounds:
+
+- Round 2 (12 items, the skew step among them): clk_core skew 84.9 ps at
+  SS, and the skew search took ``clkbuf_5_16__f_clk_regs`` from L to SLVT (203 sinks
+  below, 74.2 ps). Setup then read -8.3 ps and +12.2 ps after 4 resizes;
+  7 hold buffers, 1 slew driver, 24 nets routed again, no violation at
+  attempt 1 (to 05:51).
+- Round 3 (7 items): clk_core skew 74.2 ps on the new extraction, setup
+  -0.7 ps (``mgmt_out_data[0]``), +11.3 ps after 9 resizes, 27 nets
+  routed again, no violation at attempt 1 (to 06:27).
+- Round 4 found nothing.
+
+The final database (06:33) has 36,396 cells and 4,984.8 um2 of cells,
+setup +11.9 ps at SS; GDS at 06:35. Figures of the project checks in the
+same ``make signoff`` (all passed, status 0):
+
+=========================  ==================  =====================
+Check                      R48                 Limit or target
+=========================  ==================  =====================
+top clock, clk_core skew   74.2 ps at SS       80 ps
+top clock, insertion       490.8 to 564.9 ps   600 ps
+flat setup, func SS        +11.9 ps            0
+flat hold, func FF         +4.5 ps             +3 ps
+flat clk_core skew         74.2 (SS), 73.1     100 ps
+                           (TT), 76.8 ps (FF)
+top hold buffers           2,209, 161.0 um2,   10%, at most 214.1 um2
+                           3.23%
+top SLVT share             7.2%                32%
+scan shift, both levels    SCAN PASS
+=========================  ==================  =====================
+
+The top's sign-off S45 started after the views, at about 07:00.

@@ -26,8 +26,9 @@ Four releases stand: 1.0 (tag `v1.0`), 1.0.1 (tag `v1.0.1`), 1.1 (tag
 `v1.1`, an ECO on 1.0.1's routed top) and 1.2 (tag `v1.2`, power recovery
 at the top on release 1.1's function). Each builds from its tag, and each
 section below names the runs and commits behind its figures. Main is
-release 1.2 with one fix to the top's RTL, a test for it and additions to
-the interface specification; it is not signed off yet (next section).
+release 1.2 with one fix to the top's RTL, a test for it, additions to
+the interface specification and two changes to the top's routed repair
+that the new layout needed; it is not signed off yet (next section).
 
 ## Main after release 1.2
 
@@ -82,15 +83,34 @@ Main's top is **not signed off**. Record sections 6 to 9 give the builds.
 - Flow (d6edd4c): the repair's skew part then searches flavour steps at
   every clock cell on the chains of the earliest and latest sinks (74.2 ps
   in a trial on R47's round-2 database), and its route runs at 12 threads.
-- R48, `make signoff` at d6edd4c in the same folder, was running when this
-  was written.
+- R48, `make signoff` at d6edd4c in the same folder: lane sign-off S44,
+  SIGNOFF PASS. The repair took four rounds, each route clean at its first
+  attempt; the skew search set one branch buffer to SLVT. The top reached
+  GDS at 06:35 and every project check passed. The top's sign-off S45 was
+  running when this was written, so the top is not signed off.
 
-So the top's sign-off, flat timing and the project checks have not run on
-main's RTL, and release 1.2's figures below (R44) are not main's.
-[runs/rxfe_top_r46_route.png](runs/rxfe_top_r46_route.png) shows R46's
-routed top after the swap ECO, cells coloured by unit (`flow/picture.py`).
+R48's figures against the targets (project checks of R48's `make signoff`;
+record section 9):
 
-Open: the top's sign-off of main (R48), the open items of
+| Figure | R48 | Target |
+|---|---|---|
+| top cells, cell area | 36,396, 4,984.8 um2 | estimate only |
+| setup, flat, func SS | +11.9 ps | 0 |
+| hold, flat, func FF | +4.5 ps | +3 ps |
+| clk_core skew, top, SS | 74.2 ps | 80 ps |
+| clk_core skew, flat (SS, TT, FF) | 74.2, 73.1, 76.8 ps | 100 ps |
+| top hold buffers | 2,209, 161.0 um2, 3.23% | 10%, at most 214.1 um2 |
+| top SLVT share | 7.2% | 32% |
+| scan shift, both levels | SCAN PASS | pass |
+
+Release 1.2's figures below (R44) are not main's. Power, IR drop and the
+sign-off's own figures of main's top come with S45.
+[runs/rxfe_top_r48_final.png](runs/rxfe_top_r48_final.png) shows R48's
+final top database, cells coloured by unit (`flow/picture.py`), and
+[runs/rxfe_top_r46_route.png](runs/rxfe_top_r46_route.png) R46's routed
+top after the swap ECO.
+
+Open: the top's sign-off of main (S45 on R48), the open items of
 release 1.2 in [signoff/pending](signoff/pending), and one found on R45's
 placement and listed there: `make top-place`'s strict constraint check of
 the top stops in shift on the gated registers, which the lane's check
