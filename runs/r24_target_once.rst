@@ -286,4 +286,15 @@ top SLVT share             7.2%                32%
 scan shift, both levels    SCAN PASS
 =========================  ==================  =====================
 
-The top's sign-off S45 started after the views, at about 07:00.
+The top's sign-off S45 (07:00 to 08:20, 8 jobs) gave SIGNOFF PASS with 28
+checks passed (not applicable: lock, frozen, antenna, rebuilt, faults,
+record), and ``make signoff`` ended with exit 0. Its figures, written to
+``runs/signoff.csv``: setup +11.864 ps, hold +4.530 ps, power 177.998 mW
+(an estimate on the typical-only SRAM view, goal 181.3 mW), 4,984.83 um2
+of cells, 32,205 synthesized cells, 24,659 timed endpoints, 408,073 um of
+wire. The mutant check passed (2 of 2 items, 90.0% by the main bench
+alone in the all-mutant draw, survivors 9 and 14 named). Main is signed
+off on R48. R48 is not a build from an empty folder in one run: its
+stages up to detailed routing are R46's, which ran from an empty folder
+at 9d12310, and no layout input changed between 9d12310 and d6edd4c
+before the routed repair.

@@ -16,19 +16,19 @@ rxfe_lane,timed_endpoints,10702
 rxfe_lane,wire_length_um,96164.6
 rxfe_top,bench_samples_per_cycle,2
 rxfe_top,bench_update_cycles,2606
-rxfe_top,cell_area_um2,4983.27
+rxfe_top,cell_area_um2,4984.83
 rxfe_top,core_area_um2,83395.5
 rxfe_top,die_area_um2,84519.7
 rxfe_top,excepted_endpoints,40
 rxfe_top,exceptions,8
-rxfe_top,hold_slack_ns,0.003226
+rxfe_top,hold_slack_ns,0.00453
 rxfe_top,max_delays_ns,0.888889
 rxfe_top,period_ns,0.888889
-rxfe_top,power_mw,178.045
-rxfe_top,setup_slack_ns,0.006796
-rxfe_top,synth_cells,32391
-rxfe_top,timed_endpoints,24619
-rxfe_top,wire_length_um,409872
+rxfe_top,power_mw,177.998
+rxfe_top,setup_slack_ns,0.011864
+rxfe_top,synth_cells,32205
+rxfe_top,timed_endpoints,24659
+rxfe_top,wire_length_um,408073
 rxfe_top_eco1,bench_samples_per_cycle,2
 rxfe_top_eco1,bench_update_cycles,2606
 rxfe_top_eco1,cell_area_um2,4957.36

@@ -28,7 +28,8 @@ at the top on release 1.1's function). Each builds from its tag, and each
 section below names the runs and commits behind its figures. Main is
 release 1.2 with one fix to the top's RTL, a test for it, additions to
 the interface specification and two changes to the top's routed repair
-that the new layout needed; it is not signed off yet (next section).
+that the new layout needed; it is signed off on build R48 (next section)
+and not tagged.
 
 ## Main after release 1.2
 
@@ -64,7 +65,9 @@ Main differs from release 1.2 in these commits. Record:
   registers are proven again, and both planted mutants fail (record,
   section 4).
 
-Main's top is **not signed off**. Record sections 6 to 9 give the builds.
+Main is **signed off** at both levels on build R48 (commit d6edd4c): lane
+S44 and top S45, SIGNOFF PASS, in one `make signoff` that ended with exit
+0, every project check passing. Record sections 6 to 9 give the builds.
 
 - R46, `make signoff` at 9d12310 in a fresh clone with an empty build
   folder: the lane's sign-off S42 gave SIGNOFF PASS with 26 checks and
@@ -86,15 +89,20 @@ Main's top is **not signed off**. Record sections 6 to 9 give the builds.
 - R48, `make signoff` at d6edd4c in the same folder: lane sign-off S44,
   SIGNOFF PASS. The repair took four rounds, each route clean at its first
   attempt; the skew search set one branch buffer to SLVT. The top reached
-  GDS at 06:35 and every project check passed. The top's sign-off S45 was
-  running when this was written, so the top is not signed off.
+  GDS at 06:35 and every project check passed. The top's sign-off S45
+  (07:00 to 08:20) gave SIGNOFF PASS with 28 checks passed; `make
+  signoff` ended with exit 0.
 
-R48's figures against the targets (project checks of R48's `make signoff`;
-record section 9):
+R48's figures against the targets (S45 and the project checks of R48's
+`make signoff`; record section 9; `runs/signoff.csv` is S44's and S45's
+`--record` output):
 
 | Figure | R48 | Target |
 |---|---|---|
 | top cells, cell area | 36,396, 4,984.8 um2 | estimate only |
+| power, workload (S45) | 178.0 mW, an estimate (typical-only SRAM view) | 181.3 mW goal |
+| setup, top, S45 | +11.9 ps | 0 |
+| hold, top, S45 | +4.5 ps | 0 |
 | setup, flat, func SS | +11.9 ps | 0 |
 | hold, flat, func FF | +4.5 ps | +3 ps |
 | clk_core skew, top, SS | 74.2 ps | 80 ps |
@@ -103,14 +111,14 @@ record section 9):
 | top SLVT share | 7.2% | 32% |
 | scan shift, both levels | SCAN PASS | pass |
 
-Release 1.2's figures below (R44) are not main's. Power, IR drop and the
-sign-off's own figures of main's top come with S45.
+Release 1.2's figures below are R44's, not main's.
 [runs/rxfe_top_r48_final.png](runs/rxfe_top_r48_final.png) shows R48's
 final top database, cells coloured by unit (`flow/picture.py`), and
 [runs/rxfe_top_r46_route.png](runs/rxfe_top_r46_route.png) R46's routed
 top after the swap ECO.
 
-Open: the top's sign-off of main (S45 on R48), the open items of
+Open: main's build R48 ran in R46's folder (stages up to detailed
+routing R46's by content) and not from an empty folder in one run; the open items of
 release 1.2 in [signoff/pending](signoff/pending), and one found on R45's
 placement and listed there: `make top-place`'s strict constraint check of
 the top stops in shift on the gated registers, which the lane's check
