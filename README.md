@@ -461,10 +461,10 @@ and coverage on both levels and the mutants under `signoff`, the lane's
 flow through placement with scan stitching, the strict constraint check of
 both modes, the floorplan check and its planted faults, and the early
 sign-off of both levels. Its parts run six at a time and the mutants alone
-after them. A clean clone with an empty HOME passed it at commit d48d339
-(23:40 on 2026-12-28 to 00:09, 29 min, beside a layout run); the commits
-after it change only records, this README, a picture and the pending
-list.
+after them. A clean clone with an empty HOME passed it at commit 195d2df
+(07:43 to 08:09 on 2026-12-29, 26 min, beside the top's sign-off); the
+commits after it change only records, this README, `runs/signoff.csv` and
+the pending list.
 
 `make signoff` builds both levels to GDS, writes the hand-off views of
 both, runs the sign-off command whole on the lane while the top is built
